@@ -318,7 +318,7 @@ An SRAM address is 0x8000 + 1024s + 4r + w, for SRAM s (0 to 4), row r (0 to
 only while stopped. A write of word 0, 1 or 2 goes to a row buffer of three
 words that is shared by all rows. A write of word 3 writes the row with
 {data, buffer word 2, buffer word 1, buffer word 0}. Row r of SRAM s holds
-bits 128s+127 to 128s of step r's word. Only the addressed SRAM is clocked
+bits 128s+127 to 128s of step r's word. Only the addressed SRAM is enabled
 for a ring access, and no other register of the cluster changes.
 
 Resets
@@ -334,8 +334,9 @@ Event                       Outcome
 Step reset alone            The cluster stops; ``result_q`` of every tile, the
                             staging, FIFOs, overflow flags, ``CTRL``,
                             ``LENGTH`` and ``CYCLES`` clear. The stacks and
-                            SRAMs keep their contents. The ring keeps
-                            forwarding frames.
+                            SRAMs keep their contents. Instructions in flight
+                            are dropped and write neither the stack nor
+                            ``result_q``. The ring keeps forwarding frames.
 Ring access during step     Answered with error 5.
 reset
 First ring access after     Answered with error 4 and not performed; the next

@@ -1,0 +1,157 @@
+Camrose-EPC design review
+=========================
+
+Before any design work, the architecture plan was reviewed by engineers who
+had no part in it and who were given only the requirements and the plan.
+Each looked for one kind of failure: ordinary operation, limits and mode
+changes, or budgets. They worked concrete cases through the plan step by
+step, recomputed its budgets and reported only faults that they could show
+with a failing case. The plan was then changed, and "Camrose-EPC
+specification" carries the fixes.
+
+A finding stays open until a testbench case or a run covers it. A later
+change to the architecture gets the same review and adds its findings here.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 36 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Only a short list of flops ran free. A hold was captured, the gates
+       closed, and the gated ``ctl_*`` register never saw the hold drop, so
+       the cluster hung. A start after the schedule end, the ``ic_in_*`` pin
+       flops during an empty-lane stall, the ring handshake and run register
+       while stopped, and an overflow during a stall failed in the same way.
+     - serious
+     - A flop runs free when it feeds ``stall_q`` or must record an event
+       while the cluster is stalled or stopped. The list now names the pin
+       registers, the step side of the ring node and the overflow flags.
+     - open
+   * - DR-2
+     - A ring write to an SRAM opened the top's root gate for one edge. The
+       staging registers, step counter, pops and output registers advanced
+       while the tiles stayed frozen, and a step was lost. The four SRAMs not
+       written gave X in the PDK model, which does so on a clock with the
+       enable low.
+     - serious
+     - The SRAMs have a separate gate, open while running or for a ring write
+       alone, and only the addressed SRAM is enabled. A stop takes effect at
+       a cycle end, and a start loads no-ops and reads step 0 afresh. The
+       testbench uses the project's model of the SRAM.
+     - open
+   * - DR-3
+     - A drain and start handshake at each emulated cycle cost 11 to 12
+       empty steps. At 256 steps that gives 13.8 G operations/s against the
+       target of 14.4.
+     - moderate
+     - Emulated cycles run back to back while the run conditions hold, and
+       completion is reported per cycle. The pipeline drains only at a stop.
+     - open
+   * - DR-4
+     - Tile 5 sends its result to output lane 1 (destination 65) and then
+       reads source 65, which is tile 1's result. A seven-bit bypass match
+       hits and returns tile 5's own sum.
+     - moderate
+     - Only stack codes take part in the bypass match.
+     - open
+   * - DR-5
+     - A ring reset alone after an odd number of accesses returned the
+       request toggle to 0, and the running step side saw an access that was
+       not sent. A step reset alone replayed the last access, and a stored
+       RUN of 1 could start the freshly reset cluster.
+     - serious
+     - Each reset is also synchronized into the other domain. Both halves of
+       the handshake are reset while either reset is active. A sticky flag
+       makes the ring node refuse the first access after a step reset.
+     - open
+   * - DR-6
+     - In scan shift, ``scan_en`` opened the SRAM gate while the SRAMs'
+       enable, write and address came from shifting flops, and the program
+       was overwritten.
+     - moderate
+     - The SRAM gate is held closed while ``scan_en`` is high.
+     - open
+   * - DR-7
+     - At least 1,132 east-west nets pass tile column 0. Three channels of
+       10 um on M4 and M6 give 1,092 tracks (104%), or 1,311 at 12 um (86%),
+       and M7 runs north to south only.
+     - serious
+     - Channels of 12 um and routing bands of about 15 um on the north and
+       south edges. Instruction words run in the bands and then in the
+       vertical channels. The outline becomes about 380 x 350 um (1.09:1).
+     - open
+   * - DR-8
+     - The tile's stall flop, clocked ahead of the root gate, saw its clock
+       about 175 ps before the tile's other registers. The skew rule for port
+       registers then failed at the tile's stall input.
+     - moderate
+     - The stall flop sits on a free-running leaf balanced with the other
+       registers. Its path to the root gate gives up the gated tree's
+       insertion out of a full step.
+     - open
+   * - DR-9
+     - M7 straps aligned with the tile's M6 straps cannot be built, because
+       M6 runs east to west and M7 north to south. M7 strap space also had no
+       budget against the 640 bus trunks.
+     - moderate
+     - M7 straps cross the tile's M6 straps and take at most 10% of the M7
+       tracks over a tile.
+     - open
+   * - DR-10
+     - ``sts_*`` seemed to miss its 610 ps budget once the full insertion
+       delay (about 390 ps at SS, estimate) was added to the launch.
+     - not a fault
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, and the insertion cancels. Port registers must therefore
+       stay near the mean and cannot be clocked early.
+     - open
+   * - DR-11
+     - At SS and 100 C an SLVT cell leaks about six times an LVT one. With
+       SLVT at its cap of 28%, leakage could take much of the 15% budget for
+       stalled power.
+     - note
+     - The stalled-power ratio is measured at SS and at the typical corner.
+       SLVT is used only where a path needs it.
+     - open
+
+Coverage to land
+----------------
+
+Each finding closes with the case or run below, and its entry in the table
+then names it.
+
+======= ===================================================================
+Finding Case or run
+======= ===================================================================
+DR-1    Testbench runs with a hold released mid-schedule, an empty lane
+        refilled during a stall, a ring access while stopped and an
+        overflow during a stall
+DR-2    A program loaded and run, then stopped, one SRAM reloaded with a
+        different program, and the new run compared with the reference
+        model
+DR-3    The workload run over several emulated cycles, measuring 16
+        operations per step
+DR-4    A directed case with an output-lane destination followed by a read
+        of the tile result with the same code
+DR-5    Each reset alone in mid-traffic, and an access in the first cycle
+        after each reset ends
+DR-6    The scan shift simulation through all chains, followed by a
+        readback of the program over the ring
+DR-7    The global route of the first top placement, with its congestion
+        map and overflow in the run records
+DR-8    The sign-off clock checks at the tile, and the timing report of the
+        gate enable path
+DR-9    The top power grid script, and the global route of the first top
+        placement
+DR-10   The sign-off constraint and clock checks on the top
+DR-11   The stalled-power script on the stalled and running windows of the
+        workload
+======= ===================================================================

@@ -1,0 +1,441 @@
+Camrose-EPC specification
+=========================
+
+Camrose-EPC is one word-operator cluster of the emulation compute chip,
+which carries 64 of them. The cluster (``epc_cluster``) holds sixteen copies
+of one hardened tile (``epc_tile``) and a control top. On each step the top
+fetches a 640-bit instruction word from five 256x128 SRAMs, gives each tile
+40 bits of it, carries the 640-bit broadcast bus and buffers the traffic to
+and from the other clusters. The PDK is ASAP7. The step clock runs at
+900 MHz (1111 ps), and the targets hold at SS, 0.63 V and 100 C.
+
+The ports, the instruction encoding, the register map and the outcome of
+the cases where requests meet are given in the document "Camrose-EPC
+interface". This note gives the design behind them. Sizes of the floorplan
+are worked out further in the document "Camrose-EPC floorplan".
+
+Function
+--------
+
+A compiled design runs as a static schedule of up to 256 steps per emulated
+cycle. Each tile executes one operation per step on 32-bit words: the
+add and subtract group, compares, a three-input bitwise function, a word
+select, a funnel shift and a 16x16 multiply. The operations and their
+encoding are listed in the section Instruction word of "Camrose-EPC
+interface".
+
+An operand comes from the tile's data stack, from the broadcast bus (any
+tile's last result or one of the four input words) or from an 8-bit constant
+placed in any byte lane. Add with carry takes its carry from bit 0 of
+operand c, so the tile keeps no flag state.
+
+Sixteen operations per step at 900 MHz give 14.4 G operations/s. This rate
+holds only if emulated cycles follow each other with no empty step (see
+Run, stop and start).
+
+Partitions
+----------
+
+=============== ====== =========== =========== ====================================
+Partition       Copies Cells (est) Flops (est) Contents
+=============== ====== =========== =========== ====================================
+``epc_tile``    16     25,500      2,000       Data stack, broadcast select, operand
+                                               registers, execute units, result
+``epc_cluster`` 1      14,000      3,500       Fetch and staging, input FIFOs,
+                                               output registers, stall logic,
+                                               ring node
+=============== ====== =========== =========== ====================================
+
+The cluster totals about 422,000 placed cells. A tile's flops are mostly its
+stack (48 entries of 32 bits, 1,536 flops), with about 450 more in the
+pipeline. The top's are mostly the two 640-bit staging registers (1,280) and
+the four FIFOs of eight words (1,024).
+
+The stack depth (``STACK_DEPTH``) is planned at 48, and 32 to 56 is accepted
+because throughput does not depend on it. Each entry costs 32 flops and a
+share of three read multiplexers, so the depth moves the tile's size more
+than anything else. We set it from the first synthesis.
+
+Tile pipeline
+-------------
+
+===== ============================================================== ======================
+Stage Work                                                           Register at its end
+===== ============================================================== ======================
+I     Instruction arrives from the top                               ``instr_q``
+D     Decode, bypass match, three 20:1 selects on the raw bus        ``dec_q``, ``bsel_q``
+R     Stack read (one-hot), constant lane, operand mux with bypass   ``op_q``
+E     Adder, compare, logic3, select, funnel shift, multiply part 1  ``e_q``
+W     Multiply final add, result, stack write                        ``result_q``
+===== ============================================================== ======================
+
+All operations write back in W, so the stack write port and ``result_q``
+never take two results on one edge. ``result_q`` drives the tile's result
+pins directly. Each stack entry has a clock gate enabled by its write decode,
+and an entry toggles only when written.
+
+Bypass and the one-step loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A result must be usable by the same tile's next instruction. The E output is
+therefore bypassed into ``op_q``, and the path from ``op_q`` through the
+operand invert, the adder, compare or shifter, the result select and the
+bypass mux back to ``op_q`` closes in one step. The W result is bypassed to
+the instruction after that. From the third instruction on, the value comes
+from the stack.
+
+The bypass match in D compares stack source codes against the stack
+destinations of the two older instructions. Only stack codes take part.
+Output lane k (destination 64+k) and tile result k (source 64+k) share codes,
+and a full seven-bit match would hand a tile its own sum when it reads tile
+k's result after sending to lane k.
+
+Multiply in two steps
+~~~~~~~~~~~~~~~~~~~~~
+
+E forms the 16x16 partial products and reduces them to a sum and carry pair
+in ``e_q``. W adds the pair into the 32-bit product. A product therefore
+cannot take the E bypass. The instruction right after a multiply reads the
+destination's old value, and the product is visible from the second
+instruction after it, through the W bypass. This is the only hazard that a
+program sees.
+
+Broadcast and the four-step rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A result other than a product must reach any other tile's operands no later
+than four steps after its issue. The table takes the issue as the step in E.
+
+==== ===================================================================
+Step Work on a result issued at step s
+==== ===================================================================
+s    Computed in E, loaded into ``e_q``
+s+1  W loads ``result_q``, which drives the bus
+s+2  Hop across the top into every reader's ``bsel_q`` (reader in D)
+s+3  Reader in R loads ``op_q``
+s+4  Reader in E uses the value
+==== ===================================================================
+
+The rule is met with no step to spare. The hop from ``result_q`` to
+``bsel_q`` must close as a single cycle and cannot take a pipeline register.
+Products also meet the rule, because their final add finishes in W like any
+other result.
+
+Top
+---
+
+Fetch and staging
+~~~~~~~~~~~~~~~~~
+
+A step counter addresses the five instruction SRAMs (``fakeram_256x128``
+behind the wrapper ``epc_imem``), and all five are read on each running step.
+The word passes two staging registers (``stage1_q`` and ``stage2_q``) before
+it reaches the tiles' ``instr_q``. A step is thus read three edges before it
+reaches ``instr_q``, and its input-lane reads are decoded straight from the
+SRAM outputs for the stall decision.
+
+The SRAMs have a separate clock gate. It is open while the cluster runs and
+for a ring write alone, and the ring write enables only the SRAM that it
+addresses. A ring write therefore clocks nothing else, and no step is lost or
+gained. The gate is closed while ``scan_en`` is high, so scan shift cannot
+write the program.
+
+The PDK's simulation model of the SRAM ORs a write into the old row and
+gives X on a clock with the enable low. The testbench uses a model of the
+macro written by the project instead.
+
+Inter-cluster lanes
+~~~~~~~~~~~~~~~~~~~
+
+Traffic is four words in and four out per step, valid-qualified and without
+backpressure. Each input lane has a FIFO of eight words on the free-running
+clock. A popped word drives its bus lane during the D stage of the reading
+step. Output words are taken from the bus and registered at the west edge.
+
+Stalls
+~~~~~~
+
+The stall register ``stall_q`` in the top is set by a scheduled read of a
+lane whose FIFO will be empty at the pop, by ``ctl_hold``, once the pipeline
+has drained after a stop, and while the cluster is stopped. A stall must
+reach about 36,000 flops (16 tiles of 2,000 and the top's 3,500), stacks
+included.
+
+``stall_q`` feeds one free-running flop in each partition (the 16 tiles and
+the top), placed next to the partition's root clock gate, and that flop
+drives the gate's enable. The stall takes two edges:
+
+1. The edge after ``stall_q`` is set loads the partition stall flops. The
+   gated flops still see this edge.
+2. The root gates' latches hold the enable low, and the gated flops do not
+   see the second edge.
+
+All gated flops of the cluster stop and resume on the same edge. The
+edge-by-edge rule for stalls and holds is given in the section Stalls of
+"Camrose-EPC interface".
+
+Because a stall takes two edges to bite, the decision is made three edges
+ahead of the pop, where the step leaves the SRAM. It counts the words already
+promised to steps in flight, and no step consumes a word that has not
+arrived.
+
+Free-running flops
+~~~~~~~~~~~~~~~~~~
+
+A flop stays on the free-running clock when it feeds ``stall_q`` or must
+record an event while the cluster is stalled or stopped. A gated flop of this
+kind would never see the release of its own freeze, and the cluster would
+hang. The free-running flops are:
+
+- the ``ctl_*``, ``sts_*`` and ``ic_in_*`` pin registers and ``ic_out_valid``
+- the FIFO write side, with each entry behind its own write-enabled gate, and
+  the overflow flags
+- the stall logic with its counters, and the partition stall flops
+- the step side of the ring node (handshake, run and length registers,
+  status, SRAM write control)
+- the reset and crossing synchronizers, and the whole ring domain
+
+Everything else is gated.
+
+Run, stop and start
+~~~~~~~~~~~~~~~~~~~
+
+The cluster runs while both ``CTRL.RUN`` and ``ctl_run`` are set. It then
+runs emulated cycles back to back, with step 0 following the last step of
+the schedule and no empty step between them. The completion of each emulated
+cycle is reported on ``sts_cycle_done``.
+
+A drain and restart at each emulated cycle would cost 11 to 12 empty steps.
+At 256 steps that is 256 / 268 x 14.4, or about 13.8 G operations/s, below
+the target. The drain therefore happens only at a stop.
+
+When either run condition clears, the cluster finishes the current emulated
+cycle, no-ops fill the pipeline until the last step has left W and its
+output words are sent, and the cluster stops. A start loads no-ops into the
+staging registers and reads step 0 afresh, so no word fetched before a stop
+is executed after it.
+
+The schedule length and the SRAMs are written over the ring only while the
+cluster is stopped.
+
+Ring node
+~~~~~~~~~
+
+The ring node runs on ``ring_clk``, forwards frames not addressed to this
+cluster, writes the SRAMs and the control registers and reads status. An
+access crosses to the step domain as held data with a toggle request and
+acknowledge, each through a two-flop synchronizer. The frames, error codes
+and register map are in the section Ring of "Camrose-EPC interface".
+
+Clocks
+------
+
+``step_clk`` runs at 900 MHz, which gives one 32-bit word per 28.8 Gb/s
+chip-to-chip lane per step. ``ring_clk`` runs at 100 MHz, is asynchronous to
+``step_clk`` and reaches only the ring node and its synchronizers.
+
+Step clock tree
+~~~~~~~~~~~~~~~
+
+``step_clk`` enters at the centre of the north edge. An H-tree at the top
+reaches the 16 tile clock pins with equal length. The tiles are placed in R0,
+and the clock pin sits at the same point of each.
+
+Each tile builds its tree below its root clock gate, and the insertion is the
+same in every copy because the tile is hardened once. The top's registers
+hang on branches delayed to match the tile insertion. The SRAM
+clock pins join the register tree after it is built, so the macros, with
+their internal clock delay, do not pull the balance of the register tree.
+
+The skew of the step clock must stay within 100 ps across tile, top and
+tile. This covers the broadcast hop and the stall lines, which leave one
+partition and end in another. The project's skew script measures it on the
+routed cluster.
+
+The partition stall flop sits on a free-running leaf branch balanced with the
+other registers, so it meets the skew rule at the tile's stall input. Its
+path to the root gate gives up the gated tree's insertion (about 150 to
+200 ps, estimate) out of the step (see Cycle budgets).
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay cancels. Port registers must therefore stay on balanced
+leaves near the mean and cannot be clocked early.
+
+Shift mode
+~~~~~~~~~~
+
+In ``shift`` mode both clocks run at 100 MHz. ``scan_en`` opens every clock
+gate except the SRAMs', which it closes.
+
+Resets
+------
+
+``rst_step_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through a synchronizer in their own domain. Each is also synchronized into
+the other domain. Everything else uses synchronous reset, because ASAP7 has
+no scan flop with an asynchronous reset. The root clock gates are forced
+open during reset, because the stopped cluster holds ``stall_q`` and a
+closed gate would keep the reset from the gated flops.
+
+The stacks and the SRAMs are not reset. While the step domain is in reset,
+the FIFOs accept nothing and ring accesses to it fail with an error. While
+the ring domain is in reset, its outputs are idle and the step domain keeps
+running.
+
+Both halves of the ring handshake are reset while either reset is active. A
+reset of one domain alone then can neither replay an access nor invent one.
+A sticky flag records a step-domain reset, and the ring node refuses the
+next access with an error, so the ring master learns of the reset before any
+access takes effect. The outcome of each reset is given in the section
+Resets of "Camrose-EPC interface".
+
+Scan
+----
+
+All flops are scan flops except the reset synchronizers and the first
+stages of the crossing synchronizers. Plain flops are swapped for scan flops
+after synthesis. Each tile has two chains, and the top threads them by
+column into eight cluster chains, as given in the section Scan of
+"Camrose-EPC interface". The top's step-domain flops and its ring-domain
+flops have a chain each, so no chain crosses clocks.
+
+Power and IR drop
+-----------------
+
+The tile uses the stock M1 rails with M5 and M6 straps. The top adds M7
+straps that cross the tile's M6 straps, then M8 and M9, fed at the supply
+bumps (one VDD and one VSS bump every 50 um). The M7 straps take at most 10%
+of the M7 tracks over a tile.
+
+Static IR drop is limited to 2% per rail. The tile's drop adds to the top's
+drop at the tile's supply pins, so we split the limit as follows.
+
+========= ========== ==========================================
+Level     Drop limit Analysis
+========= ========== ==========================================
+Tile      0.5%       From the tile's supply pins to its cells
+Top       1.5%       From the bumps to the tile's supply pins and the top's cells
+Sum       2.0%       The requirement per rail
+========= ========== ==========================================
+
+Each instruction SRAM is counted at 6 mW in the analysis. The SRAM model is
+an abstract, so drops near the SRAMs are estimates.
+
+The cluster is stalled for much of a run. Stalled standard-cell power must
+stay at or below 15% of the sustained workload's. While stalled, the power is
+mostly leakage, the tree above the root gates and the free-running flops.
+The project's power script measures both figures from the stalled and
+running windows of the testbench workload, at SS and at the typical corner.
+
+Threshold voltage
+-----------------
+
+LVT is the base library. SLVT is used only where a path needs it and must
+stay at or below 28% of the cells of each partition (7,140 of 25,500 in a
+tile, estimate). At SS and 100 C an SLVT cell leaks about six times an LVT
+one. With SLVT at its cap, leakage would be about 0.72 + 0.28 x 6, or 2.4
+times that of an all-LVT design, and much of the 15% stalled budget.
+
+Sizes and margins
+-----------------
+
+The figures in this section are estimates until the first synthesis and
+global route replace them.
+
+Tile
+~~~~
+
+A tile of 25,500 cells at about 0.11 um2 each needs 2,805 um2 of cells. At
+56% utilization that is 5,009 um2, or a square of about 71 um.
+
+Cluster outline
+~~~~~~~~~~~~~~~
+
+The tiles form a 4 x 4 array with a control strip of about 60 um on the west,
+channels of 12 um between tiles and routing bands of about 15 um along the
+north and south edges.
+
+========= ========================= =========
+Direction Sum                       Size
+========= ========================= =========
+Width     60 + 4 x 71 + 3 x 12      380 um
+Height    15 + 4 x 71 + 3 x 12 + 15 350 um
+========= ========================= =========
+
+The aspect ratio is 1.09, within the limit of 1.25.
+
+East-west tracks through column 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M7 runs north to south only, and M8 and M9 carry power. The east-west nets of
+the top therefore run on M4 (48 nm pitch) or M6 (64 nm pitch) in the channels
+between tile rows or in the bands. Through tile column 0 pass at least 1,132
+nets: the 640 bus nets, the 480 instruction nets of columns 1 to 3 and 12
+stall lines.
+
+===================== ============== ========= ============
+Space                 M4 + M6 tracks Total     Nets / total
+===================== ============== ========= ============
+Channel of 10 um      208 + 156      x 3 1,092 104%
+Channel of 12 um      250 + 187      x 3 1,311 86%
+Band of 15 um         312 + 234      x 2 1,092
+12 um channels, bands                2,403     47%
+===================== ============== ========= ============
+
+Channels alone cannot carry the nets at a routable density, so the
+instruction words run east in the bands and then south in the vertical
+channel beside their column on M3 and M5. That channel has 583 tracks on
+M3 and M5 against 160 instruction nets of one column. The global route of the
+first placement decides the band widths and the share of each layer.
+
+M7 over a tile
+~~~~~~~~~~~~~~
+
+A tile of 71 um has 1,109 M7 tracks (64 nm pitch) over it. The bus rides M7
+trunks over each tile column and takes 640 of them (58%). The power straps
+take at most 110 (10%), which leaves 359 tracks for the rest of the top.
+Each bus net crosses the array from east to west once.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+We plan with about 35 ps per loaded LVT gate stage at SS. The step is
+1111 ps, setup uncertainty is 30 ps and on-chip variation is taken as 5% of
+the data path.
+
+==================================== =========== ============ ============
+Item (ps)                            Loop        Hop          Stall enable
+==================================== =========== ============ ============
+Clock to output                      70          70           70
+Operand invert (1 stage)             35
+Adder (12 stages)                    420
+Compare from carry and sign          70
+Result select (3 stages)             105
+Fan-out and bypass mux (3 stages)    105
+Tile output to pin                               35
+Wire and repeaters, 560 um                       300
+Fan-out to three selects                         70
+20:1 select (4 stages)                           140
+Wire and buffer to the root gate                              55
+Wire inside the tile                 50
+Setup                                25          25           40
+On-chip variation                    45          30           10
+Setup uncertainty                    30          30           30
+Clock skew, launch to capture                    100          200
+Total                                955         800          405
+Margin                               156         311          706
+==================================== =========== ============ ============
+
+Notes on the columns:
+
+- The loop is the tightest path. If it misses, the adder's carry tree takes
+  SLVT first, within the cap. The W bypass of a product has about
+  the same depth, because the final add is an adder of the same width.
+- The hop runs from any tile's ``result_q`` to every tile's ``bsel_q``. The
+  560 um is three tile pitches of 83 um each way plus the detour to the M7
+  trunk. The skew row is the 100 ps allowed across tile, top and tile.
+- The stall enable is captured by the root gate, whose clock runs ahead of
+  the stall flop's by the gated tree's insertion (taken here at 200 ps).
+- The path from ``stall_q`` to the partition stall flops crosses the array
+  like the hop, with a buffer in place of the select, and the hop column
+  covers it.
