@@ -112,7 +112,7 @@ Source codes
 =========== =============================================================
 Code        Operand
 =========== =============================================================
-0 to D-1    Stack entry (D is ``STACK_DEPTH``, 48)
+0 to D-1    Stack entry (D is ``STACK_DEPTH``, 56)
 64 + t      Tile t's ``result_q``, t = 0 to 15
 80 + j      The next word of input lane j, j = 0 to 3
 96 + l      imm placed in byte lane l (imm << 8l), l = 0 to 3

@@ -2,7 +2,7 @@
 module epc_decode
   import epc_pkg::*;
 #(
-  parameter int STACK_DEPTH = 48
+  parameter int STACK_DEPTH = 56
 ) (
   input  instr_t                        instr,
 

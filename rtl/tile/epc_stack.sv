@@ -2,7 +2,7 @@
 module epc_stack
   import epc_pkg::*;
 #(
-  parameter int STACK_DEPTH = 48
+  parameter int STACK_DEPTH = 56
 ) (
   input  logic                          clk,
   input  logic                          scan_en,

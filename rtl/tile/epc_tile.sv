@@ -2,7 +2,7 @@
 module epc_tile
   import epc_pkg::*;
 #(
-  parameter int STACK_DEPTH = 48
+  parameter int STACK_DEPTH = 56
 ) (
   input  logic                  step_clk,
   input  logic                  rst_step_n,
