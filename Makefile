@@ -1,0 +1,111 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+THREADS := 8
+export THREADS
+
+# DESIGNS
+RTL_COMMON := rtl/epc_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+
+epc_tile_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
+epc_tile_SDC := constraints/epc_tile.func.sdc
+epc_tile_FLOW := tile
+epc_tile_BLACKBOXES :=
+epc_tile_MACRO_LIBS :=
+epc_tile_MACRO_LEFS :=
+
+epc_cluster_RTL := $(epc_tile_RTL) $(sort $(wildcard rtl/top/*.sv))
+epc_cluster_SDC := constraints/epc_cluster.func.sdc
+epc_cluster_FLOW := cluster
+epc_cluster_BLACKBOXES := epc_tile
+epc_cluster_MACRO_LIBS := $(wildcard $(BUILD)/epc_tile/abstract/epc_tile_ss.lib) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+epc_cluster_MACRO_LEFS := $(wildcard $(BUILD)/epc_tile/abstract/epc_tile.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+# TOOLS
+include tools/flow.mk
+
+# CONTENT STAMPS
+# Every stage depends on a hash of its inputs, which is rewritten only when
+# their content changes, so an edit that changes nothing reruns nothing.
+STAMP = python3 scripts/stamp.py $@ $(filter-out FORCE,$^)
+
+FORCE:
+
+# SYNTHESIS
+define synth_stage
+$(BUILD)/$(1)/synth/inputs.sha: $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) $(SYNTH_SCRIPT) flow/common/platform.tcl scripts/cell_counts.py FORCE
+	@$$(STAMP)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	$$(call synth_command,$(1))
+	python3 scripts/cell_counts.py $$@ --max-slvt-share 28 | tee $$(@D)/counts.txt
+endef
+
+# LAYOUT STAGES
+# Each stage starts from the checkpoint of the stage before it and ends with
+# its own product.
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) $$($(1)_SDC) $(FLOW_COMMON) flow/$$($(1)_FLOW)/settings.tcl flow/$$($(1)_FLOW)/$(2).tcl FORCE
+	@$$(STAMP)
+
+$(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call layout_command,$(1),$(2),$(3))
+endef
+
+$(eval $(call synth_stage,epc_tile))
+$(eval $(call layout_stage,epc_tile,floorplan,$(BUILD)/epc_tile/synth/epc_tile.v,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,pdn,$(BUILD)/epc_tile/floorplan/epc_tile.odb,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,scan,$(BUILD)/epc_tile/pdn/epc_tile.odb,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,gpl,$(BUILD)/epc_tile/scan/epc_tile.odb,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,stitch,$(BUILD)/epc_tile/gpl/epc_tile.odb,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,place,$(BUILD)/epc_tile/stitch/epc_tile.odb,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,report,$(BUILD)/epc_tile/place/epc_tile.odb,timing.rpt))
+$(eval $(call layout_stage,epc_tile,abstract,$(BUILD)/epc_tile/place/epc_tile.odb,epc_tile_ss.lib))
+
+$(BUILD)/epc_tile/place/epc_tile.v $(BUILD)/epc_tile/place/epc_tile.def: $(BUILD)/epc_tile/place/epc_tile.odb
+
+$(eval $(call synth_stage,epc_cluster))
+
+# EQUIVALENCE
+define equiv_stage
+$(BUILD)/$(1)/equiv/inputs.sha: $(2) $$($(1)_RTL) $(BUILD)/$(1)/synth/$(1).v scripts/drop_ports.py FORCE
+	@$$(STAMP)
+
+$(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/equiv/inputs.sha
+	$$(call equiv_command,$(1),$(2))
+	touch $$@
+endef
+
+$(eval $(call equiv_stage,epc_tile,$(BUILD)/epc_tile/place/epc_tile.v))
+
+# FLOORPLAN AND SCAN CHECK
+$(BUILD)/epc_tile/check/inputs.sha: $(BUILD)/epc_tile/place/epc_tile.def $(BUILD)/epc_tile/synth/epc_tile.v \
+		scripts/check_floorplan.tcl flow/common/platform.tcl flow/tile/settings.tcl FORCE
+	@$(STAMP)
+
+$(BUILD)/epc_tile/check/floorplan.rpt: $(BUILD)/epc_tile/check/inputs.sha
+	DESIGN=epc_tile DESIGN_FLOW=tile DEF=$(BUILD)/epc_tile/place/epc_tile.def \
+	  NETLIST=$(BUILD)/epc_tile/synth/epc_tile.v \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	mv $@.log $@
+	cat $@
+
+# TARGETS
+.PHONY: synth-tile place-tile abstract-tile ci-tile synth-cluster
+
+synth-tile: $(BUILD)/epc_tile/synth/epc_tile.v
+
+place-tile: $(BUILD)/epc_tile/report/timing.rpt
+
+abstract-tile: $(BUILD)/epc_tile/abstract/epc_tile_ss.lib
+
+ci-tile: place-tile $(BUILD)/epc_tile/equiv/passed $(BUILD)/epc_tile/check/floorplan.rpt
+
+synth-cluster: $(BUILD)/epc_cluster/synth/epc_cluster.v

@@ -1,0 +1,75 @@
+# KIT FILES
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+set sram_lef $platform_dir/lef/fakeram_256x128.lef
+set sram_lib $lib_dir/fakeram_256x128.lib
+
+# LVT is the base flavour and comes first, so that it gives the flops and
+# clock buffers. SLVT is offered for late paths only.
+set liberty_ss {}
+set liberty_ff {}
+set liberty_tt {}
+foreach flavour {LVT SLVT} {
+  foreach corner {SS FF TT} {
+    set files [list \
+      $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib]
+    lappend liberty_[string tolower $corner] {*}$files
+  }
+}
+
+# The port budgets name an RVT buffer as the driver of every input, so the
+# RVT buffers are read too, but never placed.
+foreach corner {SS FF TT} {
+  lappend liberty_[string tolower $corner] $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+}
+
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# CELL CHOICE
+# DFFHQx4 and the other flops without a scan twin are barred, so that every
+# register can later become an SDFH. SDF and ICG cells come only from the
+# scan swap and the RTL's own gate wrapper.
+set dont_use_cells {
+  *_ASAP7_75t_R
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_*
+  DFFLQx4_*
+  DFFLQN*
+  DHL*
+  DLL*
+  SDF*
+  ICG*
+}
+
+# SITES AND SPECIAL CELLS
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# SCAN CELLS
+# ASAP7 has SDFH only with QN, like the DFFHQN that synthesis maps to, so the
+# swap keeps the polarity of every register. Drive strengths map one to one.
+set scan_swap_map {}
+foreach flavour {L SL} {
+  foreach size {1 2 3} {
+    dict set scan_swap_map DFFHQNx${size}_ASAP7_75t_$flavour SDFHx${size}_ASAP7_75t_$flavour
+  }
+}

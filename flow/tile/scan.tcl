@@ -1,0 +1,12 @@
+source flow/common/platform.tcl
+source flow/common/load.tcl
+source flow/common/scan.tcl
+source flow/tile/settings.tcl
+set_thread_count $::env(THREADS)
+
+load_checkpoint $::env(STAGE_IN)
+
+swap_scan_flops $scan_swap_map $scan_exempt_patterns
+source flow/common/supply.tcl
+
+write_db $::env(STAGE_OUT)/$::env(DESIGN).odb

@@ -1,0 +1,38 @@
+# FLOORPLAN
+# The tile is square and starts at 56% utilization of its core. The margin
+# between core and die keeps the M5 straps clear of the pins on the north
+# and south edges, and is a whole number of rows and sites.
+set start_utilization 0.56
+set core_margin 1.08
+
+# PINS
+# Broadcast words alternate between the north edge (even words) and the south
+# edge (odd words). Along both edges the pins are sorted by bit, so each bit
+# slice of the three 20:1 selects sees all 20 words within a few microns.
+# The result leaves from the north edge inside its bit slice. Clock, stall,
+# reset, scan and the instruction sit at the north centre, next to the root
+# clock gate and the decoder.
+set pin_layer M5
+set pin_size {0.024 0.200}
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set supply_pin_layer M6
+
+# PLACEMENT
+set place_density 0.70
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# SCAN
+# Two chains per tile, chain 0 in the west half and chain 1 in the east half,
+# both starting and ending at the north centre.
+set scan_chain_count 2
+set scan_strip_width 4.0
+set scan_exempt_patterns {*sync*.first_q*}
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 100                        ;# per net of the scan_en tree
