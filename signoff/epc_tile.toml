@@ -13,3 +13,37 @@ sdc = ["constraints/epc_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/epc_tile.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the cluster floorplan in "Camrose-EPC constraints"; not locked.
+
+[[timing.port]]
+name = ["bcast*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.701]
+
+[[timing.port]]
+name = ["result*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.901]
+
+[[timing.port]]
+name = ["instr*", "stall_in"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.881]
+
+[[timing.port]]
+name = ["rst_step_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.681]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
