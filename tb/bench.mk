@@ -1,0 +1,42 @@
+BUILD ?= build
+BENCH_BUILD := $(BUILD)/bench
+BENCH_PERIOD_NS := 1.111
+BENCH_FILES := $(shell sed -e '/^[[:space:]]*$$/d' tb/bench.f)
+BENCH_CASES := $(shell find tests/cases -name '*.hex' 2>/dev/null)
+
+# RUNS
+# One entry per run; a comma separates the plusargs of one run.
+BENCH_RUNS := test=workload test=dr1 test=reload test=bypass test=step_reset \
+	test=ring_reset test=ring test=random,seed=1 test=random,seed=2
+
+
+# CASES
+.PHONY: bench-cases bench-model
+bench-cases:
+	python3 model/gen_cases.py
+
+bench-model:
+	python3 model/test_model.py
+
+# VERILATOR BUILD
+$(BENCH_BUILD)/verilator/epc_tb: tb/bench.f $(BENCH_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module epc_tb \
+	  -Mdir $(@D) -o epc_tb -f tb/bench.f > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }
+
+# VERILATOR RUNS
+.PHONY: bench
+bench: $(BENCH_BUILD)/verilator/epc_tb $(BENCH_CASES)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(BENCH_BUILD)/verilator/$$(echo $$run | tr '=,' '_-').log; \
+	  start=$$(date +%s.%N); \
+	  $< $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf '%-24s %s %6.2f s  %s\n' "$$run" $$result $$seconds $$log; \
+	  [ $$result = PASS ] || grep -m 3 'BENCH FAIL' $$log; \
+	done; \
+	exit $$failed

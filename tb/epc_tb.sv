@@ -1,0 +1,1205 @@
+// Self-checking testbench of the cluster, driven and observed at its ports.
+module epc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_STEPS = 256;
+  localparam int MAX_EVENTS = 1024;
+  localparam int MAX_WORDS = 1024;
+  localparam int HISTORY = 4096;
+  localparam int RING_QUEUE = 64;
+  localparam int FIFO_WORDS = 8;
+
+  localparam logic [1:0] KIND_WRITE = 2'd0;
+  localparam logic [1:0] KIND_READ = 2'd1;
+  localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
+
+  localparam logic [15:0] ADDR_CTRL = 16'h0000;
+  localparam logic [15:0] ADDR_LENGTH = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS = 16'h0002;
+  localparam logic [15:0] ADDR_CYCLES = 16'h0003;
+  localparam logic [15:0] ADDR_SRAM = 16'h8000;
+
+  localparam logic [31:0] ERROR_BUSY = 32'd1;
+  localparam logic [31:0] ERROR_RUNNING = 32'd2;
+  localparam logic [31:0] ERROR_ADDRESS = 32'd3;
+  localparam logic [31:0] ERROR_AFTER_RESET = 32'd4;
+  localparam logic [31:0] ERROR_IN_RESET = 32'd5;
+
+  // PORTS
+  logic         step_clk;
+  logic         ring_clk;
+  logic         rst_step_n;
+  logic         rst_ring_n;
+  logic         ctl_run;
+  logic         ctl_hold;
+  logic         sts_running;
+  logic         sts_stalled;
+  logic         sts_cycle_done;
+  logic [3:0]   sts_overflow;
+  logic [127:0] ic_in_data;
+  logic [3:0]   ic_in_valid;
+  logic [127:0] ic_out_data;
+  logic [3:0]   ic_out_valid;
+  logic         ring_in_valid;
+  logic [1:0]   ring_in_kind;
+  logic [5:0]   ring_in_hop;
+  logic [15:0]  ring_in_addr;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [1:0]   ring_out_kind;
+  logic [5:0]   ring_out_hop;
+  logic [15:0]  ring_out_addr;
+  logic [31:0]  ring_out_data;
+  logic         scan_en;
+  logic [9:0]   scan_in;
+  logic [9:0]   scan_out;
+
+  epc_cluster dut (
+    .step_clk(step_clk),
+    .rst_step_n(rst_step_n),
+    .ctl_run(ctl_run),
+    .ctl_hold(ctl_hold),
+    .sts_running(sts_running),
+    .sts_stalled(sts_stalled),
+    .sts_cycle_done(sts_cycle_done),
+    .sts_overflow(sts_overflow),
+    .ic_in_data(ic_in_data),
+    .ic_in_valid(ic_in_valid),
+    .ic_out_data(ic_out_data),
+    .ic_out_valid(ic_out_valid),
+    .ring_clk(ring_clk),
+    .rst_ring_n(rst_ring_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_kind(ring_in_kind),
+    .ring_in_hop(ring_in_hop),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_kind(ring_out_kind),
+    .ring_out_hop(ring_out_hop),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // FAILURE REPORTING
+  string test_name;
+  string case_dir;
+  int errors = 0;
+  int unsigned edges = 0;                      // rising edges of step_clk
+  int unsigned ring_edges = 0;                 // rising edges of ring_clk
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (time %0t ps, step edge %0d, ring edge %0d)",
+             test_name, message, $time, edges, ring_edges);
+    $error("%s", message);
+  endfunction
+
+  task automatic finish_test();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish(0);
+  endtask
+
+  // CLOCKS
+  real period_ns;
+  real step_high_ns;
+  real step_low_ns;
+  real edge_time [HISTORY];
+
+  initial begin
+    step_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    step_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    step_low_ns = period_ns - step_high_ns;
+    forever begin
+      #(step_low_ns) step_clk = 1'b1;
+      #(step_high_ns) step_clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd offset, so its edges drift across the step clock.
+  initial begin
+    ring_clk = 1'b0;
+    #3.217;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge step_clk) begin
+    edges <= edges + 1;
+    edge_time[(edges + 1) % HISTORY] = $realtime;
+  end
+
+  always @(posedge ring_clk)
+    ring_edges <= ring_edges + 1;
+
+  // The bench drives a step-domain input just after a rising edge, so the next edge samples it.
+  task automatic step_sync(input int count);
+    repeat (count) @(posedge step_clk);
+    #0.1;
+  endtask
+
+  task automatic ring_sync(input int count);
+    repeat (count) @(posedge ring_clk);
+    #1.0;
+  endtask
+
+  // CASE DATA
+  logic [639:0] program_words [MAX_STEPS];
+  logic [255:0] events [MAX_EVENTS];
+  logic [31:0]  input_words [4 * MAX_WORDS];
+  logic [31:0]  meta [12];
+
+  int length_value;                            // LENGTH: index of the last step
+  int phase_cycles;
+  int event_count;
+  int input_count [4];
+  int ops_per_cycle;
+  int sram_mask;
+  int expected_cycles;
+  int first_position;
+  int position_count;
+
+  task automatic read_phase(input int phase);
+    string prefix;
+    prefix = $sformatf("%s/p%0d_", case_dir, phase);
+    for (int i = 0; i < 12; i++)
+      meta[i] = '0;
+    $readmemh({prefix, "meta.hex"}, meta);
+    $readmemh({prefix, "prog.hex"}, program_words);
+    $readmemh({prefix, "events.hex"}, events);
+    for (int lane = 0; lane < 4; lane++)
+      $readmemh({prefix, $sformatf("in%0d.hex", lane)}, input_words, lane * MAX_WORDS);
+    length_value = int'(meta[0]);
+    phase_cycles = int'(meta[1]);
+    event_count = int'(meta[2]);
+    for (int lane = 0; lane < 4; lane++)
+      input_count[lane] = int'(meta[3 + lane]);
+    ops_per_cycle = int'(meta[7]);
+    sram_mask = int'(meta[8]);
+    expected_cycles = int'(meta[9]);
+    first_position = int'(meta[10]);
+    position_count = int'(meta[11]);
+    if (phase_cycles == 0 || event_count == 0 || event_count > MAX_EVENTS || length_value > 255)
+      fail($sformatf("case file %smeta.hex is missing or out of range", prefix));
+    for (int lane = 0; lane < 4; lane++)
+      if (input_count[lane] > MAX_WORDS)
+        fail($sformatf("case %s lane %0d has more words than the bench holds", prefix, lane));
+  endtask
+
+  // STEP-DOMAIN MONITOR AND FEEDER
+  bit monitor_on = 0;                          // outputs are judged
+  bit check_on = 0;                            // outputs are compared with the events
+  bit expect_quiet = 0;                        // no output word may appear
+  bit feed_on = 0;
+  bit running_must_hold = 0;
+  bit stalled_must_be_low = 0;
+  int event_index;
+  int observed_position;
+  int consumed [4];                            // words popped by the steps seen at the outputs
+  int sent [4];
+  int junk_left [4];
+  bit starve [4];
+  bit refill_pending [4];
+  int unsigned refill_edge [4];
+  bit any_out [HISTORY];
+  bit stalled_seen [HISTORY];
+  bit have_word [4] = '{0, 0, 0, 0};
+  logic [31:0] last_word [4];
+  logic [3:0] overflow_allowed = '0;
+  int cycles_seen;
+  int unsigned done_edge [64];
+
+  bit trace_on;
+  initial trace_on = $test$plusargs("trace");
+
+  always @(negedge step_clk) begin
+    if (trace_on)
+      $display("edge %0d: running=%b stalled=%b done=%b overflow=%b out=%b in=%b hold=%b run=%b position=%0d",
+               edges, sts_running, sts_stalled, sts_cycle_done, sts_overflow, ic_out_valid, ic_in_valid,
+               ctl_hold, ctl_run, observed_position);
+    any_out[edges % HISTORY] = 1'b0;
+    stalled_seen[edges % HISTORY] = 1'b0;
+    if (monitor_on) begin
+      if ($isunknown({sts_running, sts_stalled, sts_cycle_done, sts_overflow, ic_out_valid}))
+        fail($sformatf("unknown control output: running=%b stalled=%b cycle_done=%b overflow=%b out_valid=%b",
+                       sts_running, sts_stalled, sts_cycle_done, sts_overflow, ic_out_valid));
+      any_out[edges % HISTORY] = |ic_out_valid;
+      stalled_seen[edges % HISTORY] = sts_stalled;
+
+      if ((sts_overflow & ~overflow_allowed) != 0)
+        fail($sformatf("sts_overflow=%b although no word was dropped", sts_overflow));
+      if (running_must_hold && sts_running !== 1'b1)
+        fail("sts_running fell while the cluster had to keep running");
+      if (stalled_must_be_low && sts_stalled !== 1'b0)
+        fail("sts_stalled rose in a window with no hold and every lane fed");
+
+      if (ic_out_valid != 0 || sts_cycle_done) begin
+        if (sts_running !== 1'b1)
+          fail($sformatf("output valid=%b cycle_done=%b while sts_running is low",
+                         ic_out_valid, sts_cycle_done));
+        if (expect_quiet)
+          fail($sformatf("output valid=%b cycle_done=%b where none may appear", ic_out_valid, sts_cycle_done));
+        else if (check_on)
+          compare_event();
+      end
+
+      // The reset table leaves ic_out_data open, so its hold is judged only between resets.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!rst_step_n)
+          have_word[lane] = 0;
+        else if (ic_out_valid[lane]) begin
+          have_word[lane] = 1;
+          last_word[lane] = ic_out_data[32 * lane +: 32];
+        end else if (have_word[lane] && ic_out_data[32 * lane +: 32] !== last_word[lane]) begin
+          fail($sformatf("ic_out_data lane %0d changed to %h with valid low (last word %h)",
+                         lane, ic_out_data[32 * lane +: 32], last_word[lane]));
+          last_word[lane] = ic_out_data[32 * lane +: 32];
+        end
+      end
+    end
+    drive_inputs();
+  end
+
+  task automatic compare_event();
+    logic [255:0] expected;
+    logic [3:0] mask;
+    if (event_index >= event_count) begin
+      fail($sformatf("output valid=%b cycle_done=%b after the last expected word",
+                     ic_out_valid, sts_cycle_done));
+      return;
+    end
+    expected = events[event_index];
+    mask = expected[163:160];
+    if (ic_out_valid !== mask || sts_cycle_done !== expected[164])
+      fail($sformatf("position %0d: valid=%b cycle_done=%b, expected valid=%b cycle_done=%b",
+                     expected[159:128], ic_out_valid, sts_cycle_done, mask, expected[164]));
+    for (int lane = 0; lane < 4; lane++)
+      if (mask[lane] && ic_out_data[32 * lane +: 32] !== expected[32 * lane +: 32])
+        fail($sformatf("position %0d lane %0d: word %h, expected %h",
+                       expected[159:128], lane, ic_out_data[32 * lane +: 32], expected[32 * lane +: 32]));
+    observed_position = int'(expected[159:128]);
+    for (int lane = 0; lane < 4; lane++)
+      consumed[lane] = int'(expected[168 + 16 * lane +: 16]);
+    if (expected[164]) begin
+      if (cycles_seen < 64)
+        done_edge[cycles_seen] = edges;
+      cycles_seen++;
+    end
+    event_index++;
+  endtask
+
+  // Words go out only while the FIFO surely has room: the steps seen at the outputs have popped theirs.
+  task automatic drive_inputs();
+    for (int lane = 0; lane < 4; lane++) begin
+      ic_in_valid[lane] = 1'b0;
+      ic_in_data[32 * lane +: 32] = $urandom;
+      if (junk_left[lane] > 0) begin
+        ic_in_valid[lane] = 1'b1;
+        ic_in_data[32 * lane +: 32] = 32'hdead_0000 | (lane << 8) | junk_left[lane];
+        junk_left[lane]--;
+      end else if (feed_on && !starve[lane] && sent[lane] < input_count[lane]
+                   && sent[lane] < consumed[lane] + FIFO_WORDS) begin
+        ic_in_valid[lane] = 1'b1;
+        ic_in_data[32 * lane +: 32] = input_words[lane * MAX_WORDS + sent[lane]];
+        sent[lane]++;
+        if (refill_pending[lane]) begin
+          refill_pending[lane] = 0;
+          refill_edge[lane] = edges + 1;
+        end
+      end
+    end
+  endtask
+
+  // RING MONITOR
+  bit ring_monitor_on = 0;
+  bit ring_quiet = 0;
+  logic [1:0]  rx_kind [RING_QUEUE];
+  logic [5:0]  rx_hop [RING_QUEUE];
+  logic [15:0] rx_addr [RING_QUEUE];
+  logic [31:0] rx_data [RING_QUEUE];
+  int unsigned rx_edge [RING_QUEUE];
+  int rx_head = 0;
+  int rx_tail = 0;
+
+  always @(negedge ring_clk) begin
+    if (ring_monitor_on) begin
+      if ($isunknown(ring_out_valid))
+        fail("ring_out_valid is unknown");
+      else if (ring_out_valid) begin
+        if (ring_quiet)
+          fail($sformatf("ring frame kind %0d addr %h left a node in ring reset", ring_out_kind, ring_out_addr));
+        if (rx_tail - rx_head >= RING_QUEUE)
+          fail("ring frames pile up unread");
+        else begin
+          rx_kind[rx_tail % RING_QUEUE] = ring_out_kind;
+          rx_hop[rx_tail % RING_QUEUE] = ring_out_hop;
+          rx_addr[rx_tail % RING_QUEUE] = ring_out_addr;
+          rx_data[rx_tail % RING_QUEUE] = ring_out_data;
+          rx_edge[rx_tail % RING_QUEUE] = ring_edges;
+          rx_tail++;
+        end
+      end
+    end
+  end
+
+  // RING DRIVER
+  task automatic ring_put(input logic [1:0] kind, input logic [5:0] hop, input logic [15:0] addr,
+                          input logic [31:0] data, output int unsigned sample_edge);
+    ring_sync(1);
+    ring_in_valid = 1'b1;
+    ring_in_kind = kind;
+    ring_in_hop = hop;
+    ring_in_addr = addr;
+    ring_in_data = data;
+    sample_edge = ring_edges + 1;
+  endtask
+
+  task automatic ring_idle();
+    ring_sync(1);
+    ring_in_valid = 1'b0;
+    ring_in_kind = 2'($urandom);
+    ring_in_hop = 6'($urandom);
+    ring_in_addr = 16'($urandom);
+    ring_in_data = $urandom;
+  endtask
+
+  task automatic ring_expect_empty(input string where);
+    if (rx_tail != rx_head) begin
+      fail($sformatf("%s: unexpected ring frame kind %0d hop %0d addr %h data %h at ring edge %0d", where,
+                     rx_kind[rx_head % RING_QUEUE], rx_hop[rx_head % RING_QUEUE],
+                     rx_addr[rx_head % RING_QUEUE], rx_data[rx_head % RING_QUEUE],
+                     rx_edge[rx_head % RING_QUEUE]));
+      rx_head = rx_tail;
+    end
+  endtask
+
+  task automatic ring_receive(input int limit, output bit got, output logic [1:0] kind, output logic [5:0] hop,
+                              output logic [15:0] addr, output logic [31:0] data,
+                              output int unsigned edge_seen);
+    int waited;
+    waited = 0;
+    got = 0;
+    while (rx_tail == rx_head && waited < limit) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (rx_tail != rx_head) begin
+      got = 1;
+      kind = rx_kind[rx_head % RING_QUEUE];
+      hop = rx_hop[rx_head % RING_QUEUE];
+      addr = rx_addr[rx_head % RING_QUEUE];
+      data = rx_data[rx_head % RING_QUEUE];
+      edge_seen = rx_edge[rx_head % RING_QUEUE];
+      rx_head++;
+    end
+  endtask
+
+  // One request with hop 0, and its answer.
+  task automatic ring_access(input logic [1:0] kind, input logic [15:0] addr, input logic [31:0] data,
+                             output logic [1:0] answer_kind, output logic [31:0] answer_data);
+    int unsigned sample_edge;
+    int unsigned edge_seen;
+    bit got;
+    logic [5:0] hop;
+    logic [15:0] answer_addr;
+    ring_expect_empty("before a ring access");
+    ring_put(kind, 6'd0, addr, data, sample_edge);
+    ring_idle();
+    ring_receive(200, got, answer_kind, hop, answer_addr, answer_data, edge_seen);
+    if (!got) begin
+      fail($sformatf("no answer to ring %s of %h", kind == KIND_WRITE ? "write" : "read", addr));
+      answer_kind = 2'bxx;
+      return;
+    end
+    if ((answer_kind != KIND_RESPONSE && answer_kind != KIND_ERROR) || hop != 0 || answer_addr != addr
+        || edge_seen <= sample_edge)
+      fail($sformatf("answer to ring access of %h: kind %0d hop %0d addr %h at ring edge %0d (request at %0d)",
+                     addr, answer_kind, hop, answer_addr, edge_seen, sample_edge));
+  endtask
+
+  task automatic ring_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] kind;
+    logic [31:0] answer;
+    ring_access(KIND_WRITE, addr, data, kind, answer);
+    if (kind !== KIND_RESPONSE || answer !== data)
+      fail($sformatf("ring write %h <= %h answered kind %0d data %h", addr, data, kind, answer));
+  endtask
+
+  task automatic ring_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] kind;
+    ring_access(KIND_READ, addr, 32'h0, kind, data);
+    if (kind !== KIND_RESPONSE)
+      fail($sformatf("ring read %h answered kind %0d data %h", addr, kind, data));
+  endtask
+
+  task automatic ring_read_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ring_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: ring read of %h gave %h, expected %h", what, addr, data, expected));
+  endtask
+
+  task automatic ring_expect_error(input logic [1:0] kind, input logic [15:0] addr, input logic [31:0] data,
+                                   input logic [31:0] code, input string what);
+    logic [1:0] answer_kind;
+    logic [31:0] answer;
+    ring_access(kind, addr, data, answer_kind, answer);
+    if (answer_kind !== KIND_ERROR || answer !== code)
+      fail($sformatf("%s: answered kind %0d data %h, expected error %0d", what, answer_kind, answer, code));
+  endtask
+
+  // PROGRAM LOADING
+  function automatic logic [15:0] sram_addr(input int sram, input int row, input int word);
+    return ADDR_SRAM + 16'(1024 * sram + 4 * row + word);
+  endfunction
+
+  task automatic load_program();
+    for (int sram = 0; sram < 5; sram++)
+      if (sram_mask[sram])
+        for (int row = 0; row <= length_value; row++)
+          for (int word = 0; word < 4; word++)
+            ring_write(sram_addr(sram, row, word), program_words[row][128 * sram + 32 * word +: 32]);
+    ring_write(ADDR_LENGTH, 32'(length_value));
+  endtask
+
+  task automatic read_back(input int mask, input int first_row, input int last_row);
+    for (int sram = 0; sram < 5; sram++)
+      if (mask[sram])
+        for (int row = first_row; row <= last_row; row++)
+          for (int word = 0; word < 4; word++)
+            ring_read_expect(sram_addr(sram, row, word), program_words[row][128 * sram + 32 * word +: 32],
+                             $sformatf("read-back of SRAM %0d row %0d word %0d", sram, row, word));
+  endtask
+
+  // RESET AND PHASES
+  task automatic idle_inputs();
+    ctl_run = 1'b0;
+    ctl_hold = 1'b0;
+    ic_in_valid = '0;
+    ic_in_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_kind = '0;
+    ring_in_hop = '0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  endtask
+
+  // Power-up reset of both domains; the first ring access may meet the step-reset flag.
+  task automatic reset_both();
+    logic [1:0] kind;
+    logic [31:0] data;
+    rst_step_n = 1'b0;
+    rst_ring_n = 1'b0;
+    idle_inputs();
+    ring_sync(4);
+    monitor_on = 1;
+    expect_quiet = 1;
+    ring_monitor_on = 1;
+    ring_expect_empty("in reset");
+    rst_step_n = 1'b1;
+    rst_ring_n = 1'b1;
+    ring_sync(4);
+    ring_access(KIND_READ, ADDR_CTRL, 32'h0, kind, data);
+    if (!(kind === KIND_RESPONSE && data === 32'h0) && !(kind === KIND_ERROR && data === ERROR_AFTER_RESET))
+      fail($sformatf("first access after power-up: kind %0d data %h", kind, data));
+    $display("first ring access after power-up: kind %0d data %0h", kind, data);
+    ring_read_expect(ADDR_CTRL, 32'h0, "CTRL after reset");
+    ring_read_expect(ADDR_LENGTH, 32'h0, "LENGTH after reset");
+    ring_read_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+    ring_read_expect(ADDR_CYCLES, 32'h0, "CYCLES after reset");
+  endtask
+
+  task automatic prepare_phase(input int phase);
+    read_phase(phase);
+    event_index = 0;
+    observed_position = first_position - 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      consumed[lane] = 0;
+      sent[lane] = 0;
+      starve[lane] = 0;
+      refill_pending[lane] = 0;
+    end
+    cycles_seen = 0;
+    expect_quiet = 0;
+    check_on = 1;
+    feed_on = 1;
+  endtask
+
+  task automatic start_run(input bit ring_last);
+    int waited;
+    if (ring_last) begin
+      step_sync(1);
+      ctl_run = 1'b1;
+      ring_write(ADDR_CTRL, 32'h1);
+    end else begin
+      ring_write(ADDR_CTRL, 32'h1);
+      step_sync(1);
+      ctl_run = 1'b1;
+    end
+    waited = 0;
+    while (sts_running !== 1'b1 && waited < 200) begin
+      step_sync(1);
+      waited++;
+    end
+    if (sts_running !== 1'b1)
+      fail("sts_running did not rise after the start");
+  endtask
+
+  task automatic wait_position(input int position);
+    int waited;
+    int last;
+    waited = 0;
+    last = observed_position;
+    while (observed_position < position && waited < 2000) begin
+      step_sync(1);
+      waited = observed_position == last ? waited + 1 : 0;
+      last = observed_position;
+    end
+    if (observed_position < position)
+      fail($sformatf("outputs stopped at position %0d while waiting for %0d", observed_position, position));
+  endtask
+
+  // The run request falls early in the last cycle, so exactly phase_cycles cycles run.
+  task automatic stop_after_phase(input bit by_ring);
+    int waited;
+    wait_position(first_position + (phase_cycles - 1) * (length_value + 1) + 1);
+    if (observed_position > first_position + phase_cycles * (length_value + 1) - 16)
+      fail($sformatf("bench: the stop comes late, at position %0d", observed_position));
+    if (by_ring) begin
+      hold_on();
+      ring_write(ADDR_CTRL, 32'h0);
+      hold_off();
+    end else begin
+      step_sync(1);
+      ctl_run = 1'b0;
+    end
+    waited = 0;
+    while ((event_index < event_count || sts_running !== 1'b0) && waited < 3000) begin
+      step_sync(1);
+      waited++;
+    end
+    if (event_index < event_count)
+      fail($sformatf("%0d of %0d output events seen when the run ended", event_index, event_count));
+    if (sts_running !== 1'b0)
+      fail("sts_running did not fall after the last cycle");
+    check_on = 0;
+    expect_quiet = 1;
+    step_sync(20);
+    if (cycles_seen != phase_cycles)
+      fail($sformatf("%0d cycle_done pulses, expected %0d", cycles_seen, phase_cycles));
+    for (int lane = 0; lane < 4; lane++)
+      if (sent[lane] != input_count[lane])
+        fail($sformatf("lane %0d: %0d of %0d input words sent", lane, sent[lane], input_count[lane]));
+    ring_read_expect(ADDR_CYCLES, 32'(expected_cycles), "CYCLES after the run");
+    ring_read_expect(ADDR_STATUS, {24'h0, overflow_allowed, 4'h0}, "STATUS after the run");
+  endtask
+
+  // HOLDS AND STALLS
+  int unsigned hold_edge;
+  int unsigned release_edge;
+
+  task automatic hold_on();
+    step_sync(1);
+    ctl_hold = 1'b1;
+    hold_edge = edges + 1;
+  endtask
+
+  task automatic hold_off();
+    step_sync(1);
+    ctl_hold = 1'b0;
+    release_edge = edges + 1;
+  endtask
+
+  task automatic hold_for(input int length);
+    step_sync(1);
+    ctl_hold = 1'b1;
+    hold_edge = edges + 1;
+    step_sync(length);
+    ctl_hold = 1'b0;
+    release_edge = edges + 1;
+  endtask
+
+  // With a word sent in every step, the output gap shows exactly which edges the gated registers missed.
+  task automatic check_hold_gap(input string what);
+    int unsigned frozen_first;
+    int unsigned frozen_last;
+    frozen_first = hold_edge + 3;
+    frozen_last = release_edge + 2;
+    while (edges < release_edge + 6)
+      step_sync(1);
+    if (!any_out[(hold_edge + 1) % HISTORY] || !any_out[(hold_edge + 2) % HISTORY])
+      fail($sformatf("%s: no output word after edges h+1 and h+2 (hold sampled at edge %0d)", what, hold_edge));
+    for (int unsigned e = frozen_first; e <= frozen_last; e++)
+      if (any_out[e % HISTORY])
+        fail($sformatf("%s: output word after edge %0d, inside the hold (h=%0d, r=%0d)",
+                       what, e, hold_edge, release_edge));
+    if (!any_out[(release_edge + 3) % HISTORY])
+      fail($sformatf("%s: no output word after edge r+3=%0d (h=%0d, r=%0d)",
+                     what, release_edge + 3, hold_edge, release_edge));
+    if (release_edge - hold_edge >= 6)
+      for (int unsigned e = hold_edge + 5; e <= release_edge; e++)
+        if (!stalled_seen[e % HISTORY])
+          fail($sformatf("%s: sts_stalled low after edge %0d during the hold", what, e));
+  endtask
+
+  // Stop feeding one lane until the cluster has sat frozen for a while.
+  task automatic starve_lane(input int lane);
+    int quiet;
+    int waited;
+    starve[lane] = 1;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 16 && waited < 400) begin
+      step_sync(1);
+      quiet = any_out[(edges - 1) % HISTORY] ? 0 : quiet + 1;
+      waited++;
+    end
+    if (quiet < 16)
+      fail($sformatf("the cluster kept running with lane %0d unfed", lane));
+    if (sts_stalled !== 1'b1)
+      fail($sformatf("sts_stalled is low during the empty-lane stall on lane %0d", lane));
+    if (sts_running !== 1'b1)
+      fail("sts_running is low during an empty-lane stall");
+  endtask
+
+  task automatic refill_lane(input int lane);
+    step_sync(1);
+    refill_pending[lane] = 1;
+    starve[lane] = 0;
+  endtask
+
+  task automatic check_refill(input int lane, input string what);
+    int unsigned arrival;
+    int unsigned resumed;
+    while (refill_pending[lane])
+      step_sync(1);
+    arrival = refill_edge[lane];
+    while (edges < arrival + 8)
+      step_sync(1);
+    resumed = 0;
+    for (int unsigned e = arrival + 1; e <= arrival + 5 && resumed == 0; e++)
+      if (any_out[e % HISTORY])
+        resumed = e;
+    if (resumed == 0)
+      fail($sformatf("%s: no output within five edges of the word sampled at edge %0d", what, arrival));
+    else
+      $display("%s: word on lane %0d sampled at edge %0d, first output after edge %0d",
+               what, lane, arrival, resumed);
+  endtask
+
+  task automatic inject_junk(input int lane, input int count);
+    step_sync(1);
+    junk_left[lane] = count;
+    while (junk_left[lane] > 0)
+      step_sync(1);
+  endtask
+
+  task automatic expect_overflow(input logic [3:0] flags, input string what);
+    step_sync(8);
+    if (sts_overflow !== flags)
+      fail($sformatf("%s: sts_overflow=%b, expected %b", what, sts_overflow, flags));
+  endtask
+
+  task automatic clear_overflow(input logic [3:0] flags);
+    ring_write(ADDR_STATUS, {24'h0, flags, 4'h0});
+    step_sync(4);
+    overflow_allowed = overflow_allowed & ~flags;
+    if ((sts_overflow & flags) != 0)
+      fail($sformatf("sts_overflow=%b after clearing %b", sts_overflow, flags));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int unsigned window_first;
+    int unsigned window_last;
+    int unsigned stall_first;
+    int unsigned stall_last;
+    int unsigned frozen_edge;
+    int unsigned resumed_edge;
+    int cycle_steps;
+    real ops_per_step;
+    frozen_edge = 0;
+    resumed_edge = 0;
+    prepare_phase(0);
+    load_program();
+    read_back('h1f, 0, 0);
+    read_back('h1f, length_value, length_value);
+    start_run(0);
+    cycle_steps = length_value + 1;
+
+    // running window: cycles 1 to 4 end to end
+    wait_position(first_position + cycle_steps);
+    stalled_must_be_low = 1;
+    wait_position(first_position + 5 * cycle_steps);
+    stalled_must_be_low = 0;
+    window_first = done_edge[0];
+    window_last = done_edge[4];
+    for (int unsigned e = window_first + 1; e <= window_last; e++)
+      if (!any_out[e % HISTORY])
+        fail($sformatf("workload: no output word after edge %0d inside the running window", e));
+    ops_per_step = real'(4 * ops_per_cycle) / real'(window_last - window_first);
+    $display("FIGURE ops_per_step %0.3f", ops_per_step);
+    $display("FIGURE run_start_ns %0.3f", edge_time[window_first % HISTORY]);
+    $display("FIGURE run_end_ns %0.3f", edge_time[window_last % HISTORY]);
+    if (window_last - window_first != 4 * cycle_steps)
+      fail($sformatf("workload: four cycles took %0d edges, expected %0d",
+                     window_last - window_first, 4 * cycle_steps));
+
+    // stalled window: a long hold in cycle 5
+    wait_position(first_position + 5 * cycle_steps + 5);
+    hold_for(300);
+    check_hold_gap("workload hold");
+    stall_first = hold_edge + 4;
+    stall_last = release_edge;
+    $display("FIGURE stall_start_ns %0.3f", edge_time[stall_first % HISTORY]);
+    $display("FIGURE stall_end_ns %0.3f", edge_time[stall_last % HISTORY]);
+    for (int unsigned e = hold_edge + 1; e <= release_edge && frozen_edge == 0; e++)
+      if (!any_out[e % HISTORY])
+        frozen_edge = e;
+    for (int unsigned e = release_edge + 1; e <= release_edge + 20 && resumed_edge == 0; e++)
+      if (any_out[e % HISTORY])
+        resumed_edge = e;
+    $display("FIGURE stall_latency_edges %0d", frozen_edge - hold_edge);
+    $display("FIGURE resume_latency_edges %0d", resumed_edge - release_edge);
+
+    // empty-lane stall in cycle 6
+    wait_position(first_position + 6 * cycle_steps + 2);
+    starve_lane(1);
+    step_sync(40);
+    refill_lane(1);
+    check_refill(1, "workload empty lane");
+
+    stop_after_phase(0);
+  endtask
+
+  task automatic test_dr1();
+    int cycle_steps;
+    prepare_phase(0);
+    feed_on = 0;
+    load_program();
+    read_back('h01, 0, length_value);
+
+    // eight words fill a stopped FIFO, the ninth is dropped
+    feed_on = 1;
+    while (sent[0] < FIFO_WORDS || sent[1] < FIFO_WORDS || sent[2] < FIFO_WORDS)
+      step_sync(1);
+    expect_overflow(4'b0000, "eight words in a stopped FIFO");
+    overflow_allowed = 4'b0001;
+    inject_junk(0, 1);
+    expect_overflow(4'b0001, "ninth word in a stopped FIFO");
+    ring_read_expect(ADDR_STATUS, 32'h10, "STATUS with lane 0 overflowed while stopped");
+    clear_overflow(4'b0001);
+    ring_read_expect(ADDR_STATUS, 32'h0, "STATUS after clearing the overflow");
+    ring_read_expect(ADDR_CTRL, 32'h0, "CTRL while stopped");
+    start_run(1);
+    cycle_steps = length_value + 1;
+
+    // holds of one, two and three edges
+    wait_position(first_position + 3);
+    hold_for(1);
+    check_hold_gap("hold of one edge");
+    hold_for(2);
+    check_hold_gap("hold of two edges");
+    hold_for(3);
+    check_hold_gap("hold of three edges");
+
+    // long hold: overflow of lane 3 and ring accesses while frozen
+    wait_position(first_position + cycle_steps + 7);
+    hold_on();
+    step_sync(12);
+    overflow_allowed = 4'b1000;
+    inject_junk(3, 12);
+    expect_overflow(4'b1000, "overflow during a hold");
+    ring_read_expect(ADDR_STATUS, 32'h83, "STATUS during a hold with lane 3 overflowed");
+    ring_read_expect(ADDR_CTRL, 32'h1, "CTRL during a hold");
+    ring_read_expect(ADDR_LENGTH, 32'(length_value), "LENGTH during a hold");
+    ring_expect_error(KIND_READ, sram_addr(1, 0, 0), 32'h0, ERROR_RUNNING, "SRAM read during a hold");
+    hold_off();
+    check_hold_gap("long hold");
+
+    // empty lane refilled during the stall
+    wait_position(first_position + 2 * cycle_steps + 3);
+    starve_lane(0);
+    refill_lane(0);
+    check_refill(0, "empty lane");
+
+    // hold and empty lane together: frozen until both clear
+    wait_position(first_position + 3 * cycle_steps + 3);
+    starve_lane(2);
+    hold_on();
+    step_sync(6);
+    refill_lane(2);
+    step_sync(30);
+    hold_off();
+    while (edges < release_edge + 6)
+      step_sync(1);
+    for (int unsigned e = hold_edge; e <= release_edge + 2; e++)
+      if (any_out[e % HISTORY])
+        fail($sformatf("hold with empty lane: output after edge %0d before the release took effect", e));
+    if (!any_out[(release_edge + 3) % HISTORY])
+      fail($sformatf("hold with empty lane: no output after edge r+3=%0d", release_edge + 3));
+
+    stop_after_phase(0);
+    clear_overflow(4'b1000);
+    ring_read_expect(ADDR_STATUS, 32'h0, "STATUS after clearing lane 3");
+  endtask
+
+  task automatic test_reload();
+    logic [639:0] first_words [MAX_STEPS];
+    logic [639:0] sram2_bits;
+    prepare_phase(0);
+    load_program();
+    read_back('h1f, 0, 0);
+    start_run(0);
+    stop_after_phase(1);
+    for (int row = 0; row < MAX_STEPS; row++)
+      first_words[row] = program_words[row];
+
+    prepare_phase(1);
+    if (sram_mask != 'h04)
+      fail("reload case must rewrite SRAM 2 alone");
+    load_program();
+    read_back('h04, 0, length_value);
+    read_back('h1b, length_value, length_value);
+    sram2_bits = '0;
+    sram2_bits[383:256] = '1;
+    for (int row = 0; row <= length_value; row++)
+      if (((first_words[row] ^ program_words[row]) & ~sram2_bits) != '0)
+        fail($sformatf("reload case changes row %0d outside SRAM 2", row));
+    start_run(0);
+    stop_after_phase(0);
+  endtask
+
+  task automatic test_directed();
+    prepare_phase(0);
+    load_program();
+    start_run(0);
+    stop_after_phase(0);
+  endtask
+
+  task automatic test_random();
+    prepare_phase(0);
+    load_program();
+    read_back('h1f, 0, 1);
+    start_run(1'($urandom_range(0, 1)));
+    stop_after_phase(0);
+  endtask
+
+  task automatic test_step_reset();
+    int unsigned sample_edge;
+    int unsigned edge_seen;
+    bit got;
+    logic [1:0] kind;
+    logic [5:0] hop;
+    logic [15:0] addr;
+    logic [31:0] data;
+    int waited;
+
+    prepare_phase(0);
+    load_program();
+    overflow_allowed = 4'b1000;
+    inject_junk(3, 9);
+    expect_overflow(4'b1000, "lane 3 overflowed before the step reset");
+    start_run(0);
+    wait_position(first_position + length_value + 8);
+
+    // step reset while a ring read is in flight
+    ring_expect_empty("before the step reset");
+    ring_put(KIND_READ, 6'd0, ADDR_CYCLES, 32'h0, sample_edge);
+    ring_idle();
+    #1.0;
+    rst_step_n = 1'b0;
+    check_on = 0;
+    feed_on = 0;
+    junk_left = '{1000, 1000, 1000, 1000};
+    step_sync(3);
+    expect_quiet = 1;
+    ring_receive(200, got, kind, hop, addr, data, edge_seen);
+    if (!got || kind !== KIND_ERROR || data !== ERROR_IN_RESET || addr !== ADDR_CYCLES)
+      fail($sformatf("access in flight at the step reset: got=%0d kind %0d addr %h data %h, expected error 5",
+                     got, kind, addr, data));
+    overflow_allowed = 4'b0000;
+    if (sts_running !== 1'b0 || sts_overflow !== 4'b0000 || ic_out_valid !== 4'b0000)
+      fail($sformatf("in step reset: running=%b overflow=%b out_valid=%b",
+                     sts_running, sts_overflow, ic_out_valid));
+    ring_expect_error(KIND_READ, ADDR_STATUS, 32'h0, ERROR_IN_RESET, "ring read during step reset");
+    ring_expect_error(KIND_WRITE, ADDR_CTRL, 32'h1, ERROR_IN_RESET, "ring write during step reset");
+
+    // the ring keeps forwarding during a step reset
+    ring_put(KIND_READ, 6'd4, 16'h1234, 32'h5678, sample_edge);
+    ring_idle();
+    ring_receive(4, got, kind, hop, addr, data, edge_seen);
+    if (!got || kind !== KIND_READ || hop !== 6'd3 || addr !== 16'h1234 || edge_seen != sample_edge + 1)
+      fail("a request for a later node was not forwarded during the step reset");
+
+    // release: words at the first two edges are dropped, the third edge keeps its word
+    prepare_phase(1);
+    check_on = 0;
+    expect_quiet = 1;
+    feed_on = 0;
+    step_sync(1);
+    rst_step_n = 1'b1;
+    junk_left = '{2, 2, 2, 2};
+    feed_on = 1;
+    fork
+      begin
+        ring_sync(1);
+        ring_expect_error(KIND_WRITE, ADDR_LENGTH, 32'h55, ERROR_AFTER_RESET,
+                          "first ring access after the step reset");
+      end
+      step_sync(30);
+    join
+    ring_read_expect(ADDR_LENGTH, 32'h0, "LENGTH after the refused write");
+    ring_read_expect(ADDR_CTRL, 32'h0, "CTRL after the step reset");
+    ring_read_expect(ADDR_CYCLES, 32'h0, "CYCLES after the step reset");
+    ring_read_expect(ADDR_STATUS, 32'h0, "STATUS after the step reset");
+
+    // ctl_run is still high: a cleared CTRL must keep the cluster stopped
+    waited = 0;
+    while (waited < 50) begin
+      if (sts_running !== 1'b0)
+        fail("the cluster started after the step reset without a new CTRL.RUN");
+      step_sync(1);
+      waited++;
+    end
+
+    // the SRAMs kept the program; rerun it from reset state
+    read_back('h1f, 0, 0);
+    expect_quiet = 0;
+    check_on = 1;
+    ring_write(ADDR_LENGTH, 32'(length_value));
+    start_run(0);
+    stop_after_phase(0);
+  endtask
+
+  task automatic test_ring_reset();
+    int unsigned sample_edge;
+    int unsigned edge_seen;
+    bit got;
+    logic [1:0] kind;
+    logic [5:0] hop;
+    logic [15:0] addr;
+    logic [31:0] data;
+
+    prepare_phase(0);
+    load_program();
+    start_run(0);
+    wait_position(first_position + length_value + 5);
+
+    // ring reset while a read is in flight and the cluster runs
+    running_must_hold = 1;
+    ring_expect_empty("before the ring reset");
+    ring_put(KIND_READ, 6'd0, ADDR_CYCLES, 32'h0, sample_edge);
+    ring_idle();
+    #2.0;
+    rst_ring_n = 1'b0;
+    @(posedge ring_clk);
+    ring_quiet = 1;
+    ring_put(KIND_READ, 6'd0, ADDR_CTRL, 32'h0, sample_edge);
+    ring_put(KIND_RESPONSE, 6'd2, 16'h00aa, 32'h1, sample_edge);
+    ring_idle();
+    ring_sync(3);
+
+    // release: frames at the first two edges are dropped, the third is handled
+    rst_ring_n = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_kind = KIND_RESPONSE;
+    ring_in_hop = 6'd3;
+    ring_in_addr = 16'h00bb;
+    ring_in_data = 32'h2;
+    ring_put(KIND_READ, 6'd5, 16'h00cc, 32'h3, sample_edge);
+    ring_put(KIND_READ, 6'd0, ADDR_CTRL, 32'h0, sample_edge);
+    ring_idle();
+    ring_sync(1);
+    ring_quiet = 0;
+    ring_receive(200, got, kind, hop, addr, data, edge_seen);
+    if (!got || kind !== KIND_RESPONSE || addr !== ADDR_CTRL || data !== 32'h1 || hop !== 6'd0)
+      fail($sformatf("first frame after the ring reset: got=%0d kind %0d hop %0d addr %h data %h",
+                     got, kind, hop, addr, data));
+    ring_sync(5);
+    ring_expect_empty("after the ring reset");
+    running_must_hold = 0;
+
+    ring_read_expect(ADDR_CTRL, 32'h1, "CTRL after the ring reset");
+    stop_after_phase(0);
+  endtask
+
+  task automatic test_ring();
+    int unsigned sample_edge;
+    int unsigned first_edge;
+    int unsigned edge_seen;
+    bit got;
+    logic [1:0] kind;
+    logic [5:0] hop;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [127:0] row_value;
+
+    prepare_phase(0);
+    feed_on = 0;
+
+    // unused addresses and read-only registers
+    ring_expect_error(KIND_READ, 16'h0004, 32'h0, ERROR_ADDRESS, "read of 0x0004");
+    ring_expect_error(KIND_READ, 16'h7fff, 32'h0, ERROR_ADDRESS, "read of 0x7fff");
+    ring_expect_error(KIND_WRITE, 16'h0100, 32'h1, ERROR_ADDRESS, "write of 0x0100");
+    ring_expect_error(KIND_READ, 16'h9400, 32'h0, ERROR_ADDRESS, "read of 0x9400");
+    ring_expect_error(KIND_WRITE, 16'hffff, 32'h1, ERROR_ADDRESS, "write of 0xffff");
+    ring_expect_error(KIND_WRITE, ADDR_CYCLES, 32'h7, ERROR_ADDRESS, "write of CYCLES");
+
+    // registers
+    ring_write(ADDR_LENGTH, 32'h0000_00a5);
+    ring_read_expect(ADDR_LENGTH, 32'h0000_00a5, "LENGTH read-back");
+    begin
+      logic [1:0] answer_kind;
+      logic [31:0] answer;
+      ring_access(KIND_WRITE, ADDR_CTRL, 32'hffff_fffe, answer_kind, answer);
+      if (answer_kind !== KIND_RESPONSE)
+        fail("write of CTRL with RUN clear was refused");
+    end
+    ring_read_expect(ADDR_CTRL, 32'h0, "CTRL bits other than RUN");
+    ring_write(ADDR_CTRL, 32'h1);
+    ring_read_expect(ADDR_CTRL, 32'h1, "CTRL.RUN with ctl_run low");
+    step_sync(20);
+    if (sts_running !== 1'b0)
+      fail("the cluster started with ctl_run low");
+    ring_write(ADDR_CTRL, 32'h0);
+
+    // forwarding: hop counts down, answers pass unchanged
+    ring_expect_empty("before forwarding");
+    ring_put(KIND_WRITE, 6'd1, 16'h1111, 32'ha1, first_edge);
+    ring_put(KIND_READ, 6'd63, 16'h2222, 32'ha2, sample_edge);
+    ring_put(KIND_RESPONSE, 6'd0, 16'h3333, 32'ha3, sample_edge);
+    ring_put(KIND_ERROR, 6'd9, 16'h4444, 32'h3, sample_edge);
+    ring_idle();
+    for (int i = 0; i < 4; i++) begin
+      ring_receive(8, got, kind, hop, addr, data, edge_seen);
+      if (!got || edge_seen != first_edge + 1 + i)
+        fail($sformatf("forwarded frame %0d missing or late (ring edge %0d)", i, edge_seen));
+      else case (i)
+        0: if (kind !== KIND_WRITE || hop !== 6'd0 || addr !== 16'h1111 || data !== 32'ha1)
+             fail("forwarded write with hop 1 is wrong");
+        1: if (kind !== KIND_READ || hop !== 6'd62 || addr !== 16'h2222 || data !== 32'ha2)
+             fail("forwarded read with hop 63 is wrong");
+        2: if (kind !== KIND_RESPONSE || hop !== 6'd0 || addr !== 16'h3333 || data !== 32'ha3)
+             fail("forwarded response is wrong");
+        default: if (kind !== KIND_ERROR || hop !== 6'd9 || addr !== 16'h4444 || data !== 32'h3)
+             fail("forwarded error is wrong");
+      endcase
+    end
+
+    // a request while one is served: error 1 in its own slot
+    ring_put(KIND_READ, 6'd0, ADDR_LENGTH, 32'h0, first_edge);
+    ring_put(KIND_READ, 6'd0, ADDR_STATUS, 32'h0, sample_edge);
+    ring_idle();
+    ring_receive(4, got, kind, hop, addr, data, edge_seen);
+    if (!got || kind !== KIND_ERROR || data !== ERROR_BUSY || addr !== ADDR_STATUS || hop !== 6'd0
+        || edge_seen != sample_edge + 1)
+      fail($sformatf("second request while busy: got=%0d kind %0d hop %0d addr %h data %h at %0d (sampled %0d)",
+                     got, kind, hop, addr, data, edge_seen, sample_edge));
+    ring_receive(200, got, kind, hop, addr, data, edge_seen);
+    if (!got || kind !== KIND_RESPONSE || addr !== ADDR_LENGTH || data !== 32'h0000_00a5)
+      fail("the first request was not served after the busy error");
+
+    // the answer waits for the first empty slot
+    ring_put(KIND_READ, 6'd0, ADDR_LENGTH, 32'h0, first_edge);
+    for (int i = 0; i < 30; i++)
+      ring_put(KIND_WRITE, 6'd2, 16'(16'h0200 + i), 32'(i), sample_edge);
+    ring_idle();
+    for (int i = 0; i < 31; i++) begin
+      ring_receive(8, got, kind, hop, addr, data, edge_seen);
+      if (!got)
+        fail("a frame of the forwarding burst is missing");
+      else if (i < 30 && (kind !== KIND_WRITE || hop !== 6'd1 || addr !== 16'(16'h0200 + i)
+                          || edge_seen != first_edge + 2 + i))
+        fail($sformatf("burst frame %0d: kind %0d hop %0d addr %h at ring edge %0d", i, kind, hop, addr, edge_seen));
+      else if (i == 30 && (kind !== KIND_RESPONSE || addr !== ADDR_LENGTH || edge_seen != first_edge + 32))
+        fail($sformatf("answer after the burst: kind %0d addr %h at ring edge %0d, expected edge %0d",
+                       kind, addr, edge_seen, first_edge + 32));
+    end
+    ring_expect_empty("after the burst");
+
+    // row buffer: words 0 to 2 wait for word 3, whichever row that names
+    row_value = {32'h4444_0003, 32'h3333_0002, 32'h2222_0001, 32'h1111_0000};
+    ring_write(sram_addr(4, 199, 0), row_value[31:0]);
+    ring_write(sram_addr(4, 199, 1), row_value[63:32]);
+    ring_write(sram_addr(4, 199, 2), row_value[95:64]);
+    ring_write(sram_addr(4, 200, 3), row_value[127:96]);
+    for (int word = 0; word < 4; word++)
+      ring_read_expect(sram_addr(4, 200, word), row_value[32 * word +: 32],
+                       $sformatf("row buffer written by word 3, word %0d", word));
+
+    // program and read-back
+    load_program();
+    read_back('h1f, 0, length_value);
+
+    // while running
+    feed_on = 1;
+    start_run(1);
+    hold_on();
+    ring_expect_error(KIND_WRITE, sram_addr(0, 0, 3), 32'hffff_ffff, ERROR_RUNNING, "SRAM write while running");
+    ring_expect_error(KIND_READ, sram_addr(3, 1, 2), 32'h0, ERROR_RUNNING, "SRAM read while running");
+    ring_expect_error(KIND_WRITE, ADDR_LENGTH, 32'h3, ERROR_RUNNING, "LENGTH write while running");
+    ring_read_expect(ADDR_LENGTH, 32'(length_value), "LENGTH read while running");
+    ring_read_expect(ADDR_CTRL, 32'h1, "CTRL while running");
+    ring_write(ADDR_CTRL, 32'h1);
+    begin
+      logic [31:0] status;
+      ring_read(ADDR_STATUS, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("STATUS.RUNNING clear while running (STATUS=%h)", status));
+    end
+    hold_off();
+    stop_after_phase(0);
+    read_back('h01, 0, 0);
+    for (int word = 0; word < 4; word++)
+      ring_read_expect(sram_addr(4, 200, word), row_value[32 * word +: 32], "row 200 after the run");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(2_000_000.0);
+    fail("watchdog: the test did not finish within 2 ms of simulated time");
+    finish_test();
+  end
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    case_dir = test_name == "random" ? $sformatf("tests/cases/random_%0d", seed) : {"tests/cases/", test_name};
+    junk_left = '{0, 0, 0, 0};
+    $display("test %s, cases in %s, step period %0.3f ns", test_name, case_dir, period_ns);
+    reset_both();
+
+    case (test_name)
+      "workload": test_workload();
+      "dr1": test_dr1();
+      "reload": test_reload();
+      "bypass": test_directed();
+      "step_reset": test_step_reset();
+      "ring_reset": test_ring_reset();
+      "ring": test_ring();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    ring_expect_empty("at the end");
+    finish_test();
+  end
+
+endmodule
