@@ -29,6 +29,8 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 # TOOLS
 include tools/flow.mk
+include tb/bench.mk
+include tools/poppy.mk
 
 # CONTENT STAMPS
 # Every stage depends on a hash of its inputs, which is rewritten only when
@@ -109,3 +111,21 @@ abstract-tile: $(BUILD)/epc_tile/abstract/epc_tile_ss.lib
 ci-tile: place-tile $(BUILD)/epc_tile/equiv/passed $(BUILD)/epc_tile/check/floorplan.rpt
 
 synth-cluster: $(BUILD)/epc_cluster/synth/epc_cluster.v
+
+# SIGN-OFF IN CI
+# The function checks of the cluster bench, the tile's flow through
+# placement with its equivalence and floorplan checks, and the early
+# sign-off of both levels. Each sign-off run has a folder of its own.
+SIGNOFF_CI := $(BUILD)/signoff-ci
+
+.PHONY: ci ci-function ci-early
+ci-function:
+	python3 model/test_model.py
+	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/cluster-function
+	signoff run signoff/epc_tile.toml --only lock,design --out $(SIGNOFF_CI)/tile-design
+
+ci-early: ci-tile synth-cluster
+	signoff run signoff/epc_tile.toml --early $(BUILD)/epc_tile/place/epc_tile.def --out $(SIGNOFF_CI)/tile-early
+	signoff run signoff/epc_cluster.toml --early $(BUILD)/epc_cluster/synth/epc_cluster.v --out $(SIGNOFF_CI)/cluster-early
+
+ci: ci-function ci-early
