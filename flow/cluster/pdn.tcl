@@ -1,0 +1,177 @@
+source flow/common/platform.tcl
+source flow/cluster/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(STAGE_IN)
+source flow/common/supply.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+set tile_master [[ord::get_db] findMaster epc_tile]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set m7_pitch [expr {double([[$tech findLayer M7] getPitch]) / $dbu}]
+
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and M5/M6 straps feed the top's own cells and stop at the tiles,
+# whose obstructions cover M1 to M6. M5 also crosses the SRAMs' M4 pins.
+# The M9 straps are the cluster's supply pins, where the bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [expr {[dict get $strap pitch] / 2}]
+}
+
+# BUMP ROWS AND COLUMNS
+# Straps sit every half bump pitch, VDD and VSS in turn, centred on the die.
+# A VDD bump sits where a VDD strap of M8 crosses one of M9, and so does a
+# VSS bump.
+set half_pitch [expr {$bump_pitch / 2}]
+set columns [expr {int(floor(($die_width - $half_pitch) / $half_pitch)) + 1}]
+set bump_rows [expr {int(floor(($die_height - $half_pitch) / $half_pitch)) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $half_pitch) / 2}]
+set first_y [expr {($die_height - ($bump_rows - 1) * $half_pitch) / 2}]
+
+foreach {layer strap first origin} [list M8 $strap_m8 $first_y $core_y0 M9 $strap_m9 $first_x $core_x0] {
+  set width [dict get $strap width]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$half_pitch - $width}] \
+    -pitch $bump_pitch -offset [expr {$first - $origin}] -starts_with POWER
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# M7 STRAPS
+# Each tile column gets the same M7 pairs, centred on the column, running
+# from the south band to the north band. The pairs cross the tiles' M6
+# straps, which are their supply pins, and keep the same M7 tracks free over
+# the tiles and over the channels between them. The strip gets pairs at the
+# same pitch.
+set m7_width [dict get $strap_m7 width]
+set m7_spacing [dict get $strap_m7 spacing]
+set pairs [dict get $strap_m7 per_tile]
+set m7_strap_pitch [expr {round($tile_width / $pairs / $m7_pitch) * $m7_pitch}]
+set pair_span [expr {($pairs - 1) * $m7_strap_pitch + 2 * $m7_width + $m7_spacing}]
+
+set column_x {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tile_master} {
+    lappend column_x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  }
+}
+set column_x [lsort -real -unique $column_x]
+foreach x $column_x {
+  set first [expr {$x + ($tile_width - $pair_span) / 2 + $m7_width / 2}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_strap_pitch \
+    -offset [expr {$first - $core_x0}] -number_of_straps $pairs -snap_to_grid
+}
+set pair_width [expr {2 * $m7_width + $m7_spacing}]
+set strip_pairs [expr {int(floor(([lindex $column_x 0] - $core_x0 - $m7_strap_pitch / 2 - $pair_width) / $m7_strap_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_strap_pitch \
+  -offset [expr {$m7_strap_pitch / 2}] -number_of_straps $strip_pairs -snap_to_grid
+
+# TILE GRID
+# The tiles' supply pins join only a grid of their own. It repeats the
+# column's M7 pairs over every tile, relative to the tile's outline, so all
+# 16 copies see the same grid.
+define_pdn_grid -macro -cells epc_tile -name tile -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid tile -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_strap_pitch \
+  -offset [expr {($tile_width - $pair_span) / 2 + $m7_width / 2}] -number_of_straps $pairs -snap_to_grid
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid tile -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+
+# SRAM GRID
+# The SRAMs have their supply on M4 rails across the macro, which the top's
+# M5 straps cross.
+define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# M7 SHARE OVER A TILE
+# Counts the M7 tracks over one tile that a strap covers or comes within a
+# spacing of, and holds the count to the plan's share. All tiles carry the
+# same grid.
+set tile_box {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tile_master} {
+    set tile_box [$inst getBBox]
+    break
+  }
+}
+set m7 [$tech findLayer M7]
+set spacing [$m7 getSpacing]
+set half_wire [expr {[$m7 getWidth] / 2}]
+set blocked {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      if {[$wire xMax] <= [$tile_box xMin] || [$wire xMin] >= [$tile_box xMax] ||
+          [$wire yMax] <= [$tile_box yMin] || [$wire yMin] >= [$tile_box yMax]} {
+        continue
+      }
+      lappend blocked [list [expr {[$wire xMin] - $spacing - $half_wire}] [expr {[$wire xMax] + $spacing + $half_wire}]]
+    }
+  }
+}
+set tracks 0
+set taken 0
+foreach x [[$block findTrackGrid $m7] getGridX] {
+  if {$x < [$tile_box xMin] || $x > [$tile_box xMax]} {
+    continue
+  }
+  incr tracks
+  foreach span $blocked {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+      incr taken
+      break
+    }
+  }
+}
+set share [expr {double($taken) / $tracks}]
+puts [format "M7 over a tile: %d of %d tracks taken by straps (%.1f%%)" $taken $tracks [expr {100 * $share}]]
+if {$share > $m7_track_share_max} {
+  error "the M7 straps take more than [expr {100 * $m7_track_share_max}]% of the tracks over a tile"
+}
+
+# FEED POINTS
+# One line for each bump: net, layer and centre in um.
+set bumps [open $::env(STAGE_OUT)/bumps.txt w]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $bump_rows} {incr row} {
+    if {($column + $row) % 2} {
+      continue
+    }
+    set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    puts $bumps [format "%s M9 %.3f %.3f" $net [expr {$first_x + $column * $half_pitch}] [expr {$first_y + $row * $half_pitch}]]
+  }
+}
+close $bumps
+
+write_db $::env(STAGE_OUT)/$::env(DESIGN).odb
+write_def $::env(STAGE_OUT)/$::env(DESIGN).def
