@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run that decided something. Slack figures are at SS with
+5% derates and the constraints' uncertainty. Placed figures use ideal clocks,
+so hold before the clock tree is shown only for reference.
+
+======== ========= ============= ========= ========= =========== ========== ===== ====================
+Run      Level     Stage reached WNS (ns)  TNS (ns)  Hold (ns)   Overflow   DRC   Area
+======== ========= ============= ========= ========= =========== ========== ===== ====================
+R1       tile      synthesis     n/a       n/a       n/a         n/a        n/a   7,821 cells (depth 48)
+R2       tile      placement     0.000     0.000     -0.007      n/a        n/a   1,725 um2, 66.2%
+======== ========= ============= ========= ========= =========== ========== ===== ====================
+
+Records
+-------
+
+.. toctree::
+
+   r01_tile_cell_count
+   r02_tile_placement
