@@ -69,10 +69,51 @@ $(eval $(call layout_stage,epc_tile,stitch,$(BUILD)/epc_tile/gpl/epc_tile.odb,ep
 $(eval $(call layout_stage,epc_tile,place,$(BUILD)/epc_tile/stitch/epc_tile.odb,epc_tile.odb))
 $(eval $(call layout_stage,epc_tile,report,$(BUILD)/epc_tile/place/epc_tile.odb,timing.rpt))
 $(eval $(call layout_stage,epc_tile,abstract,$(BUILD)/epc_tile/place/epc_tile.odb,epc_tile_ss.lib))
+$(eval $(call layout_stage,epc_tile,cts,$(BUILD)/epc_tile/place/epc_tile.odb,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,groute,$(BUILD)/epc_tile/cts/epc_tile.odb,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,route,$(BUILD)/epc_tile/groute/epc_tile.odb,epc_tile.odb))
+$(eval $(call layout_stage,epc_tile,final,$(BUILD)/epc_tile/route/epc_tile.odb,final.def))
+
+$(eval $(call layout_stage,epc_tile,views_slow,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_ss.lib))
+$(eval $(call layout_stage,epc_tile,views_fast,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_ff.lib))
+
+$(BUILD)/epc_tile/final/final.v: $(BUILD)/epc_tile/final/final.def
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts by KLayout.
+TILE_LAYOUT_FILES := $(shell echo 'source flow/common/platform.tcl; puts "$$layout_technology $$tech_lef $$cell_lefs $$cell_gds"' | tclsh)
+
+$(BUILD)/epc_tile/final/final.gds: $(BUILD)/epc_tile/final/final.def scripts/merge_gds.py flow/common/platform.tcl
+	python3 scripts/merge_gds.py $< $@ --top epc_tile --technology $(word 1,$(TILE_LAYOUT_FILES)) \
+	  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES))) $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)))
 
 $(BUILD)/epc_tile/place/epc_tile.v $(BUILD)/epc_tile/place/epc_tile.def: $(BUILD)/epc_tile/place/epc_tile.odb
 
 $(eval $(call synth_stage,epc_cluster))
+$(eval $(call layout_stage,epc_cluster,floorplan,$(BUILD)/epc_cluster/synth/epc_cluster.v,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,pdn,$(BUILD)/epc_cluster/floorplan/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,scan,$(BUILD)/epc_cluster/pdn/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,gpl,$(BUILD)/epc_cluster/scan/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,stitch,$(BUILD)/epc_cluster/gpl/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,place,$(BUILD)/epc_cluster/stitch/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,report,$(BUILD)/epc_cluster/place/epc_cluster.odb,timing.rpt))
+$(eval $(call layout_stage,epc_cluster,groute,$(BUILD)/epc_cluster/place/epc_cluster.odb,congestion.rpt))
+
+# The tile's abstract views are inputs of every cluster stage.
+$(addprefix $(BUILD)/epc_cluster/,$(addsuffix /inputs.sha,floorplan pdn scan gpl stitch place report groute)): \
+	$(BUILD)/epc_tile/abstract/epc_tile_ss.lib
+
+$(BUILD)/epc_cluster/place/epc_cluster.def: $(BUILD)/epc_cluster/place/epc_cluster.odb
+$(BUILD)/epc_cluster/groute/overflow.txt: $(BUILD)/epc_cluster/groute/congestion.rpt
+
+# PICTURES
+$(BUILD)/epc_cluster/place/epc_cluster.png: $(BUILD)/epc_cluster/place/epc_cluster.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(epc_cluster_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/layout_picture.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+$(BUILD)/epc_cluster/groute/congestion.png: $(BUILD)/epc_cluster/groute/congestion.rpt scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $< $@
 
 # EQUIVALENCE
 define equiv_stage
@@ -99,8 +140,22 @@ $(BUILD)/epc_tile/check/floorplan.rpt: $(BUILD)/epc_tile/check/inputs.sha
 	mv $@.log $@
 	cat $@
 
+$(BUILD)/epc_cluster/check/inputs.sha: $(BUILD)/epc_cluster/place/epc_cluster.def $(BUILD)/epc_cluster/synth/epc_cluster.v \
+		$(BUILD)/epc_cluster/groute/congestion.rpt scripts/check_cluster_floorplan.tcl flow/common/platform.tcl \
+		flow/cluster/settings.tcl FORCE
+	@$(STAMP)
+
+$(BUILD)/epc_cluster/check/floorplan.rpt: $(BUILD)/epc_cluster/check/inputs.sha
+	DESIGN=epc_cluster DEF=$(BUILD)/epc_cluster/place/epc_cluster.def \
+	  NETLIST=$(BUILD)/epc_cluster/synth/epc_cluster.v GUIDES=$(BUILD)/epc_cluster/groute/epc_cluster.guide \
+	  MACRO_LEFS="$(epc_cluster_MACRO_LEFS)" \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_cluster_floorplan.tcl > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	mv $@.log $@
+	cat $@
+
 # TARGETS
-.PHONY: synth-tile place-tile abstract-tile ci-tile synth-cluster
+.PHONY: synth-tile place-tile abstract-tile final-tile ci-tile synth-cluster place-cluster groute-cluster check-cluster
 
 synth-tile: $(BUILD)/epc_tile/synth/epc_tile.v
 
@@ -108,9 +163,18 @@ place-tile: $(BUILD)/epc_tile/report/timing.rpt
 
 abstract-tile: $(BUILD)/epc_tile/abstract/epc_tile_ss.lib
 
+final-tile: $(BUILD)/epc_tile/final/final.gds $(BUILD)/epc_tile/final/final.v \
+	$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib $(BUILD)/epc_tile/views_fast/epc_tile_ff.lib
+
 ci-tile: place-tile $(BUILD)/epc_tile/equiv/passed $(BUILD)/epc_tile/check/floorplan.rpt
 
 synth-cluster: $(BUILD)/epc_cluster/synth/epc_cluster.v
+
+place-cluster: $(BUILD)/epc_cluster/report/timing.rpt $(BUILD)/epc_cluster/place/epc_cluster.png
+
+groute-cluster: $(BUILD)/epc_cluster/groute/congestion.rpt $(BUILD)/epc_cluster/groute/congestion.png
+
+check-cluster: $(BUILD)/epc_cluster/check/floorplan.rpt
 
 # SIGN-OFF IN CI
 # The function checks of the cluster bench, the tile's flow through

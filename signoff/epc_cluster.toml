@@ -2,7 +2,7 @@ include = "signoff/epc_cluster.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/epc_cluster/synth/netlist.v"
+synth = "build/epc_cluster/synth/epc_cluster.v"
 def = "build/epc_cluster/final/final.def"
 gds = "build/epc_cluster/final/final.gds"
 
@@ -20,6 +20,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "epc_tile"
-lef = "build/epc_tile/views/epc_tile.lef"
+lef = "build/epc_tile/abstract/epc_tile.lef"
 gds = "build/epc_tile/final/final.gds"
-lib = { slow = "build/epc_tile/views/epc_tile_ss.lib", fast = "build/epc_tile/views/epc_tile_ff.lib" }
+lib = { slow = "build/epc_tile/abstract/epc_tile_ss.lib", fast = "build/epc_tile/abstract/epc_tile_ff.lib" }

@@ -2,7 +2,7 @@ include = "signoff/epc_tile.limits.toml"
 design = "designs/epc_tile.json"
 
 [files]
-synth = "build/epc_tile/synth/netlist.v"
+synth = "build/epc_tile/synth/epc_tile.v"
 def = "build/epc_tile/final/final.def"
 gds = "build/epc_tile/final/final.gds"
 

@@ -110,8 +110,10 @@ dict for {index inst} $tiles {
 # west column holds 0, 2 and 4 across the array height, mirrored so that
 # their pins face the channel. The east column holds 1 and 3, each centred
 # between its neighbours.
-set sram_top [expr {$array_y + $array_height - $sram_height}]
-set sram_step [expr {($sram_top - $array_y) / 4}]
+set sram_span [expr {max($array_height, 3 * $sram_height + 4 * $macro_halo)}]
+set sram_bottom [expr {$array_y + ($array_height - $sram_span) / 2}]
+set sram_top [expr {$sram_bottom + $sram_span - $sram_height}]
+set sram_step [expr {($sram_top - $sram_bottom) / 4}]
 dict for {index inst} $srams {
   set y [snap_down [expr {$sram_top - $index * $sram_step}] $sram_grid_y]
   if {$index % 2 == 0} {
@@ -144,16 +146,6 @@ foreach inst $placed {
 # Rows stop one halo short of each macro, and rows too narrow for a tap go.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
-
-# CHANNEL BLOCKAGES
-# Partial blockages over the three horizontal channels keep logic out and
-# leave room for the repeaters of the broadcast bus and the clock buffers.
-for {set row 1} {$row < 4} {incr row} {
-  set y_low [expr {$array_y + (4 - $row) * $pitch_y - ($pitch_y - $tile_height)}]
-  set y_high [expr {$y_low + $pitch_y - $tile_height}]
-  create_blockage -region [list $array_x $y_low [expr {$array_x + $array_width}] $y_high] \
-    -max_density $channel_max_density
-}
 
 # PINS
 # Places a list of pins in order along one edge, spread evenly over a span

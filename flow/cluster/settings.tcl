@@ -27,7 +27,8 @@ set io_column_min [expr {$row_min_width + $macro_halo}]
 set sram_channel_min [expr {$row_min_width + 2 * $macro_halo}]
 
 # The horizontal channels between tile rows carry the east-west nets of the
-# top. Placement there is held to repeaters and clock buffers.
+# top. A partial blockage there pushed the channels' taps out of legal
+# places, so the fill of each channel is measured against this limit instead.
 set channel_max_density 30
 
 # PINS
@@ -68,3 +69,30 @@ set cut_pitch_m8_m9 0.114
 # The platform gives M8 and M9 no resistance, which stops the grid
 # analysis. These are the extraction rules' values, in the units of setRC.
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+
+# SCAN
+# The top's own flops form chain 8 (step_clk) and chain 9 (ring_clk), each
+# from the clock that reaches its flops, so no chain crosses clocks. The
+# first stages of the ring handshake synchronizers stay plain flops, so no
+# scan multiplexer sits in front of a metastable stage. The reset
+# synchronizers clear asynchronously and have no scan twin.
+set scan_chain_clocks {8 step_clk 9 ring_clk}
+set scan_strip_width 10.0
+set scan_exempt_patterns {
+  u_ring_node.u_request_sync.first_q*
+  u_ring_node.u_ack_sync.first_q*
+  u_step_rst_sync.*
+  u_ring_rst_sync.*
+  u_step_rst_ring_sync.*
+  u_ring_rst_step_sync.*
+}
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 100                        ;# per net of the scan_en tree
+
+# PLACEMENT
+# M1 carries the rails and cell pins, so signals start on M2. M7 runs north
+# to south only, which is its preferred direction in the kit.
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7

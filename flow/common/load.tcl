@@ -13,9 +13,26 @@ proc read_constraints {sdc} {
 # CHECKPOINT
 proc load_checkpoint {checkpoint} {
   read_db $checkpoint
-  foreach lib $::liberty_ss {
+  foreach lib [concat $::liberty_ss $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
+  read_constraints $::env(DESIGN_SDC)
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+}
+
+# CHECKPOINT AT TWO CORNERS
+# From the clock tree on, the design is repaired at the slow and the fast
+# corner together, so each corner gets its own libraries.
+proc load_checkpoint_corners {checkpoint slow_libraries fast_libraries} {
+  define_corners slow fast
+  foreach lib $slow_libraries {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libraries {
+    read_liberty -corner fast $lib
+  }
+  read_db $checkpoint
   read_constraints $::env(DESIGN_SDC)
   source $::rc_script
   set_dont_use $::dont_use_cells

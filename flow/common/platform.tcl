@@ -7,6 +7,11 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layout_technology $platform_dir/KLayout/asap7.lyt
+
 set sram_lef $platform_dir/lef/fakeram_256x128.lef
 set sram_lib $lib_dir/fakeram_256x128.lib
 
@@ -62,7 +67,14 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each flavour has its own fillers, because a gap between two SLVT cells must
+# keep their implant.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # SCAN CELLS
 # ASAP7 has SDFH only with QN, like the DFFHQN that synthesis maps to, so the

@@ -88,6 +88,44 @@ proc order_chain {flops centre_x strip_width} {
   return $order
 }
 
+# Threads one chain from scan_in[chain] through SI and QN of each flop in
+# order to scan_out[chain].
+proc thread_chain {block chain order} {
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      $output connect $previous
+    }
+  }
+
+  # The RTL ties the scan output low. Its tie cell goes once nothing else uses it.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$out_port getNet]
+  $out_port disconnect
+  $out_port connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+}
+
 proc stitch_scan_chains {scan_masters chain_count strip_width} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -121,39 +159,7 @@ proc stitch_scan_chains {scan_masters chain_count strip_width} {
     set members [lmap flop [lrange $flops $first $last] {lindex $flop 0}]
     set order [order_chain $members $centre_x $strip]
 
-    set previous [port_net $block "scan_in\[$chain\]"]
-    foreach flop $order {
-      [$flop findITerm SI] connect $previous
-      set output [$flop findITerm QN]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$flop getName]_scan"]
-        $output connect $previous
-      }
-    }
-
-    # The RTL ties the scan output low. Its tie cell goes once nothing else uses it.
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$out_port getNet]
-    $out_port disconnect
-    $out_port connect $previous
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-      set loads 0
-      set drivers {}
-      foreach iterm [$tied getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend drivers [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach driver $drivers {
-          odb::dbInst_destroy $driver
-        }
-        odb::dbNet_destroy $tied
-      }
-    }
+    thread_chain $block $chain $order
     puts "scan chain $chain: [llength $order] flops"
   }
 }

@@ -36,3 +36,24 @@ set scan_strip_width 4.0
 set scan_exempt_patterns {*sync*.first_q*}
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 100                        ;# per net of the scan_en tree
+
+# CLOCK TREE
+# The skew bound keeps every register, the port registers among them, within
+# the specification's 30 ps of the mean clock arrival. The slew aim at the
+# slow corner leaves the 60 ps limit at the typical corner well clear.
+set root_gate_name u_root_gate.u_icg
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_slew 50
+set clock_max_skew 30
+set clock_cluster_size 24
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 5
+
+# ROUTING
+# Signals and clocks route on M2 to M6, below the top's M7. A quarter of each
+# layer is held back in global routing for the detailed router's detours.
+set routing_adjustment 0.25
+set router_threads 8
