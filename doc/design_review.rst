@@ -34,7 +34,7 @@ Findings
      - A flop runs free when it feeds ``stall_q`` or must record an event
        while the cluster is stalled or stopped. The list now names the pin
        registers, the step side of the ring node and the overflow flags.
-     - open
+     - Bench run ``test=dr1`` (holds of 1 to many edges, a lane refilled during a stall, ring reads during a hold, overflow during a hold)
    * - DR-2
      - A ring write to an SRAM opened the top's root gate for one edge. The
        staging registers, step counter, pops and output registers advanced
@@ -46,7 +46,7 @@ Findings
        alone, and only the addressed SRAM is enabled. A stop takes effect at
        a cycle end, and a start loads no-ops and reads step 0 afresh. The
        testbench uses the project's model of the SRAM.
-     - open
+     - Bench run ``test=reload``
    * - DR-3
      - A drain and start handshake at each emulated cycle cost 11 to 12
        empty steps. At 256 steps that gives 13.8 G operations/s against the
@@ -54,14 +54,14 @@ Findings
      - moderate
      - Emulated cycles run back to back while the run conditions hold, and
        completion is reported per cycle. The pipeline drains only at a stop.
-     - open
+     - Bench run ``test=workload`` (``FIGURE ops_per_step 16.000``)
    * - DR-4
      - Tile 5 sends its result to output lane 1 (destination 65) and then
        reads source 65, which is tile 1's result. A seven-bit bypass match
        hits and returns tile 5's own sum.
      - moderate
      - Only stack codes take part in the bypass match.
-     - open
+     - Bench run ``test=bypass``
    * - DR-5
      - A ring reset alone after an odd number of accesses returned the
        request toggle to 0, and the running step side saw an access that was
@@ -71,7 +71,7 @@ Findings
      - Each reset is also synchronized into the other domain. Both halves of
        the handshake are reset while either reset is active. A sticky flag
        makes the ring node refuse the first access after a step reset.
-     - open
+     - Bench runs ``test=step_reset`` and ``test=ring_reset``
    * - DR-6
      - In scan shift, ``scan_en`` opened the SRAM gate while the SRAMs'
        enable, write and address came from shifting flops, and the program
@@ -87,7 +87,7 @@ Findings
      - Channels of 12 um and routing bands of about 15 um on the north and
        south edges. Instruction words run in the bands and then in the
        vertical channels. The outline becomes about 380 x 350 um (1.09:1).
-     - open
+     - Run R3: the global route has no overflow with 1,192 nets through column 0
    * - DR-8
      - The tile's stall flop, clocked ahead of the root gate, saw its clock
        about 175 ps before the tile's other registers. The skew rule for port
@@ -104,7 +104,7 @@ Findings
      - moderate
      - M7 straps cross the tile's M6 straps and take at most 10% of the M7
        tracks over a tile.
-     - open
+     - Run R3: the straps take 8.7% of the M7 tracks over a tile, and the route has no overflow
    * - DR-10
      - ``sts_*`` seemed to miss its 610 ps budget once the full insertion
        delay (about 390 ps at SS, estimate) was added to the launch.

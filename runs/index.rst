@@ -10,6 +10,7 @@ Run      Level     Stage reached WNS (ns)  TNS (ns)  Hold (ns)   Overflow   DRC 
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 R1       tile      synthesis     n/a       n/a       n/a         n/a        n/a   7,821 cells (depth 48)
 R2       tile      placement     0.000     0.000     -0.007      n/a        n/a   1,725 um2, 66.2%
+R3       cluster   global route  0.000     0.000     -0.004      0          n/a   331.4 x 282.2 um
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -19,3 +20,4 @@ Records
 
    r01_tile_cell_count
    r02_tile_placement
+   r03_cluster_groute
