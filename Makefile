@@ -20,9 +20,9 @@ epc_cluster_RTL := $(epc_tile_RTL) $(sort $(wildcard rtl/top/*.sv))
 epc_cluster_SDC := constraints/epc_cluster.func.sdc
 epc_cluster_FLOW := cluster
 epc_cluster_BLACKBOXES := epc_tile
-epc_cluster_MACRO_LIBS := $(wildcard $(BUILD)/epc_tile/abstract/epc_tile_ss.lib) \
+epc_cluster_MACRO_LIBS := $(BUILD)/epc_tile/abstract/epc_tile_ss.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-epc_cluster_MACRO_LEFS := $(wildcard $(BUILD)/epc_tile/abstract/epc_tile.lef) \
+epc_cluster_MACRO_LEFS := $(BUILD)/epc_tile/abstract/epc_tile.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
@@ -69,6 +69,7 @@ $(eval $(call layout_stage,epc_tile,stitch,$(BUILD)/epc_tile/gpl/epc_tile.odb,ep
 $(eval $(call layout_stage,epc_tile,place,$(BUILD)/epc_tile/stitch/epc_tile.odb,epc_tile.odb))
 $(eval $(call layout_stage,epc_tile,report,$(BUILD)/epc_tile/place/epc_tile.odb,timing.rpt))
 $(eval $(call layout_stage,epc_tile,abstract,$(BUILD)/epc_tile/place/epc_tile.odb,epc_tile_ss.lib))
+$(BUILD)/epc_tile/abstract/epc_tile.lef: $(BUILD)/epc_tile/abstract/epc_tile_ss.lib
 $(eval $(call layout_stage,epc_tile,cts,$(BUILD)/epc_tile/place/epc_tile.odb,epc_tile.odb))
 $(eval $(call layout_stage,epc_tile,groute,$(BUILD)/epc_tile/cts/epc_tile.odb,epc_tile.odb))
 $(eval $(call layout_stage,epc_tile,route,$(BUILD)/epc_tile/groute/epc_tile.odb,epc_tile.odb))
@@ -177,9 +178,9 @@ groute-cluster: $(BUILD)/epc_cluster/groute/congestion.rpt $(BUILD)/epc_cluster/
 check-cluster: $(BUILD)/epc_cluster/check/floorplan.rpt
 
 # SIGN-OFF IN CI
-# The function checks of the cluster bench, the tile's flow through
-# placement with its equivalence and floorplan checks, and the early
-# sign-off of both levels. Each sign-off run has a folder of its own.
+# The function checks of the cluster bench, the flow of both levels through
+# placement with the tile's equivalence check and the floorplan checks, and
+# the early sign-off of both levels on their placed designs. Each sign-off run has a folder of its own.
 SIGNOFF_CI := $(BUILD)/signoff-ci
 
 .PHONY: ci ci-function ci-early
@@ -188,8 +189,8 @@ ci-function:
 	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/cluster-function
 	signoff run signoff/epc_tile.toml --only lock,design --out $(SIGNOFF_CI)/tile-design
 
-ci-early: ci-tile synth-cluster
+ci-early: ci-tile check-cluster
 	signoff run signoff/epc_tile.toml --early $(BUILD)/epc_tile/place/epc_tile.def --out $(SIGNOFF_CI)/tile-early
-	signoff run signoff/epc_cluster.toml --early $(BUILD)/epc_cluster/synth/epc_cluster.v --out $(SIGNOFF_CI)/cluster-early
+	signoff run signoff/epc_cluster.toml --early $(BUILD)/epc_cluster/place/epc_cluster.def --out $(SIGNOFF_CI)/cluster-early
 
 ci: ci-function ci-early

@@ -1,6 +1,9 @@
 include = "signoff/epc_cluster.limits.toml"
 design = "design.json"
 
+[vars]
+tile = "build/epc_tile"
+
 [files]
 synth = "build/epc_cluster/synth/epc_cluster.v"
 def = "build/epc_cluster/final/final.def"
@@ -20,6 +23,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "epc_tile"
-lef = "build/epc_tile/abstract/epc_tile.lef"
-gds = "build/epc_tile/final/final.gds"
-lib = { slow = "build/epc_tile/abstract/epc_tile_ss.lib", fast = "build/epc_tile/abstract/epc_tile_ff.lib" }
+lef = "$tile/views_slow/epc_tile.lef"
+gds = "$tile/final/final.gds"
+lib = { slow = "$tile/views_slow/epc_tile_ss.lib", typical = "$tile/views_typical/epc_tile_tt.lib", fast = "$tile/views_fast/epc_tile_ff.lib" }
