@@ -82,6 +82,8 @@ set scan_strip_width 10.0
 set scan_exempt_patterns {
   u_ring_node.u_request_sync.first_q*
   u_ring_node.u_ack_sync.first_q*
+  u_ring_node.u_ring_ready_sync.first_q*
+  u_ring_node.u_step_ready_sync.first_q*
   u_step_rst_sync.*
   u_ring_rst_sync.*
   u_step_rst_ring_sync.*
@@ -96,3 +98,37 @@ set scan_enable_fanout 100                        ;# per net of the scan_en tree
 set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+# The H-tree to the tile clock pins is built by hand from these cells, one
+# size for each level, so every branch of a level is loaded alike. Each
+# node sits in the horizontal channel or band above its tile row, at this
+# distance north of the tiles' clock pins, which is half a channel.
+set clock_entry_buffer BUFx12_ASAP7_75t_L
+set htree_buffers {root BUFx12_ASAP7_75t_L rows BUFx12_ASAP7_75t_L row BUFx12_ASAP7_75t_L branch BUFx8_ASAP7_75t_L}
+set htree_node_offset 5.8
+
+# The tree builder makes the rest: the top's registers, its clock gates
+# and the ring clock. The top's tree is then delayed by a chain of these
+# buffers until its mean arrival matches that of the tiles' registers.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_tolerance 10.0                 ;# ps
+set clock_max_slew 50
+set clock_max_skew 30
+set clock_cluster_size 24
+set imem_clock_buffer BUFx8_ASAP7_75t_L
+set imem_tap_reach 60.0                         ;# um
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# A tenth of each layer is held back in global routing for the detailed
+# router's detours. A quarter overflowed at the tiles' north pin rows in the
+# channels. M8 and M9 carry only the supply.
+set routing_adjustment 0.10
+set route_bottom_layer M1
+set route_top_layer M7

@@ -110,8 +110,10 @@ module epc_cluster
   );
 
   // The SRAM gate takes no test enable and closes during scan shift, so
-  // shifting flops never reach the SRAM write and address pins.
-  assign imem_enable = (advance | sram_access) & ~scan_en;
+  // shifting flops never reach the SRAM write and address pins. It also
+  // stays closed during a step reset, because the first edges after shift
+  // still see the shifted state on those pins until the reset has acted.
+  assign imem_enable = (advance | sram_access) & ~scan_en & step_rst_n;
 
   epc_clock_gate u_imem_gate (
     .clk_in(step_clk),

@@ -251,7 +251,31 @@ module epc_ring_node
   logic sram_wait_q;                      // read data on the SRAM outputs
   logic request;
 
-  assign step_link_rst_n = step_rst_n & ring_rst_step_n;
+  // The step side leaves its reset only once the ring side's own view of
+  // both resets has been released, so a reset pulse shorter than a ring
+  // clock period cannot show the step side a request toggle that the ring
+  // side has not yet cleared.
+  logic step_reset_n;
+  logic ring_half_ready;
+  logic step_reset_ring_ready;
+
+  assign step_reset_n = step_rst_n & ring_rst_step_n;
+
+  epc_sync u_ring_ready_sync (
+    .clk(step_clk),
+    .rst_n(step_reset_n),
+    .async_in(ring_rst_n),
+    .sync_out(ring_half_ready)
+  );
+
+  epc_sync u_step_ready_sync (
+    .clk(step_clk),
+    .rst_n(step_reset_n),
+    .async_in(step_rst_ring_n),
+    .sync_out(step_reset_ring_ready)
+  );
+
+  assign step_link_rst_n = step_reset_n & ring_half_ready & step_reset_ring_ready;
 
   epc_sync u_request_sync (
     .clk(step_clk),
