@@ -57,6 +57,7 @@
       "+test=dr1",
       "+test=reload",
       "+test=bypass",
+      "+test=coverage",
       "+test=step_reset",
       "+test=ring_reset",
       "+test=ring",

@@ -47,6 +47,7 @@
       "+test=dr1",
       "+test=reload",
       "+test=bypass",
+      "+test=coverage",
       "+test=step_reset",
       "+test=ring_reset",
       "+test=ring",

@@ -7,7 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from epc_model import (DST_LANE, DST_NONE, LANES, LOGIC3, MULS, MULU, NOP, OP_NAMES,  # noqa: E402
+from epc_model import (DST_LANE, DST_NONE, LANES, LOGIC3, MASK32, MULS, MULU, NOP, OP_NAMES,  # noqa: E402
                        OP_READS, PRODUCTS, SRC_IMM, SRC_INPUT, SRC_TILE, STACK_DEPTH,
                        TILES, Cluster, Instr, Program, op)
 
@@ -141,7 +141,7 @@ def const(dst, value):
 
 
 def directed_program():
-    steps = 24
+    steps = 28
     rows = [[Instr() for _ in range(TILES)] for _ in range(steps)]
 
     def put(step, tile, instr):
@@ -200,14 +200,279 @@ def directed_program():
     put(7, 13, op("muls", 66, 82, 83))
     put(7, 14, op("neg", 67, 83))
 
-    # every step sends a word, and the last step sends on all four lanes
+    # all four lanes in one step
     for lane in range(LANES):
-        put(steps - 1, 8 + lane, op("add", DST_LANE + lane, SRC_TILE + 12 + lane, 96))
+        put(23, 8 + lane, op("add", DST_LANE + lane, SRC_TILE + 12 + lane, 96))
+
+    # add with carry in every tile, with c[0] set
+    for tile in range(TILES):
+        put(24 + tile // LANES, tile, op("addc", DST_LANE + tile % LANES, SRC_TILE + (tile + 5) % TILES,
+                                         SRC_INPUT + tile % LANES, SRC_IMM, imm=1 | tile << 1))
+
+    # every step sends a word
     for step in range(steps):
         taken = {i.dst for i in rows[step] if i.op != NOP}
         if not taken & {64, 65, 66, 67}:
             put(step, 15, op("add", 64, SRC_TILE + step % TILES, 99, imm=step))
     return Program(rows)
+
+
+# COVERAGE PROGRAM
+
+XOR3 = 0x96
+XNOR3 = 0x69
+PORTS = "abc"
+SIDE_BACKLOG = 4                     # side results that wait for the chain
+BUS_CODES = [SRC_TILE + t for t in range(TILES)] + [SRC_INPUT + j for j in range(LANES)]
+
+
+class CoverageTile:
+    """Schedule of one tile that reads every source through every operand port.
+
+    The results form one chain: each logic3 instruction takes the previous result
+    and two test operands, and every fourth step sends the chain on an output
+    lane. A side instruction between two chain steps combines three test operands
+    into a stack entry, which the chain reads in a later window. Since xor is
+    linear, a test operand reads only sources written before the current output
+    window, and no source twice in one window, so that one wrong operand cannot
+    be cancelled before the window's word leaves.
+    """
+
+    def __init__(self, tile, rng, depth):
+        self.tile = tile
+        self.group = tile // LANES
+        self.rng = rng
+        self.depth = depth
+        self.order = rng.sample(range(depth), depth)
+        self.needs = set()
+        for port in range(3):
+            self.needs |= {("stack", port, entry) for entry in range(depth)}
+            self.needs |= {("bus", port, code) for code in BUS_CODES}
+            self.needs |= {("imm", port, lane, table) for lane in range(4) for table in (XOR3, XNOR3)}
+            self.needs |= {(kind, port) for kind in ("bypass 1", "bypass 2", "priority",
+                                                     "after product", "product old", "product new")}
+        self.written = {}                  # entry -> step of its last write
+        self.chain = None                  # (entry, step) of the running result
+        self.chain_port = tile % 3
+        self.window_start = 0
+        self.window_codes = set()
+        self.product = None                # (entry, step, target kind) of a product in flight
+        self.previous_write = None
+        self.previous_side = False
+        self.written_twice = False
+        self.unread = {}                   # side entry -> the codes it combines
+        self.last_product = -8
+
+    def readable(self, entry):
+        return (entry in self.written and self.written[entry] < self.window_start
+                and not (self.chain and entry == self.chain[0])
+                and not (self.product and entry == self.product[0]))
+
+    def usable(self, code, side):
+        if code in self.window_codes:
+            return False
+        if code in self.unread:
+            return not side and not self.unread[code] & self.window_codes
+        return True
+
+    def next_entry(self):
+        candidates = [e for e in self.order if not (self.chain and e == self.chain[0])
+                      and not (self.product and e == self.product[0]) and e not in self.unread]
+        pending = {e: sum(("stack", p, e) in self.needs for p in range(3)) for e in candidates}
+        fresh = [e for e in candidates if e not in self.written]
+        if fresh:
+            return fresh[0]
+        return min(candidates, key=lambda e: (pending[e] > 0 and self.readable(e), self.written[e]))
+
+    def take(self, code):
+        self.window_codes.add(code)
+        self.window_codes |= self.unread.pop(code, set())
+
+    def pick_test(self, port, table, side, varying=False):
+        """A test source for one port: a needed stack entry, bus word or immediate lane."""
+        stack = [e for e in range(self.depth) if self.readable(e) and self.usable(e, side)]
+        waiting = [e for e in stack if e in self.unread]
+        needed = [e for e in stack if ("stack", port, e) in self.needs]
+        bus = [c for c in BUS_CODES if ("bus", port, c) in self.needs and self.usable(c, side)]
+        immediates = [(lane, t) for lane in range(4) for t in (XOR3, XNOR3)
+                      if ("imm", port, lane, t) in self.needs and not varying
+                      and self.usable((SRC_IMM + lane, port), side) and table in (None, t)]
+        if waiting and not side:
+            kind = "stack"
+        else:
+            weights = [len(needed), len(bus), 2 * len(immediates)]
+            kind = self.rng.choices(["stack", "bus", "imm"], weights)[0] if any(weights) else "spare"
+        if kind == "stack":
+            entry = min(waiting or needed, key=lambda e: (("stack", port, e) not in self.needs,
+                                                         self.written[e]))
+            self.needs.discard(("stack", port, entry))
+            self.take(entry)
+            return entry, table
+        if kind == "bus":
+            code = self.rng.choice(bus)
+            self.needs.discard(("bus", port, code))
+            self.take(code)
+            return code, table
+        if kind == "imm":
+            lane, table = self.rng.choice(immediates)
+            self.needs.discard(("imm", port, lane, table))
+            self.take((SRC_IMM + lane, port))
+            return SRC_IMM + lane, table
+        spare = stack + [c for c in BUS_CODES if self.usable(c, side)]
+        code = self.rng.choice(spare)
+        self.take(code)
+        return code, table
+
+    def forced_port(self, free, kind):
+        return next((p for p in free if (kind, p) in self.needs), self.rng.choice(free))
+
+    def open_reads(self):
+        """Bus and immediate reads still to do, which side instructions can take."""
+        return sum(1 for need in self.needs if need[0] in ("bus", "imm"))
+
+    def instruction(self, step, last_output):
+        if step > last_output:
+            return Instr()
+        output = step % LANES == self.group
+        after_product = self.product and self.product[1] == step - 1
+        product_new = self.product and self.product[1] == step - 2
+        products_wanted = any(need[0] in ("after product", "product old", "product new")
+                              for need in self.needs)
+        place_product = (not output and self.chain and not self.previous_side
+                         and step - self.last_product >= 8 and (step + 1) % LANES != self.group
+                         and step + 2 < last_output and products_wanted)
+        side = (not output and not place_product and self.chain and self.chain[1] >= step - 2
+                and not after_product and not product_new
+                and step + 16 < last_output and len(self.unread) < SIDE_BACKLOG and self.open_reads() > 0)
+        sources = {}
+        table = None
+        if self.chain:
+            self.window_codes.add(self.chain[0])
+
+        # products: the next step reads around one, the step after reads it
+        if place_product:
+            variant = "chain" if ("after product", self.chain_port) in self.needs else "entry"
+            targets = [e for e in range(self.depth) if self.readable(e)
+                       and self.usable(e, True) and e not in self.unread]
+            if not targets:
+                variant = "chain"
+            target = self.chain[0] if variant == "chain" else self.rng.choice(targets)
+            spare = [e for e in range(self.depth) if self.readable(e) and e != target
+                     and e not in self.unread]
+            sources[0], sources[1] = self.rng.sample(spare + BUS_CODES, 2)
+            self.product = (target, step, variant)
+            self.last_product = step
+            self.window_codes.add(target)
+            self.previous_write = None
+            self.previous_side = False
+            self.written[target] = step
+            return op("mulu" if step % 8 < 4 else "muls", target, sources[0], sources[1])
+
+        # chain operand
+        if self.chain and not side:
+            port = self.chain_port
+            entry, written = self.chain
+            distance = step - written
+            if after_product and self.product[2] == "chain":
+                self.needs.discard(("after product", port))
+            elif distance == 1 and self.written_twice:
+                self.needs.discard(("priority", port))
+            elif distance == 1:
+                self.needs.discard(("bypass 1", port))
+            elif distance == 2:
+                self.needs.discard(("bypass 2", port))
+            sources[port] = entry
+            self.chain_port = (self.chain_port + 1) % 3
+
+        # the chain starts from an input word, so that every cycle brings new values
+        if not self.chain:
+            code = SRC_INPUT + self.tile % LANES
+            sources[0] = code
+            self.needs.discard(("bus", 0, code))
+            self.take(code)
+
+        # reads forced by a product
+        free = [p for p in range(3) if p not in sources]
+        if after_product and self.product[2] == "entry":
+            port = self.forced_port(free, "product old")
+            sources[port] = self.product[0]
+            self.needs.discard(("product old", port))
+            free.remove(port)
+        if product_new:
+            port = self.forced_port(free, "product new")
+            sources[port] = self.product[0]
+            self.needs.discard(("product new", port))
+            free.remove(port)
+            self.product = None
+        # a side result must not be a constant
+        for port in free:
+            varying = side and port == free[-1] and all(c >= SRC_IMM for c in sources.values())
+            code, table = self.pick_test(port, table, side, varying)
+            sources[port] = code
+        table = table or self.rng.choice((XOR3, XNOR3))
+
+        if output:
+            dst = DST_LANE + self.tile % LANES
+            self.window_start = step + 1
+            self.window_codes = set()
+            self.written_twice = False
+            self.previous_write = None
+        elif side:
+            dst = self.next_entry()
+            self.unread[dst] = {code for code in sources.values()}
+            self.written[dst] = step
+            self.previous_write = dst
+            self.written_twice = False
+        else:
+            repeat = (self.chain and self.previous_write == self.chain[0]
+                      and step + 1 < last_output and ("priority", self.chain_port) in self.needs)
+            dst = self.chain[0] if repeat else self.next_entry()
+            self.written_twice = bool(repeat)
+            self.chain = (dst, step)
+            self.written[dst] = step
+            self.previous_write = dst
+        self.previous_side = side
+        return op("logic3", dst, sources[0], sources[1], sources[2], imm=table)
+
+
+def coverage_program(seed, steps):
+    """Every tile reads every stack entry, bus word and immediate lane through every port."""
+    rng = random.Random(seed)
+    tiles = [CoverageTile(t, rng, STACK_DEPTH) for t in range(TILES)]
+    rows = [[Instr() for _ in range(TILES)] for _ in range(steps)]
+    for tile in tiles:
+        last_output = max(s for s in range(steps) if s % LANES == tile.group)
+        for step in range(steps):
+            rows[step][tile.tile] = tile.instruction(step, last_output)
+    missing = {tile.tile: sorted(tile.needs, key=str) for tile in tiles if tile.needs}
+    if missing:
+        first = next(iter(missing))
+        raise SystemExit(f"coverage program of {steps} steps leaves {sum(map(len, missing.values()))} "
+                         f"reads undone, in tile {first}: {missing[first][:6]}")
+    return Program(rows)
+
+
+class RecordingCluster(Cluster):
+    """The model, keeping every operand value that a tile reads."""
+
+    def __init__(self):
+        super().__init__()
+        self.values = {}
+
+    def operand(self, tile, code, instr, step, popped):
+        value = super().operand(tile, code, instr, step, popped)
+        for name, source in instr.sources():
+            if source == code:
+                key = (tile, PORTS.index(name), code)
+                low, high = self.values.get(key, (MASK32, 0))
+                self.values[key] = (low & value, high | value)
+        return value
+
+
+def untoggled(cluster):
+    """Stack entries and bus words whose every bit was not read both as 0 and as 1."""
+    return sorted(key for key, (low, high) in cluster.values.items()
+                  if key[2] < SRC_IMM and (low != 0 or high != MASK32))
 
 
 # CASE FILES
@@ -266,14 +531,14 @@ def write_phase(folder, index, program, cluster, cycles, rng, srams=0x1F, stop=T
     return records
 
 
-def write_case(name, phases, seed):
+def write_case(name, phases, seed, cluster=None):
     """phases: list of (program, cycles, srams, reset_before)."""
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("p*_*.hex"):
         old.unlink()
     rng = random.Random(seed * 7919 + 1)
-    cluster = Cluster()
+    cluster = cluster or Cluster()
     records = []
     for index, (program, cycles, srams, reset_before) in enumerate(phases):
         if reset_before:
@@ -369,10 +634,12 @@ def main():
     directed = directed_program()
     write_case("bypass", [(directed, 2, 0x1F, False)], 13)
 
-    # step reset: the second phase reuses the SRAMs after the reset
+    # step reset: the second phase reuses the SRAMs after the reset, the third
+    # is cut by a short reset pulse
     rng = random.Random(14)
     resets = random_program(rng, 24, 0.3, lanes_0_and_1)
-    write_case("step_reset", [(resets, 4, 0x1F, False), (resets, 2, 0x00, True)], 14)
+    write_case("step_reset", [(resets, 4, 0x1F, False), (resets, 2, 0x00, True),
+                              (resets, 2, 0x00, False)], 14)
 
     rng = random.Random(15)
     ring = random_program(rng, 24, 0.3, one_lane)
@@ -385,6 +652,12 @@ def main():
         program = random_program(rng, steps, nop_rate, every_lane)
         randoms.append(program)
         write_case(f"random_{seed}", [(program, cycles, 0x1F, False)], seed)
+
+    # every tile reads every source through every port, each bit as 0 and as 1
+    reads = RecordingCluster()
+    write_case("coverage", [(coverage_program(21, 132), 32, 0x1F, False)], 21, reads)
+    if untoggled(reads):
+        raise SystemExit(f"coverage case leaves bits unread: {untoggled(reads)[:6]}")
 
     missing = coverage(randoms + [workload])
     if missing:

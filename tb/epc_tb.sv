@@ -5,8 +5,8 @@ module epc_tb;
   timeprecision 1ps;
 
   localparam int MAX_STEPS = 256;
-  localparam int MAX_EVENTS = 1024;
-  localparam int MAX_WORDS = 1024;
+  localparam int MAX_EVENTS = 8192;
+  localparam int MAX_WORDS = 2048;
   localparam int HISTORY = 4096;
   localparam int RING_QUEUE = 64;
   localparam int FIFO_WORDS = 8;
@@ -982,6 +982,28 @@ module epc_tb;
     ring_write(ADDR_LENGTH, 32'(length_value));
     start_run(0);
     stop_after_phase(0);
+
+    // a reset pulse shorter than a step, with output words in flight
+    prepare_phase(2);
+    start_run(0);
+    wait_position(first_position + 5);
+    step_sync(1);
+    rst_step_n = 1'b0;
+    #0.3;
+    rst_step_n = 1'b1;
+    step_sync(1);
+    have_word = '{0, 0, 0, 0};
+    check_on = 0;
+    expect_quiet = 1;
+    feed_on = 0;
+    for (int i = 0; i < 40; i++) begin
+      if (sts_running !== 1'b0)
+        fail($sformatf("sts_running is %b %0d edges after a short step reset", sts_running, i));
+      step_sync(1);
+    end
+    ring_expect_error(KIND_READ, ADDR_CTRL, 32'h0, ERROR_AFTER_RESET, "first ring access after a short step reset");
+    ring_read_expect(ADDR_CTRL, 32'h0, "CTRL after a short step reset");
+    ring_read_expect(ADDR_CYCLES, 32'h0, "CYCLES after a short step reset");
   endtask
 
   task automatic test_ring_reset();
@@ -1191,6 +1213,7 @@ module epc_tb;
       "dr1": test_dr1();
       "reload": test_reload();
       "bypass": test_directed();
+      "coverage": test_directed();
       "step_reset": test_step_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
