@@ -26,3 +26,9 @@ name = "epc_tile"
 lef = "$tile/views_slow/epc_tile.lef"
 gds = "$tile/final/final.gds"
 lib = { slow = "$tile/views_slow/epc_tile_ss.lib", typical = "$tile/views_typical/epc_tile_tt.lib", fast = "$tile/views_fast/epc_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the top's flops for scan flops and stitches chains 8 and 9"

@@ -24,6 +24,11 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 insert_buffer -net scan_en -buffer_cell $scan_enable_buffer -buffer_name scan_en_root -net_name scan_en_tree \
   -location [list [expr {double([$enable_box xMin]) / $dbu}] [expr {double([$enable_box yMin]) / $dbu - 2.0}]]
 
+# PORT BUFFERS
+# Every switching port meets a buffer next to its pin, so the tile's pins
+# present one known load and drive to the top.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # DESIGN RULES
 repair_design
 source flow/common/supply.tcl

@@ -24,7 +24,9 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 set supply_pin_layer M6
 
 # PLACEMENT
+# Port buffers are LVT, because the SLVT share is capped.
 set place_density 0.70
+set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M6
 set clock_layers M4-M6
 
@@ -49,11 +51,12 @@ set clock_max_skew 30
 set clock_cluster_size 24
 
 # TIMING REPAIR
+# Hold keeps 10 ps in hand, because flat timing at the top reads hold inside
+# a block a few ps worse than the block's own run.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 
 # ROUTING
 # Signals and clocks route on M2 to M6, below the top's M7. A quarter of each
 # layer is held back in global routing for the detailed router's detours.
 set routing_adjustment 0.25
-set router_threads 8
