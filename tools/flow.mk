@@ -21,7 +21,7 @@ endef
 # LAYOUT
 define layout_command
 @mkdir -p $(BUILD)/$(1)/$(2)
-DESIGN=$(1) DESIGN_SDC=$($(1)_SDC) STAGE_IN=$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) \
+DESIGN=$(1) DESIGN_SDC=$($(1)_SDC) STAGE_IN=$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) CLOCK_TREE_HOOK=tools/hooks/clock_tree_bounds.tcl \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
   /usr/bin/time -f %e -o $(BUILD)/$(1)/$(2)/runtime.txt \
   laypnr -no_init -no_splash -threads $(THREADS) -exit flow/$($(1)_FLOW)/$(2).tcl \
