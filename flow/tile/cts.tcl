@@ -26,11 +26,16 @@ $root_gate setPlacementStatus FIRM
 
 # CLOCK TREE
 # Clock wires are estimated as M5, the layer that carries the trunks. The skew
-# bound keeps the port registers near the mean arrival.
+# and slew bounds of the settings reach the tree builder through the flow's
+# clock tree hook, where the tool takes them.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+  source $::env(CLOCK_TREE_HOOK)
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+  -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
