@@ -20,17 +20,21 @@ epc_cluster_RTL := $(epc_tile_RTL) $(sort $(wildcard rtl/top/*.sv))
 epc_cluster_SDC := constraints/epc_cluster.func.sdc
 epc_cluster_FLOW := cluster
 epc_cluster_BLACKBOXES := epc_tile
-epc_cluster_MACRO_LIBS := $(BUILD)/epc_tile/abstract/epc_tile_ss.lib \
+epc_cluster_MACRO_LIBS := $(BUILD)/epc_tile/views_slow/epc_tile_ss.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-epc_cluster_MACRO_LEFS := $(BUILD)/epc_tile/abstract/epc_tile.lef \
+epc_cluster_MACRO_LIBS_FAST := $(BUILD)/epc_tile/views_fast/epc_tile_ff.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+epc_cluster_MACRO_LEFS := $(BUILD)/epc_tile/views_slow/epc_tile.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl))
 
 # TOOLS
 include tools/flow.mk
 include tb/bench.mk
 include tools/poppy.mk
+include tools/ownchecks.mk
+include scripts/checks.mk
 
 # CONTENT STAMPS
 # Every stage depends on a hash of its inputs, which is rewritten only when
@@ -77,6 +81,7 @@ $(eval $(call layout_stage,epc_tile,final,$(BUILD)/epc_tile/route/epc_tile.odb,f
 
 $(eval $(call layout_stage,epc_tile,views_slow,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_ss.lib))
 $(eval $(call layout_stage,epc_tile,views_fast,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_ff.lib))
+$(eval $(call layout_stage,epc_tile,views_typical,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_tt.lib))
 
 $(BUILD)/epc_tile/final/final.v: $(BUILD)/epc_tile/final/final.def
 
@@ -99,12 +104,39 @@ $(eval $(call layout_stage,epc_cluster,stitch,$(BUILD)/epc_cluster/gpl/epc_clust
 $(eval $(call layout_stage,epc_cluster,place,$(BUILD)/epc_cluster/stitch/epc_cluster.odb,epc_cluster.odb))
 $(eval $(call layout_stage,epc_cluster,report,$(BUILD)/epc_cluster/place/epc_cluster.odb,timing.rpt))
 $(eval $(call layout_stage,epc_cluster,groute,$(BUILD)/epc_cluster/place/epc_cluster.odb,congestion.rpt))
+$(eval $(call layout_stage,epc_cluster,cts,$(BUILD)/epc_cluster/place/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,global,$(BUILD)/epc_cluster/cts/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,route,$(BUILD)/epc_cluster/global/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,final,$(BUILD)/epc_cluster/route/epc_cluster.odb,final.def))
+$(eval $(call layout_stage,epc_cluster,spef,$(BUILD)/epc_cluster/route/epc_cluster.odb,epc_cluster.spef))
 
-# The tile's abstract views are inputs of every cluster stage.
-$(addprefix $(BUILD)/epc_cluster/,$(addsuffix /inputs.sha,floorplan pdn scan gpl stitch place report groute)): \
-	$(BUILD)/epc_tile/abstract/epc_tile_ss.lib
+# The tile's routed views are inputs of every cluster stage, and its fast
+# view of every stage from the clock tree on, which repair at both corners.
+CLUSTER_STAGES := floorplan pdn scan gpl stitch place report groute cts global route final spef
+CLUSTER_CORNER_STAGES := cts global route final spef
 
-$(BUILD)/epc_cluster/place/epc_cluster.def: $(BUILD)/epc_cluster/place/epc_cluster.odb
+$(addprefix $(BUILD)/epc_cluster/,$(addsuffix /inputs.sha,$(CLUSTER_STAGES))): \
+	$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib $(BUILD)/epc_tile/views_slow/epc_tile.lef
+$(addprefix $(BUILD)/epc_cluster/,$(addsuffix /inputs.sha,$(CLUSTER_CORNER_STAGES))): \
+	$(BUILD)/epc_tile/views_fast/epc_tile_ff.lib
+$(BUILD)/epc_cluster/cts/epc_cluster.odb $(BUILD)/epc_cluster/global/epc_cluster.odb \
+	$(BUILD)/epc_cluster/route/epc_cluster.odb $(BUILD)/epc_cluster/final/final.def \
+	$(BUILD)/epc_cluster/spef/epc_cluster.spef: \
+	export MACRO_LIBS_FAST := $(epc_cluster_MACRO_LIBS_FAST)
+
+$(BUILD)/epc_cluster/final/final.v: $(BUILD)/epc_cluster/final/final.def
+
+# The cluster's GDS takes the tile's drawn layout. The SRAMs have none in
+# the kit and stay empty cells, which sign-off reads as black boxes. The
+# reader looks for a relative LEF path from the DEF's folder.
+$(BUILD)/epc_cluster/final/final.gds: $(BUILD)/epc_cluster/final/final.def $(BUILD)/epc_tile/final/final.gds \
+		scripts/merge_gds.py flow/common/platform.tcl
+	python3 scripts/merge_gds.py $< $@ --top epc_cluster --technology $(word 1,$(TILE_LAYOUT_FILES)) \
+	  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES)) $(abspath $(epc_cluster_MACRO_LEFS))) \
+	  $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)) $(BUILD)/epc_tile/final/final.gds) \
+	  --black-box fakeram_256x128
+
+$(BUILD)/epc_cluster/place/epc_cluster.v $(BUILD)/epc_cluster/place/epc_cluster.def: $(BUILD)/epc_cluster/place/epc_cluster.odb
 $(BUILD)/epc_cluster/groute/overflow.txt: $(BUILD)/epc_cluster/groute/congestion.rpt
 
 # PICTURES
@@ -156,7 +188,8 @@ $(BUILD)/epc_cluster/check/floorplan.rpt: $(BUILD)/epc_cluster/check/inputs.sha
 	cat $@
 
 # TARGETS
-.PHONY: synth-tile place-tile abstract-tile final-tile ci-tile synth-cluster place-cluster groute-cluster check-cluster
+.PHONY: synth-tile place-tile abstract-tile final-tile ci-tile synth-cluster place-cluster groute-cluster check-cluster \
+	cts-cluster final-cluster
 
 synth-tile: $(BUILD)/epc_tile/synth/epc_tile.v
 
@@ -165,7 +198,8 @@ place-tile: $(BUILD)/epc_tile/report/timing.rpt
 abstract-tile: $(BUILD)/epc_tile/abstract/epc_tile_ss.lib
 
 final-tile: $(BUILD)/epc_tile/final/final.gds $(BUILD)/epc_tile/final/final.v \
-	$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib $(BUILD)/epc_tile/views_fast/epc_tile_ff.lib
+	$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib $(BUILD)/epc_tile/views_fast/epc_tile_ff.lib \
+	$(BUILD)/epc_tile/views_typical/epc_tile_tt.lib
 
 ci-tile: place-tile $(BUILD)/epc_tile/equiv/passed $(BUILD)/epc_tile/check/floorplan.rpt
 
@@ -176,6 +210,11 @@ place-cluster: $(BUILD)/epc_cluster/report/timing.rpt $(BUILD)/epc_cluster/place
 groute-cluster: $(BUILD)/epc_cluster/groute/congestion.rpt $(BUILD)/epc_cluster/groute/congestion.png
 
 check-cluster: $(BUILD)/epc_cluster/check/floorplan.rpt
+
+cts-cluster: $(BUILD)/epc_cluster/cts/epc_cluster.odb
+
+final-cluster: $(BUILD)/epc_cluster/final/final.gds $(BUILD)/epc_cluster/final/final.v \
+	$(BUILD)/epc_cluster/spef/epc_cluster.spef
 
 # SIGN-OFF IN CI
 # The function checks of the cluster bench, the flow of both levels through

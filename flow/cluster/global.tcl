@@ -1,0 +1,49 @@
+source flow/common/platform.tcl
+source flow/common/load.tcl
+source flow/cluster/settings.tcl
+set_thread_count $::env(THREADS)
+set out $::env(STAGE_OUT)
+set design $::env(DESIGN)
+
+set ::clock_tree_built 1
+load_checkpoint_corners $::env(STAGE_IN) [concat $liberty_ss $::env(MACRO_LIBS)] [concat $liberty_ff $::env(MACRO_LIBS_FAST)]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+
+# TIMING REPAIR ON ROUTES
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# SCAN INPUT HOLD
+# As at the clock tree, shift mode's hold on the scan inputs is added to
+# the functional constraints, so one repair serves both modes.
+set_input_delay {*}[at_mean_arrival step_clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[9]}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+source flow/common/supply.tcl
+
+# GLOBAL ROUTE AGAIN
+# The repair moved and added cells, so every net is routed again.
+global_route -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+
+# REPORTS
+set summary [open $out/summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%s setup_slack_ns %.3f" $corner [expr {[worst_slack -max -corner $corner] / 1000.0}]]
+  puts $summary [format "%s hold_slack_ns %.3f" $corner [expr {[worst_slack -min -corner $corner] / 1000.0}]]
+}
+puts $summary [format "setup_tns_ns %.3f" [expr {[total_negative_slack -max] / 1000.0}]]
+close $summary
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
+report_design_area
+
+# CHECKPOINT
+write_db $out/$design.odb

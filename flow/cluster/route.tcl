@@ -1,0 +1,49 @@
+source flow/common/platform.tcl
+source flow/common/load.tcl
+source flow/cluster/settings.tcl
+set_thread_count $::env(THREADS)
+set out $::env(STAGE_OUT)
+set design $::env(DESIGN)
+
+set ::clock_tree_built 1
+load_checkpoint_corners $::env(STAGE_IN) [concat $liberty_ss $::env(MACRO_LIBS)] [concat $liberty_ff $::env(MACRO_LIBS_FAST)]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FILLER CELLS
+# Every gap in the rows is filled before the detailed route, so the router
+# sees the fillers' rails and no cell is added next to a finished wire.
+filler_placement $fill_cells
+source flow/common/supply.tcl
+check_placement -verbose -report_file_name $out/check_placement.rpt
+
+# DETAILED ROUTE
+# Signals stay on M7 and below. M8 and M9 carry only the supply.
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+
+# ANTENNAS
+# The kit has no antenna rules, so this check can only come out clean; it
+# stays to catch a change of technology file.
+check_antennas -report_file $out/antenna.rpt
+
+# CHECKPOINT
+# The database is written ahead of the extraction, which drops the router's
+# patches.
+write_db $out/$design.odb
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_constraints $::env(DESIGN_SDC)
+set summary [open $out/summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%s setup_slack_ns %.3f" $corner [expr {[worst_slack -max -corner $corner] / 1000.0}]]
+  puts $summary [format "%s hold_slack_ns %.3f" $corner [expr {[worst_slack -min -corner $corner] / 1000.0}]]
+}
+puts $summary [format "setup_tns_ns %.3f" [expr {[total_negative_slack -max] / 1000.0}]]
+close $summary
+report_clock_skew -clock step_clk -include_internal_latency > $out/skew.rpt
+report_clock_latency -clock step_clk -include_internal_latency >> $out/skew.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+report_design_area
