@@ -32,3 +32,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the top's flops for scan flops and stitches chains 8 and 9"
+
+# CROSSINGS
+# The ring clock and the step clock are asynchronous. Each ring access
+# crosses as held data with a toggle request and a toggle acknowledge.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_toggle_q", "u_ring_node.ack_toggle_q"]
+reason = "request and acknowledge toggles of the ring handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write_q", "u_ring_node.req_addr_q", "u_ring_node.req_data_q"]
+reason = "request fields held steady from before the request toggle until the acknowledge returns; the step side reads them only after the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.rsp_error_q", "u_ring_node.rsp_data_q"]
+reason = "response held steady from before the acknowledge toggle; the ring side loads it into reply_* only after the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_step_n"]
+modes = ["func"]
+reason = "step reset pin, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+modes = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_rst_sync.second_q", "u_step_rst_ring_sync.second_q"]
+modes = ["func"]
+reason = "the ring domain's views of both resets, synchronized back into the step domain to hold the step half of the handshake in reset until the ring half has cleared"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only the scan flops' scan data pins, which scan_en (0 in func) deselects"
