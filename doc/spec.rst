@@ -36,23 +36,24 @@ Run, stop and start).
 Partitions
 ----------
 
-=============== ====== =========== =========== ====================================
-Partition       Copies Cells (est) Flops (est) Contents
-=============== ====== =========== =========== ====================================
-``epc_tile``    16     25,500      2,000       Data stack, broadcast select, operand
-                                               registers, execute units, result
-``epc_cluster`` 1      14,000      3,500       Fetch and staging, input FIFOs,
-                                               output registers, stall logic,
-                                               ring node
-=============== ====== =========== =========== ====================================
+=============== ====== =========== =========== ========== ====================================
+Partition       Copies Cells (est) Flops (est) Synthesis  Contents
+=============== ====== =========== =========== ========== ====================================
+``epc_tile``    16     25,500      2,000       8,438      Data stack, broadcast select, operand
+                                                          registers, execute units, result
+``epc_cluster`` 1      14,000      3,500       10,026     Fetch and staging, input FIFOs,
+                                                          output registers, stall logic,
+                                                          ring node
+=============== ====== =========== =========== ========== ====================================
 
-The cluster totals about 422,000 placed cells. A tile's flops are mostly its
-stack (48 entries of 32 bits, 1,536 flops), with about 450 more in the
-pipeline. The top's are mostly the two 640-bit staging registers (1,280) and
+The plan totals about 422,000 placed cells. A tile's flops are mostly its
+stack (56 entries of 32 bits, 1,792 flops, at the depth that was set), with
+about 570 more in the pipeline. The top's are mostly the two 640-bit staging registers (1,280) and
 the four FIFOs of eight words (1,024).
 
-The stack depth (``STACK_DEPTH``) is planned at 48, and 32 to 56 is accepted
-because throughput does not depend on it. Each entry costs 32 flops and a
+The stack depth (``STACK_DEPTH``) was planned at 48, and 32 to 56 is
+accepted because throughput does not depend on it. It is set to 56, the
+value nearest the cell estimate (run R1). Each entry costs 32 flops and a
 share of three read multiplexers, so the depth moves the tile's size more
 than anything else. We set it from the first synthesis.
 
@@ -339,8 +340,28 @@ times that of an all-LVT design, and much of the 15% stalled budget.
 Sizes and margins
 -----------------
 
-The figures in this section are estimates until the first synthesis and
-global route replace them.
+The plan's derivation follows, with the estimates it started from. The first
+synthesis and the first global route replaced them, and the layout is built
+from the synthesized area.
+
+=================================== ==================== =====================
+Figure                              Plan (estimate)      As built (run)
+=================================== ==================== =====================
+Tile cells                          25,500               8,438 at depth 56 (R1)
+Tile outline                        71 um square         53.19 um square (R2)
+Cluster outline                     380 x 350 um         331.4 x 282.2 um (R3)
+Aspect ratio                        1.09                 1.175 (R3)
+Tile channels                       12 um                11.6 um (R3)
+East-west nets through column 0     1,132                1,192 (R3)
+M7 tracks taken by straps per tile  at most 10%          8.7% (R3)
+=================================== ==================== =====================
+
+Each stack entry adds about 80 cells, so no depth from 32 to 56 reaches the
+estimate. The tile is therefore about a third of the planned size, and the
+array, the strip and the bands follow from its abstract. The SRAM strip comes
+out wider than 60 um because the pin-register column and the staging channel
+each keep rows of at least 15 um beside the macros (see "Camrose-EPC
+floorplan").
 
 Tile
 ~~~~
