@@ -27,7 +27,7 @@ epc_cluster_MACRO_LIBS_FAST := $(BUILD)/epc_tile/views_fast/epc_tile_ff.lib \
 epc_cluster_MACRO_LEFS := $(BUILD)/epc_tile/views_slow/epc_tile.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl))
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 # TOOLS
 include tools/flow.mk
@@ -35,6 +35,7 @@ include tb/bench.mk
 include tools/poppy.mk
 include tools/ownchecks.mk
 include scripts/checks.mk
+include scripts/layout_checks.mk
 
 # CONTENT STAMPS
 # Every stage depends on a hash of its inputs, which is rewritten only when
@@ -57,7 +58,7 @@ endef
 # Each stage starts from the checkpoint of the stage before it and ends with
 # its own product.
 define layout_stage
-$(BUILD)/$(1)/$(2)/inputs.sha: $(3) $$($(1)_SDC) $(FLOW_COMMON) flow/$$($(1)_FLOW)/settings.tcl flow/$$($(1)_FLOW)/$(2).tcl FORCE
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) $$($(1)_SDC) $(FLOW_COMMON) $$($(1)_HOOKS) flow/$$($(1)_FLOW)/settings.tcl flow/$$($(1)_FLOW)/$(2).tcl FORCE
 	@$$(STAMP)
 
 $(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.sha
@@ -107,20 +108,21 @@ $(eval $(call layout_stage,epc_cluster,groute,$(BUILD)/epc_cluster/place/epc_clu
 $(eval $(call layout_stage,epc_cluster,cts,$(BUILD)/epc_cluster/place/epc_cluster.odb,epc_cluster.odb))
 $(eval $(call layout_stage,epc_cluster,global,$(BUILD)/epc_cluster/cts/epc_cluster.odb,epc_cluster.odb))
 $(eval $(call layout_stage,epc_cluster,route,$(BUILD)/epc_cluster/global/epc_cluster.odb,epc_cluster.odb))
-$(eval $(call layout_stage,epc_cluster,final,$(BUILD)/epc_cluster/route/epc_cluster.odb,final.def))
-$(eval $(call layout_stage,epc_cluster,spef,$(BUILD)/epc_cluster/route/epc_cluster.odb,epc_cluster.spef))
+$(eval $(call layout_stage,epc_cluster,eco,$(BUILD)/epc_cluster/route/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster,final,$(BUILD)/epc_cluster/eco/epc_cluster.odb,final.def))
+$(eval $(call layout_stage,epc_cluster,spef,$(BUILD)/epc_cluster/eco/epc_cluster.odb,epc_cluster.spef))
 
 # The tile's routed views are inputs of every cluster stage, and its fast
 # view of every stage from the clock tree on, which repair at both corners.
-CLUSTER_STAGES := floorplan pdn scan gpl stitch place report groute cts global route final spef
-CLUSTER_CORNER_STAGES := cts global route final spef
+CLUSTER_STAGES := floorplan pdn scan gpl stitch place report groute cts global route eco final spef
+CLUSTER_CORNER_STAGES := cts global route eco final spef
 
 $(addprefix $(BUILD)/epc_cluster/,$(addsuffix /inputs.sha,$(CLUSTER_STAGES))): \
 	$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib $(BUILD)/epc_tile/views_slow/epc_tile.lef
 $(addprefix $(BUILD)/epc_cluster/,$(addsuffix /inputs.sha,$(CLUSTER_CORNER_STAGES))): \
 	$(BUILD)/epc_tile/views_fast/epc_tile_ff.lib
 $(BUILD)/epc_cluster/cts/epc_cluster.odb $(BUILD)/epc_cluster/global/epc_cluster.odb \
-	$(BUILD)/epc_cluster/route/epc_cluster.odb $(BUILD)/epc_cluster/final/final.def \
+	$(BUILD)/epc_cluster/route/epc_cluster.odb $(BUILD)/epc_cluster/eco/epc_cluster.odb $(BUILD)/epc_cluster/final/final.def \
 	$(BUILD)/epc_cluster/spef/epc_cluster.spef: \
 	export MACRO_LIBS_FAST := $(epc_cluster_MACRO_LIBS_FAST)
 
@@ -225,7 +227,7 @@ SIGNOFF_CI := $(BUILD)/signoff-ci
 .PHONY: ci ci-function ci-early
 ci-function:
 	python3 model/test_model.py
-	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/cluster-function
+	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/cluster-function
 	signoff run signoff/epc_tile.toml --only lock,design --out $(SIGNOFF_CI)/tile-design
 
 ci-early: ci-tile check-cluster

@@ -1,0 +1,61 @@
+LAYOUT_CHECKS := $(BUILD)/ownchecks/layout
+LAYOUT_SESSION_SECONDS ?= 3600
+LAYOUT_SDC_DIR ?= constraints
+LAYOUT_TIMING_SESSIONS ?= slow.func slow.shift fast.func fast.shift
+LAYOUT_SKEW_SESSIONS ?= slow.func fast.func
+LAYOUT_CLUSTER_NETLIST ?= $(BUILD)/epc_cluster/final/final.v
+LAYOUT_CLUSTER_DEF ?= $(BUILD)/epc_cluster/final/final.def
+LAYOUT_CLUSTER_SPEF ?= $(BUILD)/epc_cluster/spef/epc_cluster.spef
+LAYOUT_TILE_NETLIST ?= $(BUILD)/epc_tile/final/final.v
+LAYOUT_TILE_DEF ?= $(BUILD)/epc_tile/final/final.def
+LAYOUT_TILE_SYNTHESIS ?= $(BUILD)/epc_tile/synth/epc_tile.v
+LAYOUT_TILE_LEF ?= $(BUILD)/epc_tile/views_slow/epc_tile.lef
+LAYOUT_TILE_SPEF = $(BUILD)/epc_tile/views_$(1)/epc_tile.spef
+LAYOUT_KIT_LEFS = $(shell echo 'source flow/common/platform.tcl; puts [concat $$cell_lefs $$sram_lef]' | tclsh)
+
+FLAT_INPUTS = $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_SPEF) $(LAYOUT_TILE_NETLIST) \
+	$(call LAYOUT_TILE_SPEF,slow) $(call LAYOUT_TILE_SPEF,fast) \
+	$(LAYOUT_SDC_DIR)/epc_cluster.func.sdc $(LAYOUT_SDC_DIR)/epc_cluster.shift.sdc scripts/flat_design.tcl
+
+# FLAT SESSIONS
+# Arguments: script, sessions as corner.mode, result folder, verdict tag.
+# Each session is a timer of its own, started in the background so that all
+# of them run at once, and each must exit cleanly with its own PASS line.
+define flat_sessions
+mkdir -p $(3); status=0; pids=""; \
+for session in $(2); do \
+  corner=$${session%.*}; mode=$${session#*.}; \
+  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(LAYOUT_SDC_DIR)/epc_cluster.$$mode.sdc \
+  FLAT_CLUSTER_NETLIST=$(LAYOUT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(LAYOUT_CLUSTER_SPEF) \
+  FLAT_TILE_NETLIST=$(LAYOUT_TILE_NETLIST) FLAT_TILE_SPEF=$(BUILD)/epc_tile/views_$$corner/epc_tile.spef \
+  FLAT_ARRIVALS=$(3)/$$session.arrivals \
+  timeout $(LAYOUT_SESSION_SECONDS) sta -no_init -no_splash -exit $(1) > $(3)/$$session.log 2>&1 & \
+  pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+for session in $(2); do \
+  grep -E '^$(4) ' $(3)/$$session.log || true; \
+  grep -qE '^$(4) [a-z]+ [a-z ]*PASS$$' $(3)/$$session.log || status=1; \
+  grep -E '^runtime' $(3)/$$session.log | sed "s/^/$$session /"; \
+done; \
+if [ $$status -eq 0 ]; then echo "$(4) PASS"; else echo "$(4) FAIL"; exit 1; fi
+endef
+
+.PHONY: check-flat-timing check-clock-skew check-layout-figures
+
+# FLAT TIMING ACROSS THE HIERARCHY
+check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@$(call flat_sessions,scripts/flat_timing.tcl,$(LAYOUT_TIMING_SESSIONS),$(LAYOUT_CHECKS)/timing,FLAT-TIMING)
+
+# STEP CLOCK SKEW, TILE TO TOP TO TILE
+check-clock-skew: $(FLAT_INPUTS) scripts/clock_skew.tcl
+	@$(call flat_sessions,scripts/clock_skew.tcl,$(LAYOUT_SKEW_SESSIONS),$(LAYOUT_CHECKS)/skew,CLOCK-SKEW)
+
+# UTILIZATION, CHANNELS, OUTLINES AND SLVT SHARE
+check-layout-figures: $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_SYNTHESIS) $(LAYOUT_TILE_LEF) \
+		flow/tile/settings.tcl scripts/layout_figures.py
+	@mkdir -p $(LAYOUT_CHECKS)
+	@python3 scripts/layout_figures.py --cluster-def $(LAYOUT_CLUSTER_DEF) --tile-def $(LAYOUT_TILE_DEF) \
+	  --tile-synthesis $(LAYOUT_TILE_SYNTHESIS) --tile-settings flow/tile/settings.tcl \
+	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) > $(LAYOUT_CHECKS)/figures.log 2>&1; \
+	status=$$?; cat $(LAYOUT_CHECKS)/figures.log; exit $$status
