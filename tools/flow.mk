@@ -19,9 +19,16 @@ SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_D
 endef
 
 # LAYOUT
+# The hooks hold the layout tool's own options. Each design's stages depend
+# on the hooks that its scripts source.
+CLOCK_TREE_HOOK := tools/hooks/clock_tree_bounds.tcl
+REPAIR_HOOK := tools/hooks/repair_noise.tcl
+epc_tile_HOOKS := $(CLOCK_TREE_HOOK)
+epc_cluster_HOOKS := $(CLOCK_TREE_HOOK) $(REPAIR_HOOK)
+
 define layout_command
 @mkdir -p $(BUILD)/$(1)/$(2)
-DESIGN=$(1) DESIGN_SDC=$($(1)_SDC) STAGE_IN=$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) CLOCK_TREE_HOOK=tools/hooks/clock_tree_bounds.tcl \
+DESIGN=$(1) DESIGN_SDC=$($(1)_SDC) STAGE_IN=$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
   /usr/bin/time -f %e -o $(BUILD)/$(1)/$(2)/runtime.txt \
   laypnr -no_init -no_splash -threads $(THREADS) -exit flow/$($(1)_FLOW)/$(2).tcl \
