@@ -235,3 +235,23 @@ ci-early: ci-tile check-cluster
 	signoff run signoff/epc_cluster.toml --early $(BUILD)/epc_cluster/place/epc_cluster.def --out $(SIGNOFF_CI)/cluster-early
 
 ci: ci-function ci-early
+
+# WHOLE SIGN-OFF
+# Both levels from a clean checkout to GDS, the whole sign-off of the tile
+# and then of the cluster, and the project's own checks on the routed
+# netlists. Every step runs even when one fails, and the target fails if
+# any did.
+OWN_CHECKS := check-scan check-reset-x check-stall-power check-stall-latency \
+	check-flat-timing check-clock-skew check-layout-figures
+
+.PHONY: signoff
+signoff: final-tile final-cluster
+	@failed=0; \
+	signoff run signoff/epc_tile.toml --out $(BUILD)/signoff/epc_tile || failed=1; \
+	signoff run signoff/epc_cluster.toml --out $(BUILD)/signoff/epc_cluster || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check \
+	    OWNCHECKS_TILE_NETLIST=$(BUILD)/epc_tile/final/final.v \
+	    OWNCHECKS_CLUSTER_NETLIST=$(BUILD)/epc_cluster/final/final.v || failed=1; \
+	done; \
+	exit $$failed

@@ -239,23 +239,38 @@ foreach supply {VDD VSS} {
   }
 }
 
+# A guide runs east to west when it spans two gcells or more. Its shape
+# alone does not tell, because the last column takes the rest of the die's
+# width, up to twice the gcell, so one gcell there is wider than high too.
+# Guides are whole gcells, so the lowest guide gives the gcell's size.
 set guides [open $::env(GUIDES)]
-set wide_m7 0
 set high_guides 0
+set gcell {}
+set m7_widths {}
 while {[gets $guides line] >= 0} {
   if {[llength $line] != 5} {
     continue
   }
   lassign $line x0 y0 x1 y1 layer_name
+  if {$gcell eq "" || $y1 - $y0 < $gcell} {
+    set gcell [expr {$y1 - $y0}]
+  }
   set layer [$tech findLayer $layer_name]
   if {[$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
     incr high_guides
   }
-  if {$layer_name eq "M7" && $x1 - $x0 > $y1 - $y0} {
-    incr wide_m7
+  if {$layer_name eq "M7"} {
+    lappend m7_widths [expr {$x1 - $x0}]
   }
 }
 close $guides
+
+set wide_m7 0
+foreach width $m7_widths {
+  if {$width >= 2 * $gcell} {
+    incr wide_m7
+  }
+}
 if {$high_guides > 0} {
   fault layers "$high_guides route guides above [$top_signal getName]"
 }
@@ -313,9 +328,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair may put buffers between one link and the next, and the same
-# buffers may also feed the flop's functional loads, so a link is every scan
-# input that the net reaches through buffers.
+# Repair may put buffers or inverter pairs between one link and the next,
+# and the same cells may also feed the flop's functional loads, so a link is
+# every scan input that the net reaches through them.
 proc chain_step {net chain} {
   set next {}
   set ended 0
@@ -344,7 +359,7 @@ proc chain_step {net chain} {
         lappend next [list flop $inst]
       } elseif {$master_name eq "epc_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
         lappend next [list tile [$inst findITerm "scan_out\[$index\]"]]
-      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
@@ -411,11 +426,14 @@ if {$missing != 0} {
 }
 
 # SCAN ENABLE TREE
+# The tree may hold inverter pairs, so each net keeps the count of
+# inverters from the pin, and a flop reached after an odd count is inverted.
 set max_fanout 0
 set reached 0
-set pending [list [[$block findBTerm scan_en] getNet]]
+set inverted 0
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net inversions
   set pending [lrange $pending 1 end]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -424,16 +442,26 @@ while {[llength $pending] > 0} {
     }
     incr loads
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm Y] getNet]
-    } elseif {[[$iterm getMTerm] getName] eq "SE" && [[$inst getMaster] getName] in $scan_masters} {
-      incr reached
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      lappend pending [list [[$inst findITerm Y] getNet] $inversions]
+    } elseif {[string match INV* $master_name]} {
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+    } elseif {[[$iterm getMTerm] getName] eq "SE" && $master_name in $scan_masters} {
+      if {$inversions % 2 == 0} {
+        incr reached
+      } else {
+        incr inverted
+      }
     }
   }
   set max_fanout [expr {max($max_fanout, $loads)}]
 }
 if {$reached != [dict size $top_flops]} {
-  fault chains "scan_en reaches $reached of [dict size $top_flops] scan flops through buffers"
+  fault chains "scan_en reaches $reached of [dict size $top_flops] scan flops through buffers and inverter pairs"
+}
+if {$inverted > 0} {
+  fault chains "scan_en reaches $inverted scan flops inverted"
 }
 if {$max_fanout > $scan_enable_fanout} {
   fault chains "a net of the scan_en tree drives $max_fanout pins, over $scan_enable_fanout"

@@ -7,6 +7,9 @@ set design $::env(DESIGN)
 
 load_checkpoint_corners $::env(STAGE_IN) [concat $liberty_ss $::env(MACRO_LIBS)] [concat $liberty_ff $::env(MACRO_LIBS_FAST)]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

@@ -8,6 +8,9 @@ set design $::env(DESIGN)
 
 load_checkpoint $::env(STAGE_IN)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 
 # TIMING-DRIVEN PLACEMENT
 # Placement goes on from the first one, so the chains stitched from it stay short.
@@ -22,6 +25,11 @@ set dbu [$block getDbUnitsPerMicron]
 set enable_box [[$block findBTerm scan_en] getBBox]
 insert_buffer -net scan_en -buffer_cell $scan_enable_buffer -buffer_name scan_en_root -net_name scan_en_tree \
   -location [list [expr {double([$enable_box xMin]) / $dbu}] [expr {double([$enable_box yMax]) / $dbu + 2.0}]]
+
+# PORT BUFFERS
+# Every switching port meets a buffer next to its pin, as at the tile, so
+# the chip top sees one known load and drive at each pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # DESIGN RULES
 repair_design

@@ -94,8 +94,10 @@ set scan_enable_fanout 100                        ;# per net of the scan_en tree
 
 # PLACEMENT
 # M1 carries the rails and cell pins, so signals start on M2. M7 runs north
-# to south only, which is its preferred direction in the kit.
+# to south only, which is its preferred direction in the kit. Port buffers
+# are LVT, because the SLVT share is capped.
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
 

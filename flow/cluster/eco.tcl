@@ -1,0 +1,147 @@
+source flow/common/platform.tcl
+source flow/common/load.tcl
+source flow/cluster/settings.tcl
+set_thread_count $::env(THREADS)
+set out $::env(STAGE_OUT)
+set design $::env(DESIGN)
+
+set ::clock_tree_built 1
+load_checkpoint_corners $::env(STAGE_IN) [concat $liberty_ss $::env(MACRO_LIBS)] [concat $liberty_ff $::env(MACRO_LIBS_FAST)]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+
+# SCAN INPUT HOLD
+# As at the clock tree and global route, shift mode's hold on the scan
+# inputs joins the functional constraints, so one repair serves both modes.
+set_input_delay {*}[at_mean_arrival step_clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[9]}]
+
+proc write_summary {file} {
+  set summary [open $file w]
+  foreach corner {slow fast} {
+    puts $summary [format "%s setup_slack_ns %.3f" $corner [expr {[worst_slack -max -corner $corner] / 1000.0}]]
+    puts $summary [format "%s hold_slack_ns %.3f" $corner [expr {[worst_slack -min -corner $corner] / 1000.0}]]
+  }
+  puts $summary [format "setup_tns_ns %.3f" [expr {[total_negative_slack -max] / 1000.0}]]
+  puts $summary [format "hold_tns_ns %.3f" [expr {[total_negative_slack -min] / 1000.0}]]
+  close $summary
+}
+
+# Each net is known by its pins, so a net that gained or lost one is found
+# after the repair.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# EXTRACTED TIMING
+# The kit has one set of extraction rules, which serves both corners.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+write_summary $out/before.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup_before.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_before.rpt
+
+# REPAIR
+# Fillers come out first, so that new and larger cells find room. Slew and
+# load limits are mended on the extracted wires, then setup by sizing alone
+# first, and only what that leaves gets buffers.
+remove_fillers
+set pins_before [net_pins]
+set cells_before [cell_states]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new, resized and moved cells
+# move.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# NETS TO ROUTE AGAIN
+# A net is routed again if its pins changed, or if one of its cells was
+# resized or moved.
+set pins_after [net_pins]
+set changed [dict create]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set changed $name 1
+  }
+}
+set changed_cells 0
+set cells_after [cell_states]
+dict for {name state} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_cells cells changed, [dict size $changed] nets to route again"
+
+# INCREMENTAL ROUTE
+global_route -end_incremental
+filler_placement $fill_cells
+source flow/common/supply.tcl
+check_placement -verbose -report_file_name $out/check_placement.rpt
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+check_antennas -report_file $out/antenna.rpt
+
+# CHECKPOINT
+# The database is written ahead of the extraction, which drops the router's
+# patches.
+write_db $out/$design.odb
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_constraints $::env(DESIGN_SDC)
+write_summary $out/summary.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+report_design_area
