@@ -78,7 +78,7 @@ Findings
        was overwritten.
      - moderate
      - The SRAM gate is held closed while ``scan_en`` is high.
-     - open
+     - Own check ``check-scan``: ten chains shifted on the placed netlists and the whole program read back over the ring with no error; it fails with 420 wrong words when the SRAM gate opens in shift
    * - DR-7
      - At least 1,132 east-west nets pass tile column 0. Three channels of
        10 um on M4 and M6 give 1,092 tracks (104%), or 1,311 at 12 um (86%),
@@ -96,7 +96,7 @@ Findings
      - The stall flop sits on a free-running leaf balanced with the other
        registers. Its path to the root gate gives up the gated tree's
        insertion out of a full step.
-     - open
+     - Run R4: the tile's stall flop is clocked 17 ps after the mean at SS, inside the 30 ps rule, and the enable path to the root gate has 727 ps of slack
    * - DR-9
      - M7 straps aligned with the tile's M6 straps cannot be built, because
        M6 runs east to west and M7 north to south. M7 strap space also had no
@@ -112,7 +112,7 @@ Findings
      - No change. Port budgets count from the mean clock arrival at the
        registers, and the insertion cancels. Port registers must therefore
        stay near the mean and cannot be clocked early.
-     - open
+     - Run R4 (sign-off sdc and clocks checks of the tile) and the cluster's sign-off clocks check (port skew 16.6 ps)
    * - DR-11
      - At SS and 100 C an SLVT cell leaks about six times an LVT one. With
        SLVT at its cap of 28%, leakage could take much of the 15% budget for
@@ -120,7 +120,7 @@ Findings
      - note
      - The stalled-power ratio is measured at SS and at the typical corner.
        SLVT is used only where a path needs it.
-     - open
+     - Own check ``check-stall-power``: stalled power is 13.48% of running power at SS and 4.55% at TT
 
 Coverage to land
 ----------------

@@ -12,14 +12,15 @@ R1       tile      synthesis     n/a       n/a       n/a         n/a        n/a 
 R2       tile      placement     0.000     0.000     -0.007      n/a        n/a   1,725 um2, 66.2%
 R3       cluster   global route  0.000     0.000     -0.004      0          n/a   331.4 x 282.2 um
 R4       tile      sign-off      +0.040    0.000     +0.008      0          0     1,895.6 um2, 73.4%
+R5a      cluster   detailed rte  -0.038    -0.067    +0.008      0          0     51,782 cells
+R5b      cluster   ECO           +0.078    0.000     +0.012      0          539   25,611 cells
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
 -------
 
-.. toctree::
-
-   r01_tile_cell_count
-   r02_tile_placement
-   r03_cluster_groute
-   r04_tile_signoff
+- ``r01_tile_cell_count.rst``: R1, tile cell count and stack depth
+- ``r02_tile_placement.rst``: R2, tile placed at depth 56
+- ``r03_cluster_groute.rst``: R3, cluster placed and globally routed
+- ``r04_tile_signoff.rst``: R4, tile routed and signed off
+- ``r05_cluster_routed.rst``: R5, cluster routed, first sign-off and its fixes
