@@ -14,33 +14,33 @@ Ports
 Cluster
 ~~~~~~~
 
-==================== ===== ======= ==============================================
-Port                 Dir   Edge    Meaning
-==================== ===== ======= ==============================================
-``step_clk``         in    north   Step clock, 900 MHz in ``func``
-``rst_step_n``       in    north   Step-domain reset, asynchronous, active low
-``ctl_run``          in    north   Run request from the chip sequencer
-``ctl_hold``         in    north   Hold: freeze the running cluster at once
-``sts_running``      out   north   The cluster is running (start to end of drain)
-``sts_stalled``      out   north   The running cluster is frozen by a stall
-``sts_cycle_done``   out   north   One-cycle pulse at the end of each emulated cycle
-``sts_overflow[3:0]`` out  north   Sticky input-FIFO overflow flag per lane
-``ic_in_data[127:0]`` in   west    Input words, lane k in bits 32k+31 to 32k
-``ic_in_valid[3:0]`` in    west    Input word valid per lane
-``ic_out_data[127:0]`` out west    Output words, lane k in bits 32k+31 to 32k
-``ic_out_valid[3:0]`` out  west    Output word valid per lane
-``ring_clk``         in    south   Ring clock, 100 MHz, asynchronous to ``step_clk``
-``rst_ring_n``       in    south   Ring-domain reset, asynchronous, active low
-``ring_in_valid``    in    south   Incoming ring frame valid
-``ring_in_kind[1:0]`` in   south   Frame kind (see Ring frames)
-``ring_in_hop[5:0]`` in    south   Hops left before the addressed node
-``ring_in_addr[15:0]`` in  south   Register or SRAM address
-``ring_in_data[31:0]`` in  south   Write data, read data or error code
-``ring_out_*``       out   south   Outgoing frame, the same five fields
-``scan_en``          in    south   Scan shift enable, low in ``func``
-``scan_in[9:0]``     in    south   Scan chain inputs
-``scan_out[9:0]``    out   south   Scan chain outputs
-==================== ===== ======= ==============================================
+====================== === ===== ==================================================
+Port                   Dir Edge  Meaning
+====================== === ===== ==================================================
+``step_clk``           in  north Step clock, 900 MHz in ``func``
+``rst_step_n``         in  north Step-domain reset, asynchronous, active low
+``ctl_run``            in  north Run request from the chip sequencer
+``ctl_hold``           in  north Hold: freeze the running cluster at once
+``sts_running``        out north The cluster is running (start to end of drain)
+``sts_stalled``        out north The running cluster is frozen by a stall
+``sts_cycle_done``     out north One-cycle pulse at the end of each emulated cycle
+``sts_overflow[3:0]``  out north Sticky input-FIFO overflow flag per lane
+``ic_in_data[127:0]``  in  west  Input words, lane k in bits 32k+31 to 32k
+``ic_in_valid[3:0]``   in  west  Input word valid per lane
+``ic_out_data[127:0]`` out west  Output words, lane k in bits 32k+31 to 32k
+``ic_out_valid[3:0]``  out west  Output word valid per lane
+``ring_clk``           in  south Ring clock, 100 MHz, asynchronous to ``step_clk``
+``rst_ring_n``         in  south Ring-domain reset, asynchronous, active low
+``ring_in_valid``      in  south Incoming ring frame valid
+``ring_in_kind[1:0]``  in  south Frame kind (see Ring frames)
+``ring_in_hop[5:0]``   in  south Hops left before the addressed node
+``ring_in_addr[15:0]`` in  south Register or SRAM address
+``ring_in_data[31:0]`` in  south Write data, read data or error code
+``ring_out_*``         out south Outgoing frame, the same five fields
+``scan_en``            in  south Scan shift enable, low in ``func``
+``scan_in[9:0]``       in  south Scan chain inputs
+``scan_out[9:0]``      out south Scan chain outputs
+====================== === ===== ==================================================
 
 Every ``ctl_*``, ``sts_*``, ``ic_*`` and ``ring_*`` port has a register next
 to its pin. The ``ctl_*``, ``sts_*`` and ``ic_in_*`` registers and
