@@ -81,6 +81,7 @@ $(eval $(call layout_stage,epc_tile,route,$(BUILD)/epc_tile/groute/epc_tile.odb,
 $(eval $(call layout_stage,epc_tile,final,$(BUILD)/epc_tile/route/epc_tile.odb,final.def))
 
 $(eval $(call layout_stage,epc_tile,views_slow,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_ss.lib))
+$(BUILD)/epc_tile/views_slow/epc_tile.lef $(BUILD)/epc_tile/views_slow/epc_tile.spef: $(BUILD)/epc_tile/views_slow/epc_tile_ss.lib
 $(eval $(call layout_stage,epc_tile,views_fast,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_ff.lib))
 $(eval $(call layout_stage,epc_tile,views_typical,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_tt.lib))
 
