@@ -1,6 +1,7 @@
 """Write the testbench cases under tests/cases from the reference model."""
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -489,6 +490,41 @@ def input_words(rng, count):
             for _ in range(count)]
 
 
+def event_words(records, unchecked=0):
+    """Output events of a run of records; the first unchecked steps carry words of unknown value."""
+    events = []
+    consumed = [0] * LANES
+    for number, record in enumerate(records):
+        for lane in range(LANES):
+            consumed[lane] += record.pops[lane]
+        if record.out_mask or record.cycle_done:
+            value = 0
+            for lane in range(LANES):
+                value |= record.out_words[lane] << (32 * lane)
+                value |= consumed[lane] << (168 + 16 * lane)
+            value |= record.position << 128
+            value |= record.out_mask << 160
+            value |= int(record.cycle_done) << 164
+            value |= int(number < unchecked) << 165
+            events.append(value)
+    return events
+
+
+def write_phase_files(folder, index, program, events, inputs, cycles, srams, expected_cycles,
+                      first_position, positions, candidates=1, candidate_events=0, cut_position=None):
+    ops = sum(program.ops(step) for step in range(program.length + 1))
+    prefix = folder / f"p{index}_"
+    hex_file(Path(f"{prefix}prog.hex"), 640,
+             [program.step_word(step) for step in range(program.length + 1)])
+    hex_file(Path(f"{prefix}events.hex"), 256, events)
+    for lane in range(LANES):
+        hex_file(Path(f"{prefix}in{lane}.hex"), 32, inputs[lane] or [0])
+    meta = [program.length, cycles, len(events), *map(len, inputs), ops, srams, expected_cycles,
+            first_position, positions, candidates, candidate_events,
+            int(cut_position is not None), cut_position or 0]
+    hex_file(Path(f"{prefix}meta.hex"), 32, meta)
+
+
 def write_phase(folder, index, program, cluster, cycles, rng, srams=0x1F, stop=True):
     """Run the model over one phase and write what the bench needs for it."""
     pops = [0] * LANES
@@ -502,32 +538,8 @@ def write_phase(folder, index, program, cluster, cycles, rng, srams=0x1F, stop=T
     records = cluster.run(program, cycles)
     if stop:
         cluster.stop()
-
-    events = []
-    consumed = [0] * LANES
-    for record in records:
-        for lane in range(LANES):
-            consumed[lane] += record.pops[lane]
-        if record.out_mask or record.cycle_done:
-            value = 0
-            for lane in range(LANES):
-                value |= record.out_words[lane] << (32 * lane)
-                value |= consumed[lane] << (168 + 16 * lane)
-            value |= record.position << 128
-            value |= record.out_mask << 160
-            value |= int(record.cycle_done) << 164
-            events.append(value)
-
-    ops = sum(program.ops(step) for step in range(program.length + 1))
-    prefix = folder / f"p{index}_"
-    hex_file(Path(f"{prefix}prog.hex"), 640,
-             [program.step_word(step) for step in range(program.length + 1)])
-    hex_file(Path(f"{prefix}events.hex"), 256, events)
-    for lane in range(LANES):
-        hex_file(Path(f"{prefix}in{lane}.hex"), 32, inputs[lane] or [0])
-    meta = [program.length, cycles, len(events), *pops, ops, srams, cluster.cycles,
-            records[0].position, len(records)]
-    hex_file(Path(f"{prefix}meta.hex"), 32, meta)
+    write_phase_files(folder, index, program, event_words(records), inputs, cycles, srams,
+                      cluster.cycles, records[0].position, len(records))
     return records
 
 
@@ -545,6 +557,97 @@ def write_case(name, phases, seed, cluster=None):
             cluster.reset()
         records += write_phase(folder, index, program, cluster, cycles, rng, srams)
     return records
+
+
+# STACK ACROSS SHORT STEP RESETS
+
+READBACK_STEPS = 19                  # three entries a word, 56 entries
+WRITE_STEPS = STACK_DEPTH
+CUT_SPACING = 5                      # instructions of one tile in flight at a reset
+
+
+def stack_program():
+    """Tiles 0 and 1 send every stack entry, then write each entry in turn with a new input word."""
+    rows = [[Instr() for _ in range(TILES)] for _ in range(READBACK_STEPS + WRITE_STEPS)]
+    for step in range(READBACK_STEPS):
+        entries = [e for e in range(3 * step, 3 * step + 3) if e < STACK_DEPTH]
+        for tile in (0, 1):
+            if len(entries) == 3:
+                rows[step][tile] = op("logic3", DST_LANE + tile, *entries, imm=XOR3)
+            else:
+                rows[step][tile] = op("add", DST_LANE + tile, *entries)
+    for offset in range(WRITE_STEPS):
+        row = rows[READBACK_STEPS + offset]
+        lane = SRC_INPUT + offset % LANES
+        row[0] = op("add", offset, lane, SRC_IMM, imm=0x10)
+        row[1] = op("add", STACK_DEPTH - 1 - offset, lane, SRC_IMM + 1, imm=0x21)
+        row[2] = op("add", DST_LANE, lane, SRC_IMM, imm=0x5A)
+    return Program(rows)
+
+
+class KeptStackCluster(Cluster):
+    """The model across step resets that keep every stack entry readable, as the reset table states."""
+
+    def reset(self):
+        written = getattr(self, "written", None)
+        super().reset()
+        if written is not None:
+            self.written = written
+
+
+def write_stack_runs(folder, first_index, seed):
+    """A fill run, then runs that each read the stacks back and are cut by a short step reset.
+
+    The bench cuts a run right after the word of step p has left, and the
+    ports do not tell whether steps p+1 and p+2 wrote before the reset. The
+    next run's read-back is therefore given for each of the three boundaries
+    p, p+1 and p+2, and must match one of them in full. A cut at write step q
+    drops the writes of q and later, so the cuts step through the entries.
+    """
+    rng = random.Random(seed)
+    program = stack_program()
+    cluster = KeptStackCluster()
+
+    # fill: the first read-back meets entries of unknown value
+    cluster.written = [[True] * STACK_DEPTH for _ in range(TILES)]
+    inputs = [input_words(rng, WRITE_STEPS // LANES) for _ in range(LANES)]
+    for lane in range(LANES):
+        cluster.feed(lane, inputs[lane])
+    records = cluster.run(program, 1)
+    cluster.stop()
+    write_phase_files(folder, first_index, program, event_words(records, READBACK_STEPS),
+                      inputs, 1, 0x1F, cluster.cycles, records[0].position, len(records))
+
+    states = [cluster]
+    cuts = list(range(1, WRITE_STEPS, CUT_SPACING))
+    for number, cut in enumerate(cuts + [None]):
+        blocks = [[state.step(program, step, 0) for step in range(READBACK_STEPS)] for state in states]
+        cluster = states[0]
+        inputs = [input_words(rng, WRITE_STEPS // LANES) for _ in range(LANES)]
+        for lane in range(LANES):
+            cluster.feed(lane, inputs[lane])
+        last = program.length if cut is None else READBACK_STEPS + cut - 2
+        rest = [cluster.step(program, step, 0) for step in range(READBACK_STEPS, last + 1)]
+        cut_position = None
+        if cut is None:
+            rest[-1].cycle_done = True
+            cluster.cycles += 1
+            cluster.stop()
+        else:
+            cut_position = (rest or blocks[0])[-1].position
+            candidates = []
+            for extra in range(3):
+                candidate = copy.deepcopy(cluster)
+                for step in range(last + 1, last + 1 + extra):
+                    candidate.step(program, step, 0)
+                candidate.position = cluster.position
+                candidate.reset()
+                candidates.append(candidate)
+            states = candidates
+        events = [word for block in blocks for word in event_words(block)] + event_words(rest)
+        write_phase_files(folder, first_index + 1 + number, program, events, inputs, 1, 0,
+                          cluster.cycles, blocks[0][0].position, len(blocks[0]) + len(rest),
+                          len(blocks), len(event_words(blocks[0])), cut_position)
 
 
 # COVERAGE
@@ -635,11 +738,12 @@ def main():
     write_case("bypass", [(directed, 2, 0x1F, False)], 13)
 
     # step reset: the second phase reuses the SRAMs after the reset, the third
-    # is cut by a short reset pulse
+    # is cut by a short reset pulse, and the stack runs follow
     rng = random.Random(14)
     resets = random_program(rng, 24, 0.3, lanes_0_and_1)
     write_case("step_reset", [(resets, 4, 0x1F, False), (resets, 2, 0x00, True),
                               (resets, 2, 0x00, False)], 14)
+    write_stack_runs(CASES / "step_reset", 3, 17)
 
     rng = random.Random(15)
     ring = random_program(rng, 24, 0.3, one_lane)

@@ -157,7 +157,7 @@ module epc_tb;
   logic [639:0] program_words [MAX_STEPS];
   logic [255:0] events [MAX_EVENTS];
   logic [31:0]  input_words [4 * MAX_WORDS];
-  logic [31:0]  meta [12];
+  logic [31:0]  meta [16];
 
   int length_value;                            // LENGTH: index of the last step
   int phase_cycles;
@@ -168,11 +168,15 @@ module epc_tb;
   int expected_cycles;
   int first_position;
   int position_count;
+  int candidate_count;                         // read-back blocks, one for each possible reset boundary
+  int candidate_events;
+  bit cut_by_reset;
+  int cut_position;
 
   task automatic read_phase(input int phase);
     string prefix;
     prefix = $sformatf("%s/p%0d_", case_dir, phase);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 16; i++)
       meta[i] = '0;
     $readmemh({prefix, "meta.hex"}, meta);
     $readmemh({prefix, "prog.hex"}, program_words);
@@ -189,8 +193,14 @@ module epc_tb;
     expected_cycles = int'(meta[9]);
     first_position = int'(meta[10]);
     position_count = int'(meta[11]);
-    if (phase_cycles == 0 || event_count == 0 || event_count > MAX_EVENTS || length_value > 255)
+    candidate_count = meta[12] == 0 ? 1 : int'(meta[12]);
+    candidate_events = int'(meta[13]);
+    cut_by_reset = meta[14][0];
+    cut_position = int'(meta[15]);
+    if (phase_cycles == 0 || event_count == 0 || event_count > MAX_EVENTS || length_value > 255
+        || candidate_count > 3)
       fail($sformatf("case file %smeta.hex is missing or out of range", prefix));
+    event_count -= (candidate_count - 1) * candidate_events;
     for (int lane = 0; lane < 4; lane++)
       if (input_count[lane] > MAX_WORDS)
         fail($sformatf("case %s lane %0d has more words than the bench holds", prefix, lane));
@@ -270,21 +280,49 @@ module epc_tb;
     drive_inputs();
   end
 
+  // The first candidate_events events come in one block per candidate; a
+  // candidate drops out at its first mismatch, and the last one standing is
+  // judged in full.
+  logic [2:0] candidates_live;
+
+  function automatic bit event_matches(input logic [255:0] expected);
+    if (ic_out_valid !== expected[163:160] || sts_cycle_done !== expected[164])
+      return 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (expected[160 + lane] && !expected[165] && ic_out_data[32 * lane +: 32] !== expected[32 * lane +: 32])
+        return 0;
+    return 1;
+  endfunction
+
   task automatic compare_event();
     logic [255:0] expected;
     logic [3:0] mask;
+    int slot;
     if (event_index >= event_count) begin
       fail($sformatf("output valid=%b cycle_done=%b after the last expected word",
                      ic_out_valid, sts_cycle_done));
       return;
     end
-    expected = events[event_index];
+    slot = event_index + (candidate_count - 1) * candidate_events;
+    if (event_index < candidate_events) begin
+      logic [2:0] live;
+      live = '0;
+      for (int candidate = 0; candidate < candidate_count; candidate++)
+        if (candidates_live[candidate] && event_matches(events[candidate * candidate_events + event_index]))
+          live[candidate] = 1'b1;
+      if (live != 0)
+        candidates_live = live;
+      for (int candidate = candidate_count - 1; candidate >= 0; candidate--)
+        if (candidates_live[candidate])
+          slot = candidate * candidate_events + event_index;
+    end
+    expected = events[slot];
     mask = expected[163:160];
     if (ic_out_valid !== mask || sts_cycle_done !== expected[164])
       fail($sformatf("position %0d: valid=%b cycle_done=%b, expected valid=%b cycle_done=%b",
                      expected[159:128], ic_out_valid, sts_cycle_done, mask, expected[164]));
     for (int lane = 0; lane < 4; lane++)
-      if (mask[lane] && ic_out_data[32 * lane +: 32] !== expected[32 * lane +: 32])
+      if (mask[lane] && !expected[165] && ic_out_data[32 * lane +: 32] !== expected[32 * lane +: 32])
         fail($sformatf("position %0d lane %0d: word %h, expected %h",
                        expected[159:128], lane, ic_out_data[32 * lane +: 32], expected[32 * lane +: 32]));
     observed_position = int'(expected[159:128]);
@@ -463,12 +501,20 @@ module epc_tb;
     return ADDR_SRAM + 16'(1024 * sram + 4 * row + word);
   endfunction
 
+  // The row buffer keeps words 0 to 2 after a row write, so a word that
+  // repeats the row above is not sent again.
   task automatic load_program();
+    logic [127:0] bits;
+    logic [127:0] above;
     for (int sram = 0; sram < 5; sram++)
       if (sram_mask[sram])
-        for (int row = 0; row <= length_value; row++)
+        for (int row = 0; row <= length_value; row++) begin
+          bits = program_words[row][128 * sram +: 128];
+          above = row == 0 ? ~bits : program_words[row - 1][128 * sram +: 128];
           for (int word = 0; word < 4; word++)
-            ring_write(sram_addr(sram, row, word), program_words[row][128 * sram + 32 * word +: 32]);
+            if (word == 3 || bits[32 * word +: 32] !== above[32 * word +: 32])
+              ring_write(sram_addr(sram, row, word), bits[32 * word +: 32]);
+        end
     ring_write(ADDR_LENGTH, 32'(length_value));
   endtask
 
@@ -524,6 +570,7 @@ module epc_tb;
   task automatic prepare_phase(input int phase);
     read_phase(phase);
     event_index = 0;
+    candidates_live = '1;
     observed_position = first_position - 1;
     for (int lane = 0; lane < 4; lane++) begin
       consumed[lane] = 0;
@@ -906,6 +953,8 @@ module epc_tb;
     logic [15:0] addr;
     logic [31:0] data;
     int waited;
+    int phase;
+    int previous_cut;
 
     prepare_phase(0);
     load_program();
@@ -1004,6 +1053,61 @@ module epc_tb;
     ring_expect_error(KIND_READ, ADDR_CTRL, 32'h0, ERROR_AFTER_RESET, "first ring access after a short step reset");
     ring_read_expect(ADDR_CTRL, 32'h0, "CTRL after a short step reset");
     ring_read_expect(ADDR_CYCLES, 32'h0, "CYCLES after a short step reset");
+
+    // stacks across short resets
+    // Each run sends every stack entry of tiles 0 and 1 and then writes the
+    // entries in turn until a short reset cuts it. The next run starts at
+    // step 0 again, so its read-back shows which writes the reset dropped.
+    prepare_phase(3);
+    load_program();
+    start_run(0);
+    stop_after_phase(0);
+    phase = 4;
+    previous_cut = -1;
+    do begin
+      prepare_phase(phase);
+      start_run(0);
+      if (cut_by_reset)
+        cut_with_short_reset();
+      else
+        stop_after_phase(0);
+      if (candidate_count > 1)
+        $display("read-back after the cut at position %0d matches boundaries %b (bit c: steps up to p+c wrote)",
+                 previous_cut, candidates_live);
+      previous_cut = cut_position;
+      phase++;
+    end while (cut_by_reset);
+  endtask
+
+  // The reset pulse falls between two edges, right after the word of step
+  // cut_position has been seen. ctl_run falls with it, so the next start
+  // waits for ctl_run and the cut is not missed behind a slow ring answer.
+  task automatic cut_with_short_reset();
+    int waited;
+    waited = 0;
+    while (observed_position < cut_position && waited < 2000) begin
+      @(negedge step_clk);
+      #0.1;
+      waited++;
+    end
+    if (observed_position != cut_position)
+      fail($sformatf("outputs reached position %0d, the cut was due after %0d", observed_position, cut_position));
+    $display("cut after position %0d at step edge %0d", observed_position, edges);
+    rst_step_n = 1'b0;
+    #0.3;
+    rst_step_n = 1'b1;
+    ctl_run = 1'b0;
+    have_word = '{0, 0, 0, 0};
+    check_on = 0;
+    expect_quiet = 1;
+    feed_on = 0;
+    if (event_index != event_count)
+      fail($sformatf("%0d of %0d output events seen at the cut", event_index, event_count));
+    step_sync(4);
+    if (sts_running !== 1'b0)
+      fail("sts_running is high after a short step reset");
+    ring_expect_error(KIND_READ, ADDR_LENGTH, 32'h0, ERROR_AFTER_RESET, "first ring access after a cut");
+    ring_write(ADDR_LENGTH, 32'(length_value));
   endtask
 
   task automatic test_ring_reset();
@@ -1052,9 +1156,23 @@ module epc_tb;
                      got, kind, hop, addr, data));
     ring_sync(5);
     ring_expect_empty("after the ring reset");
+    ring_read_expect(ADDR_CTRL, 32'h1, "CTRL after the ring reset");
+
+    // a reset pulse shorter than a ring cycle, with a read in flight
+    ring_put(KIND_READ, 6'd0, ADDR_LENGTH, 32'h0, sample_edge);
+    ring_idle();
+    #2.0;
+    rst_ring_n = 1'b0;
+    #0.3;
+    rst_ring_n = 1'b1;
+    ring_quiet = 1;
+    ring_sync(2);
+    ring_quiet = 0;
+    ring_sync(8);
+    ring_expect_empty("after a short ring reset in mid-access");
+    ring_read_expect(ADDR_LENGTH, 32'(length_value), "first access after a short ring reset");
     running_must_hold = 0;
 
-    ring_read_expect(ADDR_CTRL, 32'h1, "CTRL after the ring reset");
     stop_after_phase(0);
   endtask
 
