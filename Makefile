@@ -231,7 +231,7 @@ ci-function:
 	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/cluster-function
 	signoff run signoff/epc_tile.toml --only lock,design --out $(SIGNOFF_CI)/tile-design
 
-ci-early: ci-tile check-cluster
+ci-early: ci-tile check-cluster $(BUILD)/epc_tile/views_typical/epc_tile_tt.lib $(BUILD)/epc_tile/views_fast/epc_tile_ff.lib
 	signoff run signoff/epc_tile.toml --early $(BUILD)/epc_tile/place/epc_tile.def --out $(SIGNOFF_CI)/tile-early
 	signoff run signoff/epc_cluster.toml --early $(BUILD)/epc_cluster/place/epc_cluster.def --out $(SIGNOFF_CI)/cluster-early
 
