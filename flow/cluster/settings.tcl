@@ -93,10 +93,15 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 100                        ;# per net of the scan_en tree
 
 # PLACEMENT
+# The channels over tile column 0 carry most east-west nets of the top. At
+# a density of 0.60 their cells piled up beside the first vertical channel,
+# where the router could not clear the turns, so the density is kept low
+# and the placer spreads them along the channels.
+set place_density 0.30
+
 # M1 carries the rails and cell pins, so signals start on M2. M7 runs north
 # to south only, which is its preferred direction in the kit. Port buffers
 # are LVT, because the SLVT share is capped.
-set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
