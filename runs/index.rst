@@ -14,6 +14,7 @@ R3       cluster   global route  0.000     0.000     -0.004      0          n/a 
 R4       tile      sign-off      +0.040    0.000     +0.008      0          0     1,895.6 um2, 73.4%
 R5a      cluster   detailed rte  -0.038    -0.067    +0.008      0          0     51,782 cells
 R5b      cluster   ECO           +0.078    0.000     +0.012      0          539   25,611 cells
+R6       cluster   ECO           +0.152    0.000     +0.012      0          0     24,933 cells
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -24,3 +25,4 @@ Records
 - ``r03_cluster_groute.rst``: R3, cluster placed and globally routed
 - ``r04_tile_signoff.rst``: R4, tile routed and signed off
 - ``r05_cluster_routed.rst``: R5, cluster routed, first sign-off and its fixes
+- ``r06_cluster_hotspot.rst``: R6, cluster routed clean
