@@ -15,6 +15,7 @@ R4       tile      sign-off      +0.040    0.000     +0.008      0          0   
 R5a      cluster   detailed rte  -0.038    -0.067    +0.008      0          0     51,782 cells
 R5b      cluster   ECO           +0.078    0.000     +0.012      0          539   25,611 cells
 R6       cluster   ECO           +0.152    0.000     +0.012      0          0     24,933 cells
+R7       cluster   sign-off      +0.143    0.000     +0.012      0          1     93,504 um2 die
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -26,3 +27,4 @@ Records
 - ``r04_tile_signoff.rst``: R4, tile routed and signed off
 - ``r05_cluster_routed.rst``: R5, cluster routed, first sign-off and its fixes
 - ``r06_cluster_hotspot.rst``: R6, cluster routed clean
+- ``r07_cluster_signoff.rst``: R7, cluster whole sign-off

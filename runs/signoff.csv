@@ -1,4 +1,26 @@
 name,figure,value
+epc_cluster,aspect_ratio,1.17455
+epc_cluster,bench_ops_per_step,16
+epc_cluster,bench_resume_latency_edges,3
+epc_cluster,bench_run_end_ns,55108.4
+epc_cluster,bench_run_start_ns,54966.2
+epc_cluster,bench_stall_end_ns,55451.7
+epc_cluster,bench_stall_latency_edges,3
+epc_cluster,bench_stall_start_ns,55122.8
+epc_cluster,cell_area_um2,3202.51
+epc_cluster,core_area_um2,90872.1
+epc_cluster,die_area_um2,93503.9
+epc_cluster,excepted_endpoints,960
+epc_cluster,exceptions,30
+epc_cluster,hold_slack_ns,0.011991
+epc_cluster,max_delays_ns,11.111
+epc_cluster,period_ns,1.111
+epc_cluster,power_mw,36.9988
+epc_cluster,setup_slack_ns,0.143006
+epc_cluster,synth_cells,10055
+epc_cluster,throughput_gops,14.4014
+epc_cluster,timed_endpoints,36489
+epc_cluster,wire_length_um,1.07215e+06
 epc_tile,aspect_ratio,1
 epc_tile,bench_ops_per_step,16
 epc_tile,bench_resume_latency_edges,3

@@ -75,3 +75,85 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only the scan flops' scan data pins, which scan_en (0 in func) deselects"
+
+# SUPPLY BUMPS
+# The bumps of each rail repeat every 50 um, staggered by 25 um between the
+# rails, as the cluster's power grid stage places them (its bumps.txt); the
+# static drop is fed there rather than over every M9 pin.
+[power]
+sources.VDD = [
+  ["M9", 15.699, 16.075],
+  ["M9", 15.699, 66.075],
+  ["M9", 15.699, 116.075],
+  ["M9", 15.699, 166.075],
+  ["M9", 15.699, 216.075],
+  ["M9", 15.699, 266.075],
+  ["M9", 65.699, 16.075],
+  ["M9", 65.699, 66.075],
+  ["M9", 65.699, 116.075],
+  ["M9", 65.699, 166.075],
+  ["M9", 65.699, 216.075],
+  ["M9", 65.699, 266.075],
+  ["M9", 115.699, 16.075],
+  ["M9", 115.699, 66.075],
+  ["M9", 115.699, 116.075],
+  ["M9", 115.699, 166.075],
+  ["M9", 115.699, 216.075],
+  ["M9", 115.699, 266.075],
+  ["M9", 165.699, 16.075],
+  ["M9", 165.699, 66.075],
+  ["M9", 165.699, 116.075],
+  ["M9", 165.699, 166.075],
+  ["M9", 165.699, 216.075],
+  ["M9", 165.699, 266.075],
+  ["M9", 215.699, 16.075],
+  ["M9", 215.699, 66.075],
+  ["M9", 215.699, 116.075],
+  ["M9", 215.699, 166.075],
+  ["M9", 215.699, 216.075],
+  ["M9", 215.699, 266.075],
+  ["M9", 265.699, 16.075],
+  ["M9", 265.699, 66.075],
+  ["M9", 265.699, 116.075],
+  ["M9", 265.699, 166.075],
+  ["M9", 265.699, 216.075],
+  ["M9", 265.699, 266.075],
+  ["M9", 315.699, 16.075],
+  ["M9", 315.699, 66.075],
+  ["M9", 315.699, 116.075],
+  ["M9", 315.699, 166.075],
+  ["M9", 315.699, 216.075],
+  ["M9", 315.699, 266.075]
+]
+sources.VSS = [
+  ["M9", 40.699, 41.075],
+  ["M9", 40.699, 91.075],
+  ["M9", 40.699, 141.075],
+  ["M9", 40.699, 191.075],
+  ["M9", 40.699, 241.075],
+  ["M9", 90.699, 41.075],
+  ["M9", 90.699, 91.075],
+  ["M9", 90.699, 141.075],
+  ["M9", 90.699, 191.075],
+  ["M9", 90.699, 241.075],
+  ["M9", 140.699, 41.075],
+  ["M9", 140.699, 91.075],
+  ["M9", 140.699, 141.075],
+  ["M9", 140.699, 191.075],
+  ["M9", 140.699, 241.075],
+  ["M9", 190.699, 41.075],
+  ["M9", 190.699, 91.075],
+  ["M9", 190.699, 141.075],
+  ["M9", 190.699, 191.075],
+  ["M9", 190.699, 241.075],
+  ["M9", 240.699, 41.075],
+  ["M9", 240.699, 91.075],
+  ["M9", 240.699, 141.075],
+  ["M9", 240.699, 191.075],
+  ["M9", 240.699, 241.075],
+  ["M9", 290.699, 41.075],
+  ["M9", 290.699, 91.075],
+  ["M9", 290.699, 141.075],
+  ["M9", 290.699, 191.075],
+  ["M9", 290.699, 241.075]
+]
