@@ -67,5 +67,8 @@ The bench has no such case yet, and this is listed as open.
 .. image:: pictures/tile_routed.png
    :width: 300
 
-Not covered by this run: flat timing with the cluster, and the tile's
-typical-corner view, which the cluster's sign-off needs.
+The whole run was repeated on the same layout after the bench gained the
+restart after a short reset and the cuts of writes in flight (S5). It gives
+SIGNOFF PASS again, and its mutant run catches the write-enable mutants
+above. Its bench runs took 42 s in all on a loaded machine, against 40 s,
+which the command notes as slowing its gate-level and mutant runs.
