@@ -15,7 +15,7 @@ R4       tile      sign-off      +0.040    0.000     +0.008      0          0   
 R5a      cluster   detailed rte  -0.038    -0.067    +0.008      0          0     51,782 cells
 R5b      cluster   ECO           +0.078    0.000     +0.012      0          539   25,611 cells
 R6       cluster   ECO           +0.152    0.000     +0.012      0          0     24,933 cells
-R7       cluster   sign-off      +0.143    0.000     +0.012      0          1     93,504 um2 die
+R7       cluster   sign-off      +0.143    0.000     +0.012      0          1     93,504 um2 die, OPEN
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records

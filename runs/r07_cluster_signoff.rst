@@ -1,10 +1,13 @@
 R7: cluster whole sign-off
 ==========================
 
-The whole sign-off of ``epc_cluster`` ran on the routed database of run R6
-with the tile's routed views. Its verdict lines are in
-``runs/signoff/epc_cluster.txt`` and its figures in ``runs/signoff.csv``.
-It gives SIGNOFF FAIL: 26 checks pass, and ir, drc and levels fail.
+The whole sign-off of ``epc_cluster`` ran twice on the routed database of
+run R6 with the tile's routed views. The first run gave SIGNOFF FAIL: 26
+checks passed, and ir, drc and levels failed. After the tile's whole run was
+repeated (run R4, SIGNOFF PASS), the second run gives SIGNOFF OPEN: 27 checks
+pass, levels among them, and ir and drc stay open in ``signoff/pending``.
+The second run's verdict lines are in ``runs/signoff/epc_cluster.txt`` and
+its figures in ``runs/signoff.csv``.
 
 =========================== ============================================
 Figure                      Value
@@ -18,7 +21,8 @@ Mutants, coverage, gatesim  pass
 LVS                         pass
 =========================== ============================================
 
-Failures::
+Failures of the first run (the second repeats ir and drc with the bumps as
+feed points, 1.66% and 2.59%)::
 
   FAIL ir      drop/VDD: 1.6573 % (at most 1.5), 10.4 mV at g_imem[2].u_imem.u_sram
                drop/VSS: 2.5592 % (at most 1.5), 16.1 mV at g_imem[2].u_imem.u_sram
@@ -36,6 +40,6 @@ Failures::
   finds no violation, and no ECO has rerouted the nets there yet. The deck
   ran on 198 of the die's 986 windows.
 - The tile's last whole run had been made while the bench was being edited
-  and says FAIL. The tile's run is repeated on the same layout.
+  and said FAIL. Repeated on the same layout it passes, and so does levels.
 
-All three stand in ``signoff/pending`` with these figures.
+The drop and the marker stand in ``signoff/pending`` with these figures.
