@@ -14,33 +14,33 @@ Ports
 Cluster
 ~~~~~~~
 
-====================== === ===== ==================================================
-Port                   Dir Edge  Meaning
-====================== === ===== ==================================================
-``step_clk``           in  north Step clock, 900 MHz in ``func``
-``rst_step_n``         in  north Step-domain reset, asynchronous, active low
-``ctl_run``            in  north Run request from the chip sequencer
-``ctl_hold``           in  north Hold: freeze the running cluster at once
-``sts_running``        out north The cluster is running (start to end of drain)
-``sts_stalled``        out north The running cluster is frozen by a stall
-``sts_cycle_done``     out north One-cycle pulse at the end of each emulated cycle
-``sts_overflow[3:0]``  out north Sticky input-FIFO overflow flag per lane
-``ic_in_data[127:0]``  in  west  Input words, lane k in bits 32k+31 to 32k
-``ic_in_valid[3:0]``   in  west  Input word valid per lane
-``ic_out_data[127:0]`` out west  Output words, lane k in bits 32k+31 to 32k
-``ic_out_valid[3:0]``  out west  Output word valid per lane
-``ring_clk``           in  south Ring clock, 100 MHz, asynchronous to ``step_clk``
-``rst_ring_n``         in  south Ring-domain reset, asynchronous, active low
-``ring_in_valid``      in  south Incoming ring frame valid
-``ring_in_kind[1:0]``  in  south Frame kind (see Ring frames)
-``ring_in_hop[5:0]``   in  south Hops left before the addressed node
-``ring_in_addr[15:0]`` in  south Register or SRAM address
-``ring_in_data[31:0]`` in  south Write data, read data or error code
-``ring_out_*``         out south Outgoing frame, the same five fields
-``scan_en``            in  south Scan shift enable, low in ``func``
-``scan_in[9:0]``       in  south Scan chain inputs
-``scan_out[9:0]``      out south Scan chain outputs
-====================== === ===== ==================================================
+======================== === ===== ==================================================
+Port                     Dir Edge  Meaning
+======================== === ===== ==================================================
+``step_clk``             in  north Step clock, 900 MHz in ``func``
+``rst_step_n``           in  north Step-domain reset, asynchronous, active low
+``ctl_last_cycle[15:0]`` in  north Number of the last emulated cycle to run, modulo 2^16
+``ctl_hold``             in  north Hold: freeze the running cluster at once
+``sts_running``          out north The cluster is running (start to end of drain)
+``sts_stalled``          out north The running cluster is frozen by a stall
+``sts_cycle_done``       out north One-cycle pulse at the end of each emulated cycle
+``sts_overflow[3:0]``    out north Sticky input-FIFO overflow flag per lane
+``ic_in_data[127:0]``    in  west  Input words, lane k in bits 32k+31 to 32k
+``ic_in_valid[3:0]``     in  west  Input word valid per lane
+``ic_out_data[127:0]``   out west  Output words, lane k in bits 32k+31 to 32k
+``ic_out_valid[3:0]``    out west  Output word valid per lane
+``ring_clk``             in  south Ring clock, 100 MHz, asynchronous to ``step_clk``
+``rst_ring_n``           in  south Ring-domain reset, asynchronous, active low
+``ring_in_valid``        in  south Incoming ring frame valid
+``ring_in_kind[1:0]``    in  south Frame kind (see Ring frames)
+``ring_in_hop[5:0]``     in  south Hops left before the addressed node
+``ring_in_addr[15:0]``   in  south Register or SRAM address
+``ring_in_data[31:0]``   in  south Write data, read data or error code
+``ring_out_*``           out south Outgoing frame, the same five fields
+``scan_en``              in  south Scan shift enable, low in ``func``
+``scan_in[9:0]``         in  south Scan chain inputs
+``scan_out[9:0]``        out south Scan chain outputs
+======================== === ===== ==================================================
 
 Every ``ctl_*``, ``sts_*``, ``ic_*`` and ``ring_*`` port has a register next
 to its pin. The ``ctl_*``, ``sts_*`` and ``ic_in_*`` registers and
@@ -150,6 +150,14 @@ The model also rejects these schedule errors:
   the result of the lower-numbered tile.
 - A read of a stack entry that no earlier instruction has written since the
   last step-domain reset. The stack is not reset.
+- A read of source 64+t at step s of 0, 1 or 2, when tile t executes a
+  non-``nop`` in any of the last 3-s steps of the schedule (taken modulo the
+  length when the schedule is shorter than three steps).
+- A read of stack entry e at step 0, when the same tile's last step is a
+  ``mulu`` or ``muls`` with destination e.
+
+The last two rules keep a program's results independent of where the
+cluster stops (see Stops between emulated cycles).
 
 Execution timing
 ----------------
@@ -180,6 +188,24 @@ such result after a reset the value is 0. A program that needs another
 tile's result at position p therefore schedules the producer at p-4 or
 earlier.
 
+Stops between emulated cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Running on, step 0 of a cycle follows the last step of the cycle before.
+After a stop, the drain's no-ops have passed every result of that cycle
+through W, and they keep ``result_q``. Two reads would therefore see other
+values after a restart than when running on:
+
+- a read of tile t's result in steps 0 to 2, which running on gets from
+  position p-4 or below, but after a restart gets from tile t's last
+  non-``nop`` of the previous cycle;
+- a read at step 0 of the destination of a product issued by the same tile
+  in the last step, which running on gets before the product is written.
+
+The model rejects both patterns, so every accepted program gives the same
+results whether the cluster ran on or stopped between its cycles. The first
+cycle after a reset reads 0 from every tile result, as stated above.
+
 Input words
 ~~~~~~~~~~~
 
@@ -202,16 +228,33 @@ words of the last step of an emulated cycle.
 Step control
 ------------
 
-The cluster runs while both ``CTRL.RUN`` (ring register) and ``ctl_run`` are
-set. From stopped, a start loads no-ops into the staging registers and reads
-step 0 afresh. ``sts_running`` rises with the start.
+Emulated cycles are numbered from 1 after a step-domain reset. The chip
+sequencer drives the same ``ctl_last_cycle`` to every cluster, the number
+of the last emulated cycle to run, modulo 2^16. The cluster keeps the count
+of cycles that it has begun. A next cycle is allowed when ``ctl_last_cycle``
+minus that count, modulo 2^16, is between 1 and 32767. It is 0 after a
+reset, so a cluster stays stopped until the sequencer raises it.
 
-While the run conditions hold, emulated cycles follow each other with no
-gap. When either condition is clear at the moment the fetch would read step 0
-of the next emulated cycle, the fetch stops, no-ops fill the pipeline until
-the last step has left W and its words are sent, and the cluster stops.
-``sts_running`` falls after the last word has left. The steps of an
-emulated cycle are always executed in full.
+From stopped, the cluster starts when ``CTRL.RUN`` is set and a next cycle
+is allowed. A start loads no-ops into the staging registers and reads step
+0 afresh. ``sts_running`` rises with the start. ``CTRL.RUN`` only permits a
+start. Clearing it while the cluster runs changes nothing until the cluster
+stops.
+
+While running, emulated cycles follow each other with no gap. When no next
+cycle is allowed at the moment the fetch would read step 0 of the next
+cycle, the fetch stops, no-ops fill the pipeline until the last step has
+left W and its words are sent, and the cluster stops. ``sts_running`` falls
+after the last word has left. The steps of an emulated cycle are always
+executed in full.
+
+Clusters stall independently and drift apart by up to a cycle or more.
+Because every cluster compares the same number with its own count, all
+clusters stop after the same emulated cycle. A cluster that has already
+passed the number when it arrives runs on to the end of its current cycle,
+so the sequencer must raise or set ``ctl_last_cycle`` before any cluster
+can begin the cycle after the new last one. The sequencer can count the
+``sts_cycle_done`` pulses of each cluster to know where it stands.
 
 ``ctl_hold`` freezes the running cluster like a stall. A hold sampled at
 edge h sets ``stall_q`` at edge h+1, and the gated registers do not see
@@ -254,6 +297,48 @@ overflow flag is set (``sts_overflow`` and ``STATUS.OVERFLOW``). When a pop
 and an arrival meet on one edge with eight words stored, the arriving word is
 kept. The flags clear on a step-domain reset or a write of 1 to their
 ``STATUS`` bits.
+
+Schedules across clusters
+-------------------------
+
+Lanes have no backpressure, and each cluster stalls on its own. A set of
+clusters and the links between their lanes therefore runs correctly only
+when its schedules keep the three rules below. The model's system check
+(``model/epc_system.py``) tests them for a set of programs and links.
+
+Pairing
+  The i-th word sent on a lane in emulated cycle n is the i-th word that its
+  reader pops in cycle n, so each lane carries as many words in a cycle as
+  its reader pops. All clusters stop after the same cycle (see Step
+  control), so the FIFOs are empty at every stop.
+
+Send-to-read distance
+  In the cluster's own unstalled edges, the step at position p enters
+  ``instr_q`` at edge p, pops its input lanes at edge p and sends its output
+  word at edge p+5. A read of an empty lane freezes the whole cluster,
+  including the steps fetched before it, so the sends of positions r-5 to
+  r-1 wait with a read at r. A read at position r that depends, directly or
+  through other clusters, on a word that its own cluster sends at position s
+  must therefore come at r = s+6 or later. Two clusters that send to each
+  other in step 10 can read the other's word in step 16 at the earliest, and
+  at step 15 both wait for ever.
+
+Run-ahead
+  A source can run ahead of its reader until it waits for a word that
+  depends on the reader's pops. The words sent on a lane and not yet popped
+  must never exceed 8, whatever the stalls and holds. Otherwise the FIFO
+  drops a word, and the reader takes the wrong word in every later step.
+  A source that never waits for its reader runs ahead without bound.
+
+The check takes one emulated cycle of each cluster as a ring of events, in
+which the step from the last event back to the first spans one cycle, and
+each word as an arc from its send to its pop, less the cycles between
+them. The system is free of deadlock when every loop of events and arcs
+spans at least one cycle. The most words that a lane can hold is the
+fewest cycles spanned by a loop through one of its arcs, and a lane without
+such a loop is unbounded. The link delay between clusters changes only the
+speed. Words from outside the checked set, such as the chip's inputs, are
+not bounded by the check, and their source must keep the limit of 8.
 
 Ring
 ----
@@ -301,7 +386,7 @@ Register map
 ================= ========= ======= ==============================================
 Address           Name      Access  Meaning
 ================= ========= ======= ==============================================
-0x0000            CTRL      rw      Bit 0: RUN. Other bits read 0
+0x0000            CTRL      rw      Bit 0: RUN, which permits a start. Other bits read 0
 0x0001            LENGTH    rw      Bits 7:0: index of the last step (steps = value + 1)
 0x0002            STATUS    r, w1c  Bit 0: RUNNING; bit 1: STALLED; bits 7:4: OVERFLOW[3:0]
 0x0003            CYCLES    r       Emulated cycles completed since reset, modulo 2^32
@@ -309,9 +394,9 @@ Address           Name      Access  Meaning
 ================= ========= ======= ==============================================
 
 All registers reset to 0 on a step-domain reset. ``CTRL`` can be written at
-any time; clearing RUN while running stops the cluster at the end of the
-emulated cycle. ``LENGTH`` and the SRAM window can be written only while the
-cluster is stopped, and return error 2 otherwise.
+any time, and a cleared RUN only keeps a stopped cluster from starting.
+``LENGTH`` and the SRAM window can be written only while the cluster is
+stopped, and return error 2 otherwise.
 
 An SRAM address is 0x8000 + 1024s + 4r + w, for SRAM s (0 to 4), row r (0 to
 255) and word w (0 to 3). A read returns bits 32w+31 to 32w of the row, and
@@ -324,9 +409,16 @@ for a ring access, and no other register of the cluster changes.
 Resets
 ------
 
-Each reset is asserted asynchronously and is released at the second edge of
-its own clock after its pin rises. It is also synchronized into the other
-domain, and is released there at the second edge of that clock.
+Each reset pin is asynchronous to both clocks. In each domain it clears a
+catcher flop at once, so a pulse of any width is seen, and both its
+assertion and its release then pass two plain flops. The registers of a
+domain therefore enter and leave reset on clock edges only. The domain's
+reset is asserted from the second edge of its clock after the pin falls
+(the third when the pin falls close to an edge), and the registers take
+their reset values on the next edge. It is released from the third edge
+after the pin rises, and the registers run normally from the fourth. The
+step reset is seen the same way in the ring domain, and the ring reset in
+the step domain.
 
 =========================== ===================================================
 Event                       Outcome
@@ -343,13 +435,13 @@ First ring access after     Answered with error 4 and not performed; the next
 step reset                  access is served normally.
 Ring access in progress     Answered with error 5; it is performed at most once.
 when step reset asserts
-``ic_in`` during step       Words are dropped. A word sampled at the third
+``ic_in`` during step       Words are dropped. A word sampled at the fourth
 reset                       edge after ``rst_step_n`` rises is the first kept.
 Ring reset alone            ``ring_out`` is idle (valid low); frames that
                             arrive are dropped. The step domain keeps
                             running. An access in progress gets no response
                             and is performed at most once.
-First ring frame after      A frame sampled at the third ring clock edge after
+First ring frame after      A frame sampled at the fourth ring clock edge after
 ring reset                  ``rst_ring_n`` rises is the first handled.
 =========================== ===================================================
 
@@ -365,14 +457,17 @@ Two tiles name one output lane           Model error; the lower tile is sent
 Read right after a multiply              Old value of the destination
 Read of a tile result within 3 steps     That tile's earlier result (p-4 rule)
 Ring write to an SRAM while running      Error 2, nothing written
-Ring write to ``CTRL`` while running     Accepted; stop at the cycle end
+Ring write to ``CTRL`` while running     Accepted; the run goes on to ``ctl_last_cycle``
 Ring request while one is served         Error 1 in the request's own slot
 Pop and arrival on a full FIFO           The arriving word is kept
 Hold and empty-lane stall together       Frozen until both have cleared
 Access in the first cycle after a reset  As in the reset table
-``ctl_run`` falls and rises in one cycle Order is free between the two
-                                         emulated cycles: the cluster either
-                                         runs on or stops at the cycle end
+``ctl_last_cycle`` changes at the moment Order is free: the fetch uses the old
+the fetch reads step 0                   or the new number, and every cluster
+                                         that sees the change on the same edge
+                                         decides alike
+``ctl_last_cycle`` raised during a drain The drain ends, and the cluster
+                                         starts again if ``CTRL.RUN`` is set
 ======================================== =====================================
 
 Scan

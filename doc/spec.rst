@@ -201,20 +201,39 @@ Everything else is gated.
 Run, stop and start
 ~~~~~~~~~~~~~~~~~~~
 
-The cluster runs while both ``CTRL.RUN`` and ``ctl_run`` are set. It then
-runs emulated cycles back to back, with step 0 following the last step of
-the schedule and no empty step between them. The completion of each emulated
+The chip sequencer drives one number, ``ctl_last_cycle``, to every cluster:
+the last emulated cycle to run. A stopped cluster starts when ``CTRL.RUN``
+permits it and its count of begun cycles is below that number. It then runs
+emulated cycles back to back, with step 0 following the last step of the
+schedule and no empty step between them. The completion of each emulated
 cycle is reported on ``sts_cycle_done``.
+
+Clusters stall on their own and drift apart, so a stop request that each
+cluster obeys at the end of its current cycle would stop them in different
+cycles. A cluster that stopped a cycle early would then never send the
+words that a later cluster still waits for. With a cycle number, every
+cluster stops after the same cycle, wherever its stalls have left it. The
+ring's ``CTRL.RUN`` therefore only permits a start, and clearing it does
+not stop a running cluster.
 
 A drain and restart at each emulated cycle would cost 11 to 12 empty steps.
 At 256 steps that is 256 / 268 x 14.4, or about 13.8 G operations/s, below
 the target. The drain therefore happens only at a stop.
 
-When either run condition clears, the cluster finishes the current emulated
-cycle, no-ops fill the pipeline until the last step has left W and its
-output words are sent, and the cluster stops. A start loads no-ops into the
-staging registers and reads step 0 afresh, so no word fetched before a stop
-is executed after it.
+When the next cycle would pass ``ctl_last_cycle``, the cluster finishes the
+current emulated cycle, no-ops fill the pipeline until the last step has
+left W and its output words are sent, and the cluster stops. A start loads
+no-ops into the staging registers and reads step 0 afresh, so no word
+fetched before a stop is executed after it. Because the no-ops keep
+``result_q`` and let the last products reach the stack, a read in the
+first steps of a cycle could see another value after a restart than when
+running on. The model rejects such programs (see "Camrose-EPC interface",
+section Stops between emulated cycles).
+
+Clusters that exchange words must also keep the rules of the section
+Schedules across clusters of "Camrose-EPC interface": a read must come at
+least six steps after a send that it depends on, and no lane may hold more
+than eight words sent and not yet popped.
 
 The schedule length and the SRAMs are written over the ring only while the
 cluster is stopped.
@@ -271,12 +290,18 @@ gate except the SRAMs', which it closes.
 Resets
 ------
 
-``rst_step_n`` and ``rst_ring_n`` are asserted asynchronously and released
-through a synchronizer in their own domain. Each is also synchronized into
-the other domain. Everything else uses synchronous reset, because ASAP7 has
-no scan flop with an asynchronous reset. The root clock gates are forced
-open during reset, because the stopped cluster holds ``stall_q`` and a
-closed gate would keep the reset from the gated flops.
+``rst_step_n`` and ``rst_ring_n`` are asynchronous to both clocks. Each
+domain has a synchronizer for each pin. The pin clears only a catcher flop,
+so a pulse of any width is seen, and two plain flops then pass both the
+assertion and the release to the clock. Everything else uses synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset, and it
+takes the reset only from a synchronizer's output. A reset that asserted at
+the time of the pin would reach the D inputs of the synchronous-reset flops
+at any time, so that some flops reset on one edge and others on the next,
+and some went metastable. A ring write could then keep its write enable
+while its address cleared. The root clock gates are forced open during
+reset, from the same synchronized reset, because the stopped cluster holds
+``stall_q`` and a closed gate would keep the reset from the gated flops.
 
 The stacks and the SRAMs are not reset. While the step domain is in reset,
 the FIFOs accept nothing and ring accesses to it fail with an error. While

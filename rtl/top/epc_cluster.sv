@@ -7,7 +7,7 @@ module epc_cluster
   input  logic         rst_step_n,
   input  logic         rst_ring_n,
 
-  input  logic         ctl_run,
+  input  logic [15:0]  ctl_last_cycle,
   input  logic         ctl_hold,
   output logic         sts_running,
   output logic         sts_stalled,
@@ -123,18 +123,18 @@ module epc_cluster
   );
 
   // PIN REGISTERS
-  logic                            ctl_run_q;
+  logic [15:0]                     ctl_last_cycle_q;
   logic                            ctl_hold_q;
   logic [LANES-1:0]                ic_in_valid_q;
   logic [LANES-1:0][WORD_BITS-1:0] ic_in_data_q;
 
   always_ff @(posedge step_clk) begin
     if (!step_rst_n) begin
-      ctl_run_q <= 1'b0;
+      ctl_last_cycle_q <= '0;
       ctl_hold_q <= 1'b0;
       ic_in_valid_q <= '0;
     end else begin
-      ctl_run_q <= ctl_run;
+      ctl_last_cycle_q <= ctl_last_cycle;
       ctl_hold_q <= ctl_hold;
       ic_in_valid_q <= ic_in_valid;
     end
@@ -169,18 +169,24 @@ module epc_cluster
 
   // FETCH CONTROL
   // The stop is decided on the edge that would read step 0 of the next
-  // emulated cycle. The first read after a start is not checked, so a start
-  // always runs at least one whole cycle.
-  logic       ctrl_run;
-  logic [7:0] length;
-  logic [7:0] pc_q;
+  // emulated cycle, from the number of the last cycle to run. Every cluster
+  // of the chip gets the same number, so all stop after the same cycle
+  // however far their stalls have set them apart. The number is compared
+  // modulo 2^16 within a window of 2^15 cycles ahead of the count. The
+  // first read after a start is not checked, so a start always runs at
+  // least one whole cycle.
+  logic        ctrl_run;
+  logic [7:0]  length;
+  logic [7:0]  pc_q;
+  logic [15:0] cycles_fetched_q;         // emulated cycles begun since reset
+  logic [15:0] cycles_left;
+  logic        cycle_allowed;
   logic       running_q;
   logic       fetch_on_q;
   logic       first_read_q;
   logic [2:0] drain_count_q;
   logic       fetch_valid_q;             // SRAM outputs hold a step
   logic       fetch_last_q;              // and it is the last of its cycle
-  logic       run_condition;
   logic       pc_last;
   logic       fetch_read;
   logic       start;
@@ -188,10 +194,11 @@ module epc_cluster
   logic       stop_done;
   logic       running_next;
 
-  assign run_condition = ctrl_run & ctl_run_q;
+  assign cycles_left = ctl_last_cycle_q - cycles_fetched_q;
+  assign cycle_allowed = (cycles_left != 16'd0) & ~cycles_left[15];
   assign pc_last = pc_q == length;
-  assign fetch_read = fetch_on_q & ((pc_q != 8'd0) | run_condition | first_read_q);
-  assign start = ~running_q & run_condition;
+  assign fetch_read = fetch_on_q & ((pc_q != 8'd0) | cycle_allowed | first_read_q);
+  assign start = ~running_q & ctrl_run & cycle_allowed;
   assign stop_fetch = advance & fetch_on_q & ~fetch_read;
   assign stop_done = advance & running_q & ~fetch_on_q & (drain_count_q == 3'd7);
   assign running_next = running_q ? ~stop_done : start;
@@ -199,6 +206,7 @@ module epc_cluster
   always_ff @(posedge gated_clk) begin
     if (!step_rst_n) begin
       pc_q <= '0;
+      cycles_fetched_q <= '0;
       fetch_valid_q <= 1'b0;
       fetch_last_q <= 1'b0;
     end else begin
@@ -206,6 +214,8 @@ module epc_cluster
       fetch_last_q <= fetch_read & pc_last;
       if (fetch_read)
         pc_q <= pc_last ? 8'd0 : pc_q + 8'd1;
+      if (fetch_read & (pc_q == 8'd0))
+        cycles_fetched_q <= cycles_fetched_q + 16'd1;
     end
   end
 
@@ -477,7 +487,7 @@ module epc_cluster
   // REGISTER RING
   logic cluster_idle;
 
-  assign cluster_idle = ~running_q & ~run_condition;
+  assign cluster_idle = ~running_q & ~(ctrl_run & cycle_allowed);
 
   epc_ring_node u_ring_node (
     .ring_clk(ring_clk),
