@@ -79,46 +79,58 @@ writes ``LENGTH`` and sets ``CTRL.RUN``.
 Step control
 ------------
 
-The chip sequencer drives ``ctl_run`` and ``ctl_hold`` of all clusters from
-one source. A cluster runs while ``CTRL.RUN`` and ``ctl_run`` are both set.
-Clusters with the same schedule length that see ``ctl_run`` rise on the same
-edge run their emulated cycles in step, and each reports the end of a cycle
-on ``sts_cycle_done``.
+The chip sequencer drives ``ctl_last_cycle`` and ``ctl_hold`` of all
+clusters from one source. ``ctl_last_cycle`` is the number of the last
+emulated cycle to run, counted from 1 after a step reset. Each cluster
+compares it with its own count of begun cycles, so all clusters stop after
+the same cycle, however far their stalls have set them apart, and
+``sts_running`` falls once a cluster's last word has left. A stopped cluster
+starts when its ``CTRL.RUN`` is set and the number is ahead of its count.
+Clusters that see the number rise on the same edge start together. Each
+reports the end of a cycle on ``sts_cycle_done``, which the sequencer can
+count.
 
-Lowering ``ctl_run`` stops a cluster at the end of its current emulated
-cycle, and ``sts_running`` falls once its last word has left.
+The number must be set before any cluster can begin the cycle after the new
+last one, and never more than 32,767 cycles ahead of a cluster's count. To
+run without end, the sequencer keeps raising it while the clusters run.
 ``ctl_hold`` freezes the cluster at once, and the cluster resumes where it
 stopped when the hold is released.
 
 The inter-cluster lanes have no backpressure. A cluster that is held or
 stalled keeps taking words into its FIFOs of eight per lane, and the ninth
 unread word on a lane is dropped with the lane's overflow flag set. To avoid
-this, the sequencer holds all clusters together, and a compiled schedule
-keeps each lane within the FIFO depth. ``sts_overflow`` reports a drop.
+this, a compiled schedule keeps each lane within the FIFO depth and each
+read at least six steps after a send that it depends on, as the section
+Schedules across clusters of "Camrose-EPC interface" states. The model's
+system check tests a set of schedules against those rules. A hold by the
+sequencer is safe on any cluster of a schedule that passes it.
+``sts_overflow`` reports a drop.
 
 Reset sequencing
 ----------------
 
-The two resets are asserted asynchronously and may be asserted in any
-order. Both clocks must run while a reset is released, because all flops
-but the synchronizers resets on the clock edges that follow the release.
+The two reset pins are asynchronous and may be asserted in any order. Each
+domain samples them through its own synchronizers, and every flop but the
+synchronizers' catchers enters and leaves reset on a clock edge. Both
+clocks must therefore run for at least three edges while a reset is
+asserted and while it is released.
 
 At power-on we expect this order:
 
-1. Assert ``rst_step_n`` and ``rst_ring_n`` with ``ctl_run`` low.
+1. Assert ``rst_step_n`` and ``rst_ring_n`` with ``ctl_last_cycle`` at 0.
 2. Start both clocks and release both resets, in either order.
 3. Send one access (a ``STATUS`` read) to each cluster and discard its
    error 4, because the first access after a step-domain reset is refused.
 4. Load the program, write ``LENGTH`` and set ``CTRL.RUN``.
-5. Raise ``ctl_run`` on all clusters together.
+5. Set ``ctl_last_cycle`` on all clusters together to the last cycle to run.
 
 The stacks and the SRAMs are not reset. A program must write a stack entry
 before reading it, and a step reset keeps the loaded program.
 
 A step reset of one cluster while the others run drops the words sent to
 it, and its readers stall on empty lanes while it sends nothing. The chip
-sequencer should stop the chip (``ctl_run`` low, then ``sts_running`` low
-on all clusters) before such a reset. A ring reset alone leaves the step
+sequencer should stop the chip (``ctl_last_cycle`` left at the current
+cycle, then ``sts_running`` low on all clusters) before such a reset. A ring reset alone leaves the step
 domain running, but an access in progress gets no response, and the master
 must time it out.
 

@@ -479,7 +479,9 @@ never writes the program. The cluster has ten chains: chain k (0 to 7)
 threads chain k mod 2 of the four tiles in column k/2 from the north tile to
 the south tile, chain 8 holds the top's step-domain flops and chain 9 the
 ring-domain flops. The SRAM gate is also closed while the step domain is in
-reset. To leave shift mode, ``rst_step_n`` must be asserted before or with
-the fall of ``scan_en`` and held until the reset has acted, so the shifted
-state never reaches the SRAM pins on an open gate. The tile's SDF scan flops have only an inverted output, so
+reset. To leave shift mode, ``rst_step_n`` must be asserted for at least
+three ``step_clk`` edges before ``scan_en`` falls, and held until the
+reset has acted. The synchronized reset then has closed the SRAM gate
+before the first functional edge, so the shifted state never reaches the
+SRAM pins on an open gate. The tile's SDF scan flops have only an inverted output, so
 each chain inverts at some flops.

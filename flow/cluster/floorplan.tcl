@@ -205,9 +205,9 @@ place_pin_row [lreverse $west_pins] west $array_y [expr {$array_y + $array_heigh
 # North edge: the clock at the middle of the array, where the H-tree starts,
 # with the step control and status on either side.
 set array_middle [expr {$array_x + $array_width / 2}]
-set north_pins [concat ctl_run ctl_hold rst_step_n step_clk sts_running sts_stalled sts_cycle_done \
-  [port_bits sts_overflow 4]]
-place_pin_row $north_pins north [expr {$array_middle - 6.0}] [expr {$array_middle + 6.0}]
+set north_pins [concat [port_bits ctl_last_cycle 16] ctl_hold rst_step_n step_clk sts_running sts_stalled \
+  sts_cycle_done [port_bits sts_overflow 4]]
+place_pin_row $north_pins north [expr {$array_middle - 12.0}] [expr {$array_middle + 12.0}]
 
 # South edge under the strip: the ring node's pins, its clock and reset and
 # the two scan chains of the top, next to the SRAM write path.

@@ -178,8 +178,13 @@ module epc_cluster
   logic        ctrl_run;
   logic [7:0]  length;
   logic [7:0]  pc_q;
-  logic [15:0] cycles_fetched_q;         // emulated cycles begun since reset
+  logic [15:0] cycles_begun_q;           // emulated cycles begun since reset
   logic [15:0] cycles_left;
+  logic [15:0] cycles_left_after;
+  logic        cycle_begins;
+  logic        cycle_begun_q;
+  logic        allowed_q;
+  logic        allowed_after_q;
   logic        cycle_allowed;
   logic       running_q;
   logic       fetch_on_q;
@@ -194,8 +199,6 @@ module epc_cluster
   logic       stop_done;
   logic       running_next;
 
-  assign cycles_left = ctl_last_cycle_q - cycles_fetched_q;
-  assign cycle_allowed = (cycles_left != 16'd0) & ~cycles_left[15];
   assign pc_last = pc_q == length;
   assign fetch_read = fetch_on_q & ((pc_q != 8'd0) | cycle_allowed | first_read_q);
   assign start = ~running_q & ctrl_run & cycle_allowed;
@@ -206,7 +209,6 @@ module epc_cluster
   always_ff @(posedge gated_clk) begin
     if (!step_rst_n) begin
       pc_q <= '0;
-      cycles_fetched_q <= '0;
       fetch_valid_q <= 1'b0;
       fetch_last_q <= 1'b0;
     end else begin
@@ -214,8 +216,30 @@ module epc_cluster
       fetch_last_q <= fetch_read & pc_last;
       if (fetch_read)
         pc_q <= pc_last ? 8'd0 : pc_q + 8'd1;
-      if (fetch_read & (pc_q == 8'd0))
-        cycles_fetched_q <= cycles_fetched_q + 16'd1;
+    end
+  end
+
+  // The window is compared from flops, for the count as it stands and for
+  // the count one higher, and the flop of the last edge's increment picks
+  // one. The limit's pin register is far from the fetch logic, and the
+  // subtraction would otherwise run in series with it.
+  assign cycle_begins = advance & fetch_read & (pc_q == 8'd0);
+  assign cycles_left = ctl_last_cycle_q - cycles_begun_q;
+  assign cycles_left_after = cycles_left - 16'd1;
+  assign cycle_allowed = cycle_begun_q ? allowed_after_q : allowed_q;
+
+  always_ff @(posedge step_clk) begin
+    if (!step_rst_n) begin
+      cycles_begun_q <= '0;
+      cycle_begun_q <= 1'b0;
+      allowed_q <= 1'b0;
+      allowed_after_q <= 1'b0;
+    end else begin
+      if (cycle_begins)
+        cycles_begun_q <= cycles_begun_q + 16'd1;
+      cycle_begun_q <= cycle_begins;
+      allowed_q <= (cycles_left != 16'd0) & ~cycles_left[15];
+      allowed_after_q <= (cycles_left_after != 16'd0) & ~cycles_left_after[15];
     end
   end
 

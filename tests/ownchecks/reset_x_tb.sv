@@ -13,7 +13,7 @@ module reset_x_tb;
   logic         ring_clk = 1'b0;
   logic         rst_step_n;
   logic         rst_ring_n;
-  logic         ctl_run;
+  logic [15:0]  ctl_last_cycle;
   logic         ctl_hold;
   logic         sts_running;
   logic         sts_stalled;
@@ -109,7 +109,7 @@ module reset_x_tb;
     bit passed;
     rst_step_n = 1'b0;
     rst_ring_n = 1'b0;
-    ctl_run = 1'b0;
+    ctl_last_cycle = 16'd0;
     ctl_hold = 1'b0;
     ic_in_valid = '0;
     ic_in_data = {4{32'h5a5a_0f0f}};
@@ -121,8 +121,9 @@ module reset_x_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    // The ring domain resets on ring clock edges, so the check waits for three of them.
-    repeat (3) @(posedge ring_clk);
+    // Each domain takes its reset on the third edge of its own clock, so
+    // the check waits for four ring clock edges.
+    repeat (4) @(posedge ring_clk);
     step_edges(3);
     monitor_on = 1;
     repeat (4) @(posedge ring_clk);
@@ -135,13 +136,13 @@ module reset_x_tb;
     load_program();
     ring_write(16'h0000, 32'h1);
     step_edges(1);
-    ctl_run = 1'b1;
+    ctl_last_cycle = 16'd1000;
     step_edges(RUN_STEPS / 2);
     ctl_hold = 1'b1;
     step_edges(HOLD_STEPS);
     ctl_hold = 1'b0;
     step_edges(RUN_STEPS / 2);
-    ctl_run = 1'b0;
+    ctl_last_cycle = 16'd0;
     step_edges(40);
 
     passed = unknown_at_start && unknown_edges == 0 && ring_failures == 0 && running_seen && stalled_seen

@@ -18,7 +18,7 @@ module scan_tb;
   logic         ring_clk = 1'b0;
   logic         rst_step_n;
   logic         rst_ring_n;
-  logic         ctl_run;
+  logic [15:0]  ctl_last_cycle;
   logic         ctl_hold;
   logic         sts_running;
   logic         sts_stalled;
@@ -153,7 +153,7 @@ module scan_tb;
       row_stride = 1;
     rst_step_n = 1'b0;
     rst_ring_n = 1'b0;
-    ctl_run = 1'b0;
+    ctl_last_cycle = 16'd0;
     ctl_hold = 1'b0;
     ic_in_valid = '0;
     ic_in_data = '0;
@@ -180,10 +180,21 @@ module scan_tb;
     #(SHIFT_PERIOD);
     shift_all();
 
-    // Both resets are asserted before scan_en falls, and the parked state
-    // keeps the SRAM gate and enables low on the first functional edge.
+    // Both resets are asserted three shift edges before scan_en falls, so
+    // the synchronized resets have closed the SRAM gate before the first
+    // functional edge. The parked state is a second guard.
     rst_step_n = 1'b0;
     rst_ring_n = 1'b0;
+    scan_in = '0;
+    repeat (3) begin
+      #(SHIFT_PERIOD / 4.0);
+      step_clk = 1'b1;
+      ring_clk = 1'b1;
+      #(SHIFT_PERIOD / 2.0);
+      step_clk = 1'b0;
+      ring_clk = 1'b0;
+      #(SHIFT_PERIOD / 4.0);
+    end
     #(SHIFT_PERIOD);
     scan_en = 1'b0;
     #(SHIFT_PERIOD);
