@@ -59,9 +59,10 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[9]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[9]}]
 
 # RESETS
-# Each reset pin drives only the asynchronous clear of the reset
-# synchronizers in both domains. Bound it to one period of the capturing
-# clock and leave removal to the synchronizer.
+# Each reset pin drives only the asynchronous clear of the catcher flops of
+# the reset synchronizers in both domains. Bound it to one period of the
+# capturing clock and leave removal to the two flops behind the catcher,
+# from whose output every synchronous reset is timed as a normal path.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_step_n] -to [get_clocks step_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_step_n] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports rst_step_n]

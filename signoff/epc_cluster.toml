@@ -56,13 +56,13 @@ reason = "response held steady from before the acknowledge toggle; the ring side
 scheme = "reset"
 from = ["rst_step_n"]
 modes = ["func"]
-reason = "step reset pin, asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "step reset pin: it clears only the catcher flop of a reset synchronizer in each domain, whose two plain flops pass both assertion and release to the clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
 modes = ["func"]
-reason = "ring reset pin, asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "ring reset pin: it clears only the catcher flop of a reset synchronizer in each domain, whose two plain flops pass both assertion and release to the clock"
 
 [[crossing]]
 scheme = "reset"
