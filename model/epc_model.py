@@ -167,10 +167,61 @@ def execute(instr, a, b, c):
     raise EncodingError(f"opcode {code} has no result")
 
 
+@dataclass
+class RestartHazard:
+    step: int
+    tile: int
+    field: str
+    code: int
+    message: str
+
+
+def restart_hazards(instrs, depth=STACK_DEPTH):
+    """Reads that get another value after a stop and restart than when running on.
+
+    Running on, a read of source 64+t at step s sees tile t up to position
+    s-4, that is, up to the step 4-s before step 0 of its cycle. After a stop
+    the drain has passed every result through W, so it sees tile t's last
+    non-nop of the previous cycle. A product of the last step is likewise in
+    the stack after a stop, but not yet at step 0 when running on.
+    """
+    length = len(instrs)
+    hazards = []
+
+    # tile results in steps 0 to 2
+    for step in range(min(3, length)):
+        for tile, instr in enumerate(instrs[step]):
+            for name, code in instr.sources():
+                if not SRC_TILE <= code < SRC_TILE + TILES:
+                    continue
+                producer = code - SRC_TILE
+                for back in range(1, 4 - step):
+                    late = (length - back) % length
+                    if instrs[late][producer].op != NOP:
+                        hazards.append(RestartHazard(
+                            step, tile, name, code,
+                            f"step {step} tile {tile}: src_{name} reads tile {producer}'s result, "
+                            f"which tile {producer} changes in step {late}, {back} before step 0; "
+                            f"running on and restarting after a stop give different values"))
+                        break
+
+    # product of the last step read at step 0
+    for tile, last in enumerate(instrs[-1]):
+        if last.op not in PRODUCTS or not is_stack(last.dst, depth):
+            continue
+        for name, code in instrs[0][tile].sources():
+            if code == last.dst:
+                hazards.append(RestartHazard(
+                    0, tile, name, code,
+                    f"step 0 tile {tile}: src_{name} reads stack entry {code}, the product "
+                    f"of step {length - 1}; running on it reads the old value, after a stop the product"))
+    return hazards
+
+
 class Program:
     """A schedule of steps, each a list of sixteen 40-bit instruction words."""
 
-    def __init__(self, steps, depth=STACK_DEPTH):
+    def __init__(self, steps, depth=STACK_DEPTH, restart_check=True):
         if not 1 <= len(steps) <= MAX_STEPS:
             raise ScheduleError(f"a schedule has 1 to {MAX_STEPS} steps, not {len(steps)}")
         self.depth = depth
@@ -190,6 +241,9 @@ class Program:
                 decoded.append(instr)
             self.check_lanes(step, decoded)
             self.instrs.append(decoded)
+        hazards = restart_hazards(self.instrs, depth) if restart_check else []
+        if hazards:
+            raise ScheduleError(hazards[0].message)
 
     @staticmethod
     def check_lanes(step, row):
@@ -279,6 +333,10 @@ class Cluster:
             return self.history[0][tile]
         return self.base_result[tile]
 
+    def ready(self, program, step):
+        """Every lane that the step pops holds a word."""
+        return all(self.fifo[lane] for lane in program.pops(step))
+
     def operand(self, tile, code, instr, step, popped):
         if is_stack(code, self.depth):
             if not self.written[tile][code]:
@@ -297,11 +355,13 @@ class Cluster:
         record = StepRecord(self.position, cycle, step)
         row = program.instrs[step]
 
-        popped = {}
-        for lane in sorted(program.pops(step)):
+        lanes = sorted(program.pops(step))
+        for lane in lanes:
             if not self.fifo[lane]:
                 raise InputExhausted(f"position {self.position} step {step}: "
                                      f"input lane {lane} has no word left")
+        popped = {}
+        for lane in lanes:
             popped[lane] = self.fifo[lane].popleft()
             record.pops[lane] = 1
 

@@ -1,10 +1,15 @@
+import random
 import sys
+import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from epc_model import (Cluster, EncodingError, InputExhausted, Instr, Program,  # noqa: E402
+from epc_model import (Cluster, EncodingError, InputExhausted, Instr, LANES, Program,  # noqa: E402
                        ScheduleError, TILES, nop, op, outputs, run_program)
+from gen_cases import random_program  # noqa: E402
+
+started = time.monotonic()
 
 failures = []
 print("rejections:")
@@ -146,20 +151,69 @@ check("three cycles", lane(loop, ([100, 200, 300], [], [], []), cycles=3), [102,
 wrap = [row(t1=op("add", OUT0, 64, 96)), row(t0=op("add", NONE, IN0, 96)), row(), row(), row()]
 check("p-4 across cycles", lane(wrap, ([1, 2, 3], [], [], []), cycles=3), [0, 1, 2])
 
-# stop and start: the drain makes every result visible
-# without the stop this read would be at distance 1 and see 0
+# STOPS BETWEEN CYCLES
+
+def run_on_and_stopped(program, inputs, cycles, setup=None):
+    """Output streams running on, and with a stop after every cycle."""
+    running, stopped = Cluster(), Cluster()
+    for cluster in (running, stopped):
+        if setup:
+            cluster.run(setup, 1)
+            cluster.stop()
+        for lane, words in enumerate(inputs):
+            cluster.feed(lane, words)
+    on = outputs(running.run(program, cycles))
+    records = []
+    for _ in range(cycles):
+        records += stopped.run(program, 1)
+        stopped.stop()
+    return on, outputs(records)
+
+
+# the comparison sees both hazards when the static check is bypassed
+late_result = Program([row(t1=op("add", OUT0, 64, 96)), row(), row(t0=op("add", NONE, IN0, 96))],
+                      restart_check=False)
+check("tile result at step 0, running on and stopped",
+      run_on_and_stopped(late_result, [[7, 8], [], [], []], 2), ([[0, 0], [], [], []], [[0, 7], [], [], []]))
+late_product = Program([row(t0=op("inc", OUT0, 5)), row(t0=op("mulu", 5, 5, 96, imm=3))],
+                       restart_check=False)
+check("product at step 0, running on and stopped",
+      run_on_and_stopped(late_product, [[], [], [], []], 3, Program([row(t0=const(5, 2))])),
+      ([[3, 3, 7], [], [], []], [[3, 7, 19], [], [], []]))
+
+# random legal programs give the same streams either way
+property_runs = 0
+for seed in range(200):
+    rng = random.Random(1000 + seed)
+    steps = rng.choice([1, 2, 3, 4, 5, 6, 8, 12, 20, 32])
+    nop_rate = rng.choice([0.0, 0.3, 0.6, 0.85])
+    read_lanes = rng.sample(range(LANES), rng.randrange(LANES + 1))
+    program = random_program(rng, steps, nop_rate, lambda step: read_lanes)
+    cycles = rng.randrange(2, 6)
+    pops = [cycles * sum(lane in program.pops(step) for step in range(steps)) for lane in range(LANES)]
+    inputs = [[rng.getrandbits(32) for _ in range(count)] for count in pops]
+    running_on, stopped = run_on_and_stopped(program, inputs, cycles)
+    check(f"random program {seed} ({steps} steps), running on and stopped", running_on, stopped)
+    property_runs += 1
+print(f"stops between cycles: {property_runs} random programs compared")
+
+# readiness: a step pops no lane until every lane it reads holds a word
 cluster = Cluster()
-program = Program([row(t1=op("add", OUT0, 64, 96)), row(), row(t0=op("add", NONE, IN0, 96))])
-cluster.feed(0, [7])
-cluster.run(program, 1)
-cluster.stop()
-cluster.feed(0, [8])
-check("after stop", outputs(cluster.run(program, 1))[0], [7])
+two_lanes = Program([row(t0=op("add", OUT0, IN0, IN1))])
+cluster.feed(0, [5])
+check("not ready with lane 1 empty", cluster.ready(two_lanes, 0), False)
+expect_error("step with lane 1 empty", InputExhausted, lambda: cluster.step(two_lanes, 0, 0))
+check("lane 0 kept its word", list(cluster.fifo[0]), [5])
+cluster.feed(1, [6])
+check("ready with both lanes", cluster.ready(two_lanes, 0), True)
+check("both lanes popped", cluster.step(two_lanes, 0, 0).pops, [1, 1, 0, 0])
 
 # step reset clears result_q and makes the stack unwritten
 cluster = Cluster()
-writer = Program([row(t0=const(4, 3)), row(t0=op("add", OUT0, 4, 64))])
+writer = Program([row(t0=const(4, 3)), row(), row(), row(t0=op("add", OUT0, 4, 64))])
 check("before reset", outputs(cluster.run(writer, 1))[0], [3])
+cluster.stop()
+check("after a stop", outputs(cluster.run(writer, 1))[0], [6])
 cluster.reset()
 check("after reset", outputs(cluster.run(writer, 1))[0], [3])
 reader = Program([row(t0=op("add", OUT0, 4, 96))])
@@ -188,7 +242,29 @@ expect_error("word wider than 40 bits", EncodingError, lambda: Program([[1 << 40
 expect_error("empty schedule", ScheduleError, lambda: Program([]))
 expect_error("schedule over 256 steps", ScheduleError, lambda: Program([row()] * 257))
 
+# reads that a stop between cycles would change
+expect_error("tile result at step 0, producer 3 steps before", ScheduleError,
+             lambda: Program([row(t1=op("inc", OUT0, 64))] + [row()] * 4 + [row(t0=const(NONE, 1))] + [row()] * 2))
+Program([row(t1=op("inc", OUT0, 64))] + [row()] * 3 + [row(t0=const(NONE, 1))] + [row()] * 3)
+expect_error("tile result at step 2, producer in the last step", ScheduleError,
+             lambda: Program([row()] * 2 + [row(t1=op("inc", OUT0, 64))] + [row()] * 4 + [row(t0=const(NONE, 1))]))
+Program([row()] * 2 + [row(t1=op("inc", OUT0, 64))] + [row()] * 3 + [row(t0=const(NONE, 1)), row()])
+expect_error("own result at step 1", ScheduleError,
+             lambda: Program([row(), row(t0=op("inc", OUT0, 64))] + [row()] * 3 + [row(t0=const(NONE, 1)), row()]))
+expect_error("tile result in a one-step schedule", ScheduleError,
+             lambda: Program([row(t0=op("inc", OUT0, 65), t1=const(NONE, 1))]))
+expect_error("tile result at step 1 of a two-step schedule", ScheduleError,
+             lambda: Program([row(t0=const(NONE, 1)), row(t1=op("inc", OUT0, 64))]))
+Program([row(t1=op("inc", OUT0, 64)), row()] + [row(t0=const(NONE, 1))] + [row()] * 3)
+expect_error("product of the last step read at step 0", ScheduleError,
+             lambda: Program([row(t0=op("inc", OUT0, 5)), row(t0=const(5, 2)), row(t0=op("muls", 5, 5, 5))]))
+expect_error("product read by its own step in a one-step schedule", ScheduleError,
+             lambda: Program([row(t0=op("mulu", 5, 5, 96, imm=3))]))
+Program([row(t0=op("inc", OUT0, 5)), row(t0=op("mulu", 5, 96, 96, imm=2)), row()])
+Program([row(t0=const(6, 1)), row(t0=op("inc", OUT0, 6)), row(t0=op("mulu", 6, 96, 96, imm=2))])
+
 for failure in failures:
     print("FAIL", failure)
-print(f"{'FAIL' if failures else 'PASS'}: model self-test, {len(failures)} failures")
+print(f"{'FAIL' if failures else 'PASS'}: model self-test, {len(failures)} failures, "
+      f"{time.monotonic() - started:.1f} s")
 sys.exit(1 if failures else 0)
