@@ -10,6 +10,7 @@ module epc_tb;
   localparam int HISTORY = 4096;
   localparam int RING_QUEUE = 64;
   localparam int FIFO_WORDS = 8;
+  localparam real RING_PERIOD_NS = 10.0;
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_READ = 2'd1;
@@ -33,7 +34,7 @@ module epc_tb;
   logic         ring_clk;
   logic         rst_step_n;
   logic         rst_ring_n;
-  logic         ctl_run;
+  logic [15:0]  ctl_last_cycle;
   logic         ctl_hold;
   logic         sts_running;
   logic         sts_stalled;
@@ -60,7 +61,7 @@ module epc_tb;
   epc_cluster dut (
     .step_clk(step_clk),
     .rst_step_n(rst_step_n),
-    .ctl_run(ctl_run),
+    .ctl_last_cycle(ctl_last_cycle),
     .ctl_hold(ctl_hold),
     .sts_running(sts_running),
     .sts_stalled(sts_stalled),
@@ -131,7 +132,7 @@ module epc_tb;
   initial begin
     ring_clk = 1'b0;
     #3.217;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   always @(posedge step_clk) begin
@@ -215,6 +216,7 @@ module epc_tb;
   bit stalled_must_be_low = 0;
   int event_index;
   int observed_position;
+  int unsigned observed_edge;                  // edge of the last judged output event
   int consumed [4];                            // words popped by the steps seen at the outputs
   int sent [4];
   int junk_left [4];
@@ -223,28 +225,42 @@ module epc_tb;
   int unsigned refill_edge [4];
   bit any_out [HISTORY];
   bit stalled_seen [HISTORY];
+  bit running_seen [HISTORY];
+  logic [3:0] overflow_seen [HISTORY];
   bit have_word [4] = '{0, 0, 0, 0};
   logic [31:0] last_word [4];
   logic [3:0] overflow_allowed = '0;
   int cycles_seen;
   int unsigned done_edge [64];
+  int done_pulses;                             // every sts_cycle_done pulse of the phase, judged or not
+  int unsigned reset_edge = '1;                // outputs hold their reset values from this edge on
 
   bit trace_on;
   initial trace_on = $test$plusargs("trace");
 
   always @(negedge step_clk) begin
     if (trace_on)
-      $display("edge %0d: running=%b stalled=%b done=%b overflow=%b out=%b in=%b hold=%b run=%b position=%0d",
+      $display("edge %0d: running=%b stalled=%b done=%b overflow=%b out=%b in=%b hold=%b last=%0d position=%0d",
                edges, sts_running, sts_stalled, sts_cycle_done, sts_overflow, ic_out_valid, ic_in_valid,
-               ctl_hold, ctl_run, observed_position);
+               ctl_hold, ctl_last_cycle, observed_position);
     any_out[edges % HISTORY] = 1'b0;
     stalled_seen[edges % HISTORY] = 1'b0;
+    running_seen[edges % HISTORY] = 1'b0;
+    overflow_seen[edges % HISTORY] = '0;
     if (monitor_on) begin
       if ($isunknown({sts_running, sts_stalled, sts_cycle_done, sts_overflow, ic_out_valid}))
         fail($sformatf("unknown control output: running=%b stalled=%b cycle_done=%b overflow=%b out_valid=%b",
                        sts_running, sts_stalled, sts_cycle_done, sts_overflow, ic_out_valid));
       any_out[edges % HISTORY] = |ic_out_valid;
       stalled_seen[edges % HISTORY] = sts_stalled;
+      running_seen[edges % HISTORY] = sts_running;
+      overflow_seen[edges % HISTORY] = sts_overflow;
+      if (sts_cycle_done === 1'b1)
+        done_pulses++;
+
+      if (edges >= reset_edge && {ic_out_valid, sts_running, sts_stalled, sts_cycle_done, sts_overflow} !== '0)
+        fail($sformatf("outputs after the reset edge %0d: out_valid=%b running=%b stalled=%b cycle_done=%b overflow=%b",
+                       reset_edge, ic_out_valid, sts_running, sts_stalled, sts_cycle_done, sts_overflow));
 
       if ((sts_overflow & ~overflow_allowed) != 0)
         fail($sformatf("sts_overflow=%b although no word was dropped", sts_overflow));
@@ -253,7 +269,7 @@ module epc_tb;
       if (stalled_must_be_low && sts_stalled !== 1'b0)
         fail("sts_stalled rose in a window with no hold and every lane fed");
 
-      if (ic_out_valid != 0 || sts_cycle_done) begin
+      if ((ic_out_valid != 0 || sts_cycle_done) && edges < reset_edge) begin
         if (sts_running !== 1'b1)
           fail($sformatf("output valid=%b cycle_done=%b while sts_running is low",
                          ic_out_valid, sts_cycle_done));
@@ -265,7 +281,7 @@ module epc_tb;
 
       // The reset table leaves ic_out_data open, so its hold is judged only between resets.
       for (int lane = 0; lane < 4; lane++) begin
-        if (!rst_step_n)
+        if (!rst_step_n || edges >= reset_edge)
           have_word[lane] = 0;
         else if (ic_out_valid[lane]) begin
           have_word[lane] = 1;
@@ -326,6 +342,7 @@ module epc_tb;
         fail($sformatf("position %0d lane %0d: word %h, expected %h",
                        expected[159:128], lane, ic_out_data[32 * lane +: 32], expected[32 * lane +: 32]));
     observed_position = int'(expected[159:128]);
+    observed_edge = edges;
     for (int lane = 0; lane < 4; lane++)
       consumed[lane] = int'(expected[168 + 16 * lane +: 16]);
     if (expected[164]) begin
@@ -427,8 +444,10 @@ module epc_tb;
     int waited;
     waited = 0;
     got = 0;
+    // Wake just after the monitor has taken a frame, so the next request goes out one ring edge sooner.
     while (rx_tail == rx_head && waited < limit) begin
-      @(posedge ring_clk);
+      @(negedge ring_clk);
+      #1.0;
       waited++;
     end
     if (rx_tail != rx_head) begin
@@ -529,7 +548,7 @@ module epc_tb;
 
   // RESET AND PHASES
   task automatic idle_inputs();
-    ctl_run = 1'b0;
+    ctl_last_cycle = '0;
     ctl_hold = 1'b0;
     ic_in_valid = '0;
     ic_in_data = '0;
@@ -579,29 +598,47 @@ module epc_tb;
       refill_pending[lane] = 0;
     end
     cycles_seen = 0;
+    done_pulses = 0;
     expect_quiet = 0;
     check_on = 1;
     feed_on = 1;
   endtask
 
-  task automatic start_run(input bit ring_last);
+  // STEP CONTROL
+  // granted_cycles follows the cluster's count of begun cycles, which a step
+  // reset clears, so a phase of N cycles sets ctl_last_cycle to it plus N.
+  int granted_cycles = 0;
+  int phase_base;                              // granted_cycles before the phase
+
+  task automatic set_last_cycle(input int number);
+    step_sync(1);
+    ctl_last_cycle = 16'(number);
+  endtask
+
+  task automatic wait_running(input logic value, input int limit, input string what);
     int waited;
-    if (ring_last) begin
-      step_sync(1);
-      ctl_run = 1'b1;
-      ring_write(ADDR_CTRL, 32'h1);
-    end else begin
-      ring_write(ADDR_CTRL, 32'h1);
-      step_sync(1);
-      ctl_run = 1'b1;
-    end
     waited = 0;
-    while (sts_running !== 1'b1 && waited < 200) begin
+    while (sts_running !== value && waited < limit) begin
       step_sync(1);
       waited++;
     end
-    if (sts_running !== 1'b1)
-      fail("sts_running did not rise after the start");
+    if (sts_running !== value)
+      fail($sformatf("%s: sts_running stayed %b for %0d edges", what, sts_running, limit));
+  endtask
+
+  // Either CTRL.RUN or the raised number starts the cluster, whichever comes last.
+  task automatic start_run(input bit ring_last, input int cycles = 0);
+    phase_base = granted_cycles;
+    granted_cycles += cycles == 0 ? phase_cycles : cycles;
+    reset_edge = '1;
+    if (ring_last) begin
+      set_last_cycle(granted_cycles);
+      ring_write(ADDR_CTRL, 32'h1);
+    end else begin
+      ring_write(ADDR_CTRL, 32'h1);
+      set_last_cycle(granted_cycles);
+    end
+    wait_running(1'b1, 200, "start");
   endtask
 
   task automatic wait_position(input int position);
@@ -618,39 +655,44 @@ module epc_tb;
       fail($sformatf("outputs stopped at position %0d while waiting for %0d", observed_position, position));
   endtask
 
-  // The run request falls early in the last cycle, so exactly phase_cycles cycles run.
-  task automatic stop_after_phase(input bit by_ring);
-    int waited;
-    wait_position(first_position + (phase_cycles - 1) * (length_value + 1) + 1);
-    if (observed_position > first_position + phase_cycles * (length_value + 1) - 16)
-      fail($sformatf("bench: the stop comes late, at position %0d", observed_position));
-    if (by_ring) begin
+  // The cluster must stop by itself after the last cycle of the phase. With
+  // clear_run, CTRL.RUN is cleared early in the phase and must not stop it.
+  task automatic finish_phase(input bit clear_run);
+    // a hold keeps the run from ending before the ring write is done
+    if (clear_run) begin
+      wait_position(first_position + 3);
       hold_on();
       ring_write(ADDR_CTRL, 32'h0);
       hold_off();
-    end else begin
-      step_sync(1);
-      ctl_run = 1'b0;
+      if (sts_running !== 1'b1 || observed_position >= first_position + position_count - 1)
+        fail("bench: CTRL.RUN was not cleared before the last step");
     end
-    waited = 0;
-    while ((event_index < event_count || sts_running !== 1'b0) && waited < 3000) begin
-      step_sync(1);
-      waited++;
-    end
+    wait_position(first_position + position_count - 1);
+    wait_running(1'b0, 100, "end of the phase");
     if (event_index < event_count)
       fail($sformatf("%0d of %0d output events seen when the run ended", event_index, event_count));
-    if (sts_running !== 1'b0)
-      fail("sts_running did not fall after the last cycle");
     check_on = 0;
     expect_quiet = 1;
     step_sync(20);
     if (cycles_seen != phase_cycles)
-      fail($sformatf("%0d cycle_done pulses, expected %0d", cycles_seen, phase_cycles));
+      fail($sformatf("%0d cycle_done pulses matched, expected %0d", cycles_seen, phase_cycles));
+    if (done_pulses != phase_cycles)
+      fail($sformatf("%0d sts_cycle_done pulses in the phase, expected %0d", done_pulses, phase_cycles));
     for (int lane = 0; lane < 4; lane++)
       if (sent[lane] != input_count[lane])
         fail($sformatf("lane %0d: %0d of %0d input words sent", lane, sent[lane], input_count[lane]));
     ring_read_expect(ADDR_CYCLES, 32'(expected_cycles), "CYCLES after the run");
     ring_read_expect(ADDR_STATUS, {24'h0, overflow_allowed, 4'h0}, "STATUS after the run");
+
+    // with CTRL.RUN clear, a raised number must not start the cluster
+    if (clear_run) begin
+      ring_read_expect(ADDR_CTRL, 32'h0, "CTRL after clearing RUN in the run");
+      set_last_cycle(granted_cycles + 1);
+      step_sync(40);
+      if (sts_running !== 1'b0)
+        fail("the cluster started with CTRL.RUN clear");
+      set_last_cycle(granted_cycles);
+    end
   endtask
 
   // HOLDS AND STALLS
@@ -828,11 +870,12 @@ module epc_tb;
     refill_lane(1);
     check_refill(1, "workload empty lane");
 
-    stop_after_phase(0);
+    finish_phase(0);
   endtask
 
   task automatic test_dr1();
     int cycle_steps;
+    int outside [3] = '{0, 65535, 32768};
     prepare_phase(0);
     feed_on = 0;
     load_program();
@@ -850,7 +893,21 @@ module epc_tb;
     clear_overflow(4'b0001);
     ring_read_expect(ADDR_STATUS, 32'h0, "STATUS after clearing the overflow");
     ring_read_expect(ADDR_CTRL, 32'h0, "CTRL while stopped");
-    start_run(1);
+
+    // with CTRL.RUN set, no cycle is allowed at the count (0), below it, or
+    // 32768 ahead; 32767 ahead is the far end of the window and starts
+    ring_write(ADDR_CTRL, 32'h1);
+    foreach (outside[i]) begin
+      set_last_cycle(outside[i]);
+      step_sync(30);
+      if (sts_running !== 1'b0)
+        fail($sformatf("the cluster started at count 0 with ctl_last_cycle %0d", outside[i]));
+    end
+    phase_base = 0;
+    granted_cycles = phase_cycles;
+    set_last_cycle(32767);
+    wait_running(1'b1, 20, "start at the far end of the window");
+    set_last_cycle(granted_cycles);
     cycle_steps = length_value + 1;
 
     // holds of one, two and three edges
@@ -898,7 +955,7 @@ module epc_tb;
     if (!any_out[(release_edge + 3) % HISTORY])
       fail($sformatf("hold with empty lane: no output after edge r+3=%0d", release_edge + 3));
 
-    stop_after_phase(0);
+    finish_phase(0);
     clear_overflow(4'b1000);
     ring_read_expect(ADDR_STATUS, 32'h0, "STATUS after clearing lane 3");
   endtask
@@ -910,7 +967,7 @@ module epc_tb;
     load_program();
     read_back('h1f, 0, 0);
     start_run(0);
-    stop_after_phase(1);
+    finish_phase(1);
     for (int row = 0; row < MAX_STEPS; row++)
       first_words[row] = program_words[row];
 
@@ -926,14 +983,108 @@ module epc_tb;
       if (((first_words[row] ^ program_words[row]) & ~sram2_bits) != '0)
         fail($sformatf("reload case changes row %0d outside SRAM 2", row));
     start_run(0);
-    stop_after_phase(0);
+
+    // a number below the count stops the running cluster after its current cycle
+    wait_position(first_position + 5);
+    set_last_cycle(phase_base - 1);
+    wait_position(first_position + length_value);
+    expect_quiet = 1;
+    wait_running(1'b0, 40, "number below the count");
+    step_sync(30);
+    if (sts_running !== 1'b0 || done_pulses != 1)
+      fail($sformatf("number below the count: running=%b after %0d cycles, expected a stop after 1",
+                     sts_running, done_pulses));
+    expect_quiet = 0;
+    set_last_cycle(granted_cycles);
+    wait_running(1'b1, 20, "start after the stop below the count");
+    finish_phase(0);
   endtask
 
-  task automatic test_directed();
+  // The number is raised while the cluster drains after the first cycle:
+  // the drain must end, and a new start follow it.
+  task automatic test_bypass();
+    int last;
+    int unsigned done;
+    prepare_phase(0);
+    if (event_count != position_count)
+      fail("bench: the case must send a word in every step for the drain check");
+    load_program();
+    start_run(0, 1);
+    last = first_position + length_value;
+    wait_position(last - 5);
+    ctl_last_cycle = 16'(phase_base + 2);
+    wait_position(last);
+    done = observed_edge;
+    wait_position(last + 1);
+    if (observed_edge <= done + 1)
+      fail($sformatf("number raised in the drain: the next cycle ran on (last word at edge %0d, next at %0d)",
+                     done, observed_edge));
+    $display("number raised in the drain: last word at edge %0d, sts_running low after edge %0d %s, next word at edge %0d",
+             done, done + 1, running_seen[(done + 1) % HISTORY] ? "no" : "yes", observed_edge);
+    granted_cycles = phase_base + phase_cycles;
+    finish_phase(0);
+  endtask
+
+  // LIMIT AT THE CYCLE BOUNDARY
+  // The number is raised from the count to one more at edge o-7+d, where o
+  // is the edge of the cycle's last word and o-7 the fetch of the next step
+  // 0. Well before the fetch (d <= -4) the cluster must run on, and well
+  // after it (d >= 4) it must drain and start again. Between, the order is
+  // free, but a later change must never run on where an earlier one stopped.
+  task automatic sweep_last_cycle(input int first_offset, input int last_offset);
+    int cycle;
+    int last;
+    int unsigned change_edge;
+    int unsigned done;
+    bit restarted [int];
+    bit restarted_before;
+    if (event_count != position_count)
+      fail("bench: the case must send a word in every step for the boundary sweep");
+    cycle = granted_cycles - phase_base;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      last = first_position + cycle * (length_value + 1) - 1;
+      wait_position(last - 16);
+      if (observed_position != last - 16)
+        fail($sformatf("bench: the sweep missed position %0d", last - 16));
+      change_edge = observed_edge + 16 - 7 + offset;
+      while (edges + 1 < change_edge)
+        step_sync(1);
+      if (edges + 1 != change_edge)
+        fail($sformatf("bench: the change for offset %0d comes late", offset));
+      granted_cycles++;
+      ctl_last_cycle = 16'(granted_cycles);
+      wait_position(last);
+      done = observed_edge;
+      wait_position(last + 1);
+      for (int unsigned e = change_edge - 12; e <= done; e++)
+        if (stalled_seen[e % HISTORY])
+          fail($sformatf("bench: the cluster stalled near the boundary at edge %0d", e));
+      if (int'(change_edge) - int'(done - 7) != offset)
+        fail($sformatf("bench: change at edge %0d for offset %0d, last word at edge %0d",
+                       change_edge, offset, done));
+      restarted[offset] = observed_edge != done + 1;
+      $display("number raised at offset %0d: %s", offset, restarted[offset] ? "drain and new start" : "ran on");
+      cycle++;
+    end
+    restarted_before = 0;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      if ((offset <= -4 && restarted[offset]) || (offset >= 4 && !restarted[offset]))
+        fail($sformatf("number raised at offset %0d: %s", offset,
+                       restarted[offset] ? "the cluster stopped" : "the cluster ran on"));
+      if (restarted_before && !restarted[offset])
+        fail($sformatf("number raised at offset %0d ran on after an earlier change stopped", offset));
+      restarted_before |= restarted[offset];
+    end
+  endtask
+
+  task automatic test_coverage();
     prepare_phase(0);
     load_program();
-    start_run(0);
-    stop_after_phase(0);
+    start_run(0, 2);
+    sweep_last_cycle(-5, 5);
+    granted_cycles = phase_base + phase_cycles;
+    set_last_cycle(granted_cycles);
+    finish_phase(0);
   endtask
 
   task automatic test_random();
@@ -941,7 +1092,69 @@ module epc_tb;
     load_program();
     read_back('h1f, 0, 1);
     start_run(1'($urandom_range(0, 1)));
-    stop_after_phase(0);
+    finish_phase(0);
+  endtask
+
+  // STEP RESET IN TRAFFIC
+  // The pin falls 0.1 ns before or after a step edge, and just before the
+  // ring edge that samples a write, so the write is in flight when the
+  // reset is asserted. The edge after the fall is the first; the cluster
+  // runs on through the second, where the reset is asserted, and every
+  // output shows its reset value from the third.
+  task automatic step_reset_in_traffic(input bit before_edge, input bit pulse, input logic [15:0] addr,
+                                       input logic [31:0] data, input string what);
+    int unsigned sample_edge;
+    int unsigned edge_seen;
+    real sample_time;
+    bit got;
+    logic [1:0] kind;
+    logic [5:0] hop;
+    logic [15:0] answer_addr;
+    logic [31:0] answer;
+    logic [3:0] flags;
+
+    if (event_count != position_count)
+      fail("bench: the case must send a word in every step for the reset check");
+    flags = overflow_allowed;
+    ring_expect_empty("before the step reset");
+    ring_put(KIND_WRITE, 6'd0, addr, data, sample_edge);
+    sample_time = $realtime - 1.0 + RING_PERIOD_NS;
+    fork
+      ring_idle();
+    join_none
+
+    // the last step edge at least 0.15 ns before the ring sample
+    @(posedge step_clk);
+    while ($realtime + 2.0 * period_ns <= sample_time - 0.15)
+      @(posedge step_clk);
+    #(before_edge ? period_ns - 0.1 : period_ns + 0.1);
+    rst_step_n = 1'b0;
+    reset_edge = edges + 3;
+    granted_cycles = 0;
+    feed_on = 0;
+    junk_left = pulse ? '{3, 3, 3, 3} : '{1000, 1000, 1000, 1000};
+    if (pulse) begin
+      #0.3;
+      rst_step_n = 1'b1;
+    end
+    $display("%s: rst_step_n fell %s step edge %0d, reset edge %0d", what,
+             before_edge ? "0.1 ns before" : "0.1 ns after", before_edge ? edges + 1 : edges, reset_edge);
+
+    while (edges < reset_edge + 2)
+      step_sync(1);
+    for (int unsigned e = reset_edge - 2; e < reset_edge; e++)
+      if (!running_seen[e % HISTORY] || !any_out[e % HISTORY] || overflow_seen[e % HISTORY] !== flags)
+        fail($sformatf("%s: after edge %0d, before the reset edge %0d: running=%b word=%b overflow=%b (expected %b)",
+                       what, e, reset_edge, running_seen[e % HISTORY], any_out[e % HISTORY],
+                       overflow_seen[e % HISTORY], flags));
+    check_on = 0;
+    expect_quiet = 1;
+    overflow_allowed = 4'b0000;
+
+    ring_receive(200, got, kind, hop, answer_addr, answer, edge_seen);
+    if (!got || kind !== KIND_ERROR || answer !== ERROR_IN_RESET || answer_addr !== addr)
+      fail($sformatf("%s: write in flight at the step reset answered got=%0d kind %0d addr %h data %h, expected error 5",
+                     what, got, kind, answer_addr, answer));
   endtask
 
   task automatic test_step_reset();
@@ -964,25 +1177,8 @@ module epc_tb;
     start_run(0);
     wait_position(first_position + length_value + 8);
 
-    // step reset while a ring read is in flight
-    ring_expect_empty("before the step reset");
-    ring_put(KIND_READ, 6'd0, ADDR_CYCLES, 32'h0, sample_edge);
-    ring_idle();
-    #1.0;
-    rst_step_n = 1'b0;
-    check_on = 0;
-    feed_on = 0;
-    junk_left = '{1000, 1000, 1000, 1000};
-    step_sync(3);
-    expect_quiet = 1;
-    ring_receive(200, got, kind, hop, addr, data, edge_seen);
-    if (!got || kind !== KIND_ERROR || data !== ERROR_IN_RESET || addr !== ADDR_CYCLES)
-      fail($sformatf("access in flight at the step reset: got=%0d kind %0d addr %h data %h, expected error 5",
-                     got, kind, addr, data));
-    overflow_allowed = 4'b0000;
-    if (sts_running !== 1'b0 || sts_overflow !== 4'b0000 || ic_out_valid !== 4'b0000)
-      fail($sformatf("in step reset: running=%b overflow=%b out_valid=%b",
-                     sts_running, sts_overflow, ic_out_valid));
+    // held step reset just before an edge, with an SRAM write in flight
+    step_reset_in_traffic(1, 0, sram_addr(2, 3, 3), ~program_words[3][256 + 96 +: 32], "reset before an edge");
     ring_expect_error(KIND_READ, ADDR_STATUS, 32'h0, ERROR_IN_RESET, "ring read during step reset");
     ring_expect_error(KIND_WRITE, ADDR_CTRL, 32'h1, ERROR_IN_RESET, "ring write during step reset");
 
@@ -993,18 +1189,20 @@ module epc_tb;
     if (!got || kind !== KIND_READ || hop !== 6'd3 || addr !== 16'h1234 || edge_seen != sample_edge + 1)
       fail("a request for a later node was not forwarded during the step reset");
 
-    // release: words at the first two edges are dropped, the third edge keeps its word
+    // release: the words sampled at the first three edges are dropped, the
+    // fourth edge keeps its word, and the ring request sampled at the fourth
+    // ring edge is the first access after the reset
     prepare_phase(1);
     check_on = 0;
     expect_quiet = 1;
     feed_on = 0;
     step_sync(1);
     rst_step_n = 1'b1;
-    junk_left = '{2, 2, 2, 2};
+    junk_left = '{3, 3, 3, 3};
     feed_on = 1;
     fork
       begin
-        ring_sync(1);
+        repeat (2) @(posedge ring_clk);
         ring_expect_error(KIND_WRITE, ADDR_LENGTH, 32'h55, ERROR_AFTER_RESET,
                           "first ring access after the step reset");
       end
@@ -1015,7 +1213,7 @@ module epc_tb;
     ring_read_expect(ADDR_CYCLES, 32'h0, "CYCLES after the step reset");
     ring_read_expect(ADDR_STATUS, 32'h0, "STATUS after the step reset");
 
-    // ctl_run is still high: a cleared CTRL must keep the cluster stopped
+    // the old number still allows a cycle, and the cleared CTRL.RUN must keep the cluster stopped
     waited = 0;
     while (waited < 50) begin
       if (sts_running !== 1'b0)
@@ -1025,26 +1223,21 @@ module epc_tb;
     end
 
     // the SRAMs kept the program; rerun it from reset state
-    read_back('h1f, 0, 0);
+    read_back('h1f, 0, length_value);
     expect_quiet = 0;
     check_on = 1;
     ring_write(ADDR_LENGTH, 32'(length_value));
     start_run(0);
-    stop_after_phase(0);
+    finish_phase(0);
 
-    // a reset pulse shorter than a step, with output words in flight
+    // a reset pulse shorter than a step, just after an edge, with an SRAM write in flight
     prepare_phase(2);
+    overflow_allowed = 4'b1000;
+    inject_junk(3, 9);
+    expect_overflow(4'b1000, "lane 3 overflowed before the short step reset");
     start_run(0);
     wait_position(first_position + 5);
-    step_sync(1);
-    rst_step_n = 1'b0;
-    #0.3;
-    rst_step_n = 1'b1;
-    step_sync(1);
-    have_word = '{0, 0, 0, 0};
-    check_on = 0;
-    expect_quiet = 1;
-    feed_on = 0;
+    step_reset_in_traffic(0, 1, sram_addr(0, 0, 3), ~program_words[0][96 +: 32], "short reset after an edge");
     for (int i = 0; i < 40; i++) begin
       if (sts_running !== 1'b0)
         fail($sformatf("sts_running is %b %0d edges after a short step reset", sts_running, i));
@@ -1053,6 +1246,7 @@ module epc_tb;
     ring_expect_error(KIND_READ, ADDR_CTRL, 32'h0, ERROR_AFTER_RESET, "first ring access after a short step reset");
     ring_read_expect(ADDR_CTRL, 32'h0, "CTRL after a short step reset");
     ring_read_expect(ADDR_CYCLES, 32'h0, "CYCLES after a short step reset");
+    read_back('h01, 0, length_value);
 
     // stacks across short resets
     // Each run sends every stack entry of tiles 0 and 1 and then writes the
@@ -1061,7 +1255,7 @@ module epc_tb;
     prepare_phase(3);
     load_program();
     start_run(0);
-    stop_after_phase(0);
+    finish_phase(0);
     phase = 4;
     previous_cut = -1;
     do begin
@@ -1070,7 +1264,7 @@ module epc_tb;
       if (cut_by_reset)
         cut_with_short_reset();
       else
-        stop_after_phase(0);
+        finish_phase(0);
       if (candidate_count > 1)
         $display("read-back after the cut at position %0d matches boundaries %b (bit c: steps up to p+c wrote)",
                  previous_cut, candidates_live);
@@ -1080,38 +1274,48 @@ module epc_tb;
   endtask
 
   // The reset pulse falls between two edges, right after the word of step
-  // cut_position has been seen. ctl_run falls with it, so the next start
-  // waits for ctl_run and the cut is not missed behind a slow ring answer.
+  // cut_position - 2 has been seen, so the word of cut_position leaves on
+  // the edge where the reset is asserted and the next edge resets the
+  // cluster. ctl_last_cycle drops to 0 with the pulse, so the next start
+  // waits for the number and the cut is not missed behind a slow ring answer.
   task automatic cut_with_short_reset();
     int waited;
+    int unsigned release_ring_edge;
     waited = 0;
-    while (observed_position < cut_position && waited < 2000) begin
+    while (observed_position < cut_position - 2 && waited < 2000) begin
       @(negedge step_clk);
       #0.1;
       waited++;
     end
-    if (observed_position != cut_position)
-      fail($sformatf("outputs reached position %0d, the cut was due after %0d", observed_position, cut_position));
-    $display("cut after position %0d at step edge %0d", observed_position, edges);
+    if (observed_position != cut_position - 2)
+      fail($sformatf("outputs reached position %0d, the cut was due after %0d", observed_position, cut_position - 2));
     rst_step_n = 1'b0;
     #0.3;
     rst_step_n = 1'b1;
-    ctl_run = 1'b0;
-    have_word = '{0, 0, 0, 0};
+    release_ring_edge = ring_edges;
+    reset_edge = edges + 3;
+    $display("cut after position %0d, reset edge %0d", cut_position, reset_edge);
+    ctl_last_cycle = '0;
+    granted_cycles = 0;
+    feed_on = 0;
+    while (edges < reset_edge + 1)
+      step_sync(1);
+    if (observed_position != cut_position || event_index != event_count)
+      fail($sformatf("position %0d and %0d of %0d output events seen at the cut after position %0d",
+                     observed_position, event_index, event_count, cut_position));
     check_on = 0;
     expect_quiet = 1;
-    feed_on = 0;
-    if (event_index != event_count)
-      fail($sformatf("%0d of %0d output events seen at the cut", event_index, event_count));
-    step_sync(4);
-    if (sts_running !== 1'b0)
-      fail("sts_running is high after a short step reset");
+
+    // the ring domain sees the pulse too; its first request after it is sampled at the fourth ring edge
+    while (ring_edges < release_ring_edge + 2)
+      ring_sync(1);
     ring_expect_error(KIND_READ, ADDR_LENGTH, 32'h0, ERROR_AFTER_RESET, "first ring access after a cut");
     ring_write(ADDR_LENGTH, 32'(length_value));
   endtask
 
   task automatic test_ring_reset();
     int unsigned sample_edge;
+    int unsigned forward_edge;
     int unsigned edge_seen;
     bit got;
     logic [1:0] kind;
@@ -1125,20 +1329,26 @@ module epc_tb;
     wait_position(first_position + length_value + 5);
 
     // ring reset while a read is in flight and the cluster runs
+    // The pin falls 3 ns after the edge that samples the read. A frame
+    // sampled at the first edge after the fall still leaves at the second,
+    // and the third edge resets the node, so later frames are dropped.
     running_must_hold = 1;
     ring_expect_empty("before the ring reset");
     ring_put(KIND_READ, 6'd0, ADDR_CYCLES, 32'h0, sample_edge);
-    ring_idle();
+    ring_put(KIND_READ, 6'd3, 16'h0777, 32'h77, forward_edge);
     #2.0;
     rst_ring_n = 1'b0;
-    @(posedge ring_clk);
-    ring_quiet = 1;
     ring_put(KIND_READ, 6'd0, ADDR_CTRL, 32'h0, sample_edge);
     ring_put(KIND_RESPONSE, 6'd2, 16'h00aa, 32'h1, sample_edge);
     ring_idle();
+    ring_quiet = 1;
+    ring_receive(4, got, kind, hop, addr, data, edge_seen);
+    if (!got || kind !== KIND_READ || hop !== 6'd2 || addr !== 16'h0777 || edge_seen != forward_edge + 1)
+      fail($sformatf("frame sampled at the first edge after the ring reset fell: got=%0d kind %0d hop %0d addr %h at ring edge %0d (sampled %0d)",
+                     got, kind, hop, addr, edge_seen, forward_edge));
     ring_sync(3);
 
-    // release: frames at the first two edges are dropped, the third is handled
+    // release: frames at the first three edges are dropped, the fourth is handled
     rst_ring_n = 1'b1;
     ring_in_valid = 1'b1;
     ring_in_kind = KIND_RESPONSE;
@@ -1146,6 +1356,7 @@ module epc_tb;
     ring_in_addr = 16'h00bb;
     ring_in_data = 32'h2;
     ring_put(KIND_READ, 6'd5, 16'h00cc, 32'h3, sample_edge);
+    ring_put(KIND_READ, 6'd0, ADDR_LENGTH, 32'h0, sample_edge);
     ring_put(KIND_READ, 6'd0, ADDR_CTRL, 32'h0, sample_edge);
     ring_idle();
     ring_sync(1);
@@ -1158,7 +1369,8 @@ module epc_tb;
     ring_expect_empty("after the ring reset");
     ring_read_expect(ADDR_CTRL, 32'h1, "CTRL after the ring reset");
 
-    // a reset pulse shorter than a ring cycle, with a read in flight
+    // a reset pulse shorter than a ring cycle, with a read in flight; the
+    // third edge resets the node, and a request at the fourth is handled
     ring_put(KIND_READ, 6'd0, ADDR_LENGTH, 32'h0, sample_edge);
     ring_idle();
     #2.0;
@@ -1167,13 +1379,19 @@ module epc_tb;
     rst_ring_n = 1'b1;
     ring_quiet = 1;
     ring_sync(2);
-    ring_quiet = 0;
+    fork
+      ring_read_expect(ADDR_CTRL, 32'h1, "request at the fourth edge after a short ring reset");
+      begin
+        ring_sync(2);
+        ring_quiet = 0;
+      end
+    join
     ring_sync(8);
     ring_expect_empty("after a short ring reset in mid-access");
-    ring_read_expect(ADDR_LENGTH, 32'(length_value), "first access after a short ring reset");
+    ring_read_expect(ADDR_LENGTH, 32'(length_value), "second access after a short ring reset");
     running_must_hold = 0;
 
-    stop_after_phase(0);
+    finish_phase(0);
   endtask
 
   task automatic test_ring();
@@ -1210,10 +1428,10 @@ module epc_tb;
     end
     ring_read_expect(ADDR_CTRL, 32'h0, "CTRL bits other than RUN");
     ring_write(ADDR_CTRL, 32'h1);
-    ring_read_expect(ADDR_CTRL, 32'h1, "CTRL.RUN with ctl_run low");
+    ring_read_expect(ADDR_CTRL, 32'h1, "CTRL.RUN with no cycle allowed");
     step_sync(20);
     if (sts_running !== 1'b0)
-      fail("the cluster started with ctl_run low");
+      fail("the cluster started with ctl_last_cycle at 0");
     ring_write(ADDR_CTRL, 32'h0);
 
     // forwarding: hop counts down, answers pass unchanged
@@ -1301,7 +1519,7 @@ module epc_tb;
         fail($sformatf("STATUS.RUNNING clear while running (STATUS=%h)", status));
     end
     hold_off();
-    stop_after_phase(0);
+    finish_phase(0);
     read_back('h01, 0, 0);
     for (int word = 0; word < 4; word++)
       ring_read_expect(sram_addr(4, 200, word), row_value[32 * word +: 32], "row 200 after the run");
@@ -1330,8 +1548,8 @@ module epc_tb;
       "workload": test_workload();
       "dr1": test_dr1();
       "reload": test_reload();
-      "bypass": test_directed();
-      "coverage": test_directed();
+      "bypass": test_bypass();
+      "coverage": test_coverage();
       "step_reset": test_step_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
