@@ -2,6 +2,7 @@
 
 import argparse
 import copy
+import json
 import random
 import sys
 from pathlib import Path
@@ -11,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from epc_model import (DST_LANE, DST_NONE, LANES, LOGIC3, MASK32, MULS, MULU, NOP, OP_NAMES,  # noqa: E402
                        OP_READS, PRODUCTS, SRC_IMM, SRC_INPUT, SRC_TILE, STACK_DEPTH,
                        TILES, Cluster, Instr, Program, op, restart_hazards)
+from epc_system import System, check, simulate  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -736,6 +738,168 @@ def coverage(programs):
     return wanted - seen
 
 
+# PAIR CASES
+
+PAIR_CYCLES = 10
+PAIR_LANES = 3                       # lanes 0 to 2 cross between the clusters, lane 3 is outside
+PAIR_OUTCOMES = {"accept": 0, "deadlock": 1, "unbounded": 2, "bound": 2}
+THIRD_RATE_SENDS = (0, 2, 3, 10, 12, 13, 14, 15)
+
+
+def placed_program(length, placed):
+    """A program from (step, tile, instruction) triples, with nops elsewhere."""
+    rows = [[Instr() for _ in range(TILES)] for _ in range(length)]
+    for step, tile, instr in placed:
+        if rows[step][tile].op != NOP:
+            raise SystemExit(f"step {step} tile {tile} is placed twice")
+        rows[step][tile] = instr
+    return Program(rows)
+
+
+def exchange_pair(return_read):
+    """A and B trade one word each way on lanes 0 to 2 and send what they get on lane 3.
+
+    B returns A's lane 0 word on lane 1 as soon as it pops it, and A pops
+    the product at return_read. A returns B's lane 2 word on lane 2, and B
+    pops it 8 steps after its send, the least distance. Every word that
+    crosses ends up in a lane 3 word, directly or through the xor and
+    majority steps.
+    """
+    a_steps = [(0, 0, op("add", 0, 83, 96, imm=0x11)),
+               (0, 1, op("add", 65, 83, 99, imm=0x5A)),
+               (1, 0, op("add", 64, 0, 97, imm=0x01)),
+               (return_read, 3, op("add", 67, 81, 98, imm=0x44)),
+               (12, 2, op("add", 67, 80, 96, imm=0x03)),
+               (14, 4, op("sub", 66, 82, 96, imm=0x09)),
+               (20, 5, op("logic3", 67, 66, 67, 68, imm=0x96))]
+    b_steps = [(0, 0, op("add", 0, 83, 96, imm=0x22)),
+               (1, 0, op("rsub", 64, 0, 97, imm=0x10)),
+               (3, 1, op("mulu", 65, 80, 96, imm=0x13)),
+               (5, 2, op("add", 66, 81, 99, imm=0x01)),
+               (13, 3, op("add", 67, 82, 96, imm=0x77)),
+               (18, 4, op("logic3", 67, 65, 66, 67, imm=0xE8))]
+    return placed_program(24, a_steps), placed_program(20, b_steps)
+
+
+def lookahead_pair():
+    """A sends two words on lane 0 and pops B's products of them 6 steps later.
+
+    The first pop always stalls A, because its word leaves A only on the
+    edge before the pop. The stall then also waits for the second product,
+    whose word A sends on the next edge, so A waits for ever, however early
+    or late B runs.
+    """
+    a_steps = [(0, 0, op("add", 0, 83, 96, imm=0x11)),
+               (1, 0, op("add", 64, 0, 96, imm=0x01)),
+               (2, 0, op("add", 64, 0, 96, imm=0x02)),
+               (7, 1, op("add", 67, 81, 96, imm=0x20)),
+               (8, 1, op("add", 67, 81, 96, imm=0x21))]
+    b_steps = [(3, 1, op("mulu", 65, 80, 96, imm=0x13)),
+               (9, 1, op("mulu", 65, 80, 96, imm=0x14))]
+    return placed_program(16, a_steps), placed_program(16, b_steps)
+
+
+def feed_pair(pop_every, sends, returns=(), reads=()):
+    """A sends to B on lane 0, and B pops it with a word of its own lane 3.
+
+    B returns a word on lane 1 at each step of returns, and A pops them at
+    reads and sends them on lane 3.
+    """
+    a_steps = [(0, 0, op("add", 0, 83, 96, imm=0x31))]
+    for step in sends:
+        a_steps.append((step, 1, op("add", 64, 83, 96, imm=0x80)) if step == 0
+                       else (step, 0, op("add", 64, 0, 96, imm=step)))
+    for number, step in enumerate(reads):
+        a_steps.append((step, 2, op("add", 67, 81, 96, imm=0x50 + number)))
+    b_steps = [(step, 0, op("add", 67, 80, 83) if step % pop_every == 0 else op("add", 67, 83, 96, imm=step))
+               for step in range(24)]
+    for number, step in enumerate(returns):
+        b_steps.append((step, 1, op("add", 65, 83, 96, imm=0x40 + number)))
+    return placed_program(24, a_steps), placed_program(24, b_steps)
+
+
+def pair_system(a_program, b_program, expect):
+    links = {}
+    for lane in range(PAIR_LANES):
+        links[("A", lane)] = ("B", lane)
+        links[("B", lane)] = ("A", lane)
+    return System({"A": a_program, "B": b_program}, links=links, external={("A", 3), ("B", 3)},
+                  sinks={("A", 3), ("B", 3)}, cycles=PAIR_CYCLES, expect=expect)
+
+
+def write_pair(case, system, seed):
+    """Files of one case of the pair testbench, and the checker's verdict on it."""
+    folder = CASES / f"pair_{case}"
+    folder.mkdir(parents=True, exist_ok=True)
+    verdict = check(system)
+    seen = "accept" if verdict.accepted else verdict.reason
+    if seen != system.expect:
+        raise SystemExit(f"pair_{case}: the checker gives {seen}, not {system.expect}\n{verdict.text()}")
+
+    rng = random.Random(seed)
+    inputs = {}
+    for cluster in "AB":
+        pops = sum(3 in system.programs[cluster].pops(step) for step in range(system.length(cluster)))
+        inputs[(cluster, 3)] = input_words(rng, pops * PAIR_CYCLES)
+
+    # A rejected system has no output to compare, only its outcome.
+    if verdict.accepted:
+        streams = simulate(system, PAIR_CYCLES, inputs)
+        bound = max(lane.bound for lane in verdict.lanes if isinstance(lane.bound, int))
+    else:
+        streams = {cluster: [[] for _ in range(LANES)] for cluster in "AB"}
+        bound = 0
+
+    meta = [system.programs["A"].length, system.programs["B"].length, PAIR_CYCLES,
+            PAIR_OUTCOMES[system.expect], len(inputs[("A", 3)]), len(inputs[("B", 3)])]
+    for cluster in "AB":
+        prefix = cluster.lower()
+        hex_file(folder / f"{prefix}_prog.hex", 640,
+                 [system.programs[cluster].step_word(step) for step in range(system.length(cluster))])
+        hex_file(folder / f"{prefix}_in3.hex", 32, inputs[(cluster, 3)] or [0])
+        for lane in range(LANES):
+            hex_file(folder / f"{prefix}_out{lane}.hex", 32, streams[cluster][lane] or [0])
+    meta += [len(streams[cluster][lane]) for cluster in "AB" for lane in range(LANES)]
+    meta.append(bound)
+    hex_file(folder / "meta.hex", 32, meta)
+
+    description = {
+        "generated": "model/gen_cases.py; edit the generator, not this file",
+        "clusters": {"A": "a_prog.hex", "B": "b_prog.hex"},
+        "links": [{"from": list(sender), "to": list(reader)}
+                  for sender, reader in sorted(system.links.items())],
+        "external": [list(end) for end in sorted(system.external)],
+        "sinks": [list(end) for end in sorted(system.sinks)],
+        "cycles": system.cycles,
+        "expect": system.expect,
+    }
+    lines = []
+    for key, value in description.items():
+        if key == "links":
+            items = ",\n".join(f"    {json.dumps(link)}" for link in value)
+            lines.append(f'  "links": [\n{items}\n  ]')
+        else:
+            lines.append(f"  {json.dumps(key)}: {json.dumps(value)}")
+    (folder / "system.json").write_text("{\n" + ",\n".join(lines) + "\n}\n")
+
+
+def write_pair_cases():
+    write_pair("exchange", pair_system(*exchange_pair(9), "accept"), 41)
+    write_pair("deadlock", pair_system(*exchange_pair(6), "deadlock"), 42)
+
+    # Two returns at distance 6 deadlock the hardware without any hold. A
+    # check that takes each read at its pop (--lookahead 0) accepts them.
+    write_pair("lookahead", pair_system(*lookahead_pair(), "deadlock"), 43)
+
+    write_pair("runahead", pair_system(*feed_pair(1, range(24)), "unbounded"), 44)
+
+    # With a pop every step, no return keeps the lane within 8 words (a word
+    # that B sends in a cycle reaches A at least 15 steps later in the same
+    # cycle), so B pops A's words in every third step here.
+    held = feed_pair(3, THIRD_RATE_SENDS, returns=(1, 7, 16), reads=(11, 20, 23))
+    write_pair("runahead_ok", pair_system(*held, "accept"), 45)
+
+
 # CASES
 
 def main():
@@ -808,6 +972,7 @@ def main():
     missing = coverage(randoms + [workload])
     if missing:
         raise SystemExit(f"random programs miss: {sorted(missing)}")
+    write_pair_cases()
     print(f"wrote cases under {CASES}")
 
 

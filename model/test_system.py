@@ -1,3 +1,4 @@
+import subprocess
 import sys
 import time
 from pathlib import Path
@@ -6,7 +7,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from epc_model import Instr, Program, TILES, op  # noqa: E402
 from epc_system import (LOOKAHEAD, SystemDeadlock, System, WordArcs, check, lane_bound,  # noqa: E402
-                        simulate, steady_bound)
+                        load_system, simulate, steady_bound)
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
 
 started = time.monotonic()
 failures = []
@@ -168,6 +172,46 @@ try:
     failures.append("simulation with two input words for four cycles: no deadlock raised")
 except SystemDeadlock as caught:
     print(f"  simulation out of input words: {caught}")
+
+# PAIR CASES
+
+
+def hex_words(path):
+    return [int(line, 16) for line in path.read_text().split("\n") if line and not line.startswith("//")]
+
+
+pair_folders = sorted(CASES.glob("pair_*"))
+if not pair_folders:
+    failures.append(f"no pair cases under {CASES}")
+for folder in pair_folders:
+    system = load_system(folder / "system.json")
+    result = verdict(folder.name, system, "" if system.expect == "accept" else system.expect)
+    meta = hex_words(folder / "meta.hex")
+    bounds = [lane.bound for lane in result.lanes if isinstance(lane.bound, int)]
+    expect(f"{folder.name} meta bound", meta[14], max(bounds) if result.accepted else 0)
+    expect(f"{folder.name} meta outcome", meta[3], {"accept": 0, "deadlock": 1}.get(system.expect, 2))
+
+    # outputs of an accepted case
+    if result.accepted:
+        inputs = {("A", 3): hex_words(folder / "a_in3.hex")[:meta[4]],
+                  ("B", 3): hex_words(folder / "b_in3.hex")[:meta[5]]}
+        streams = simulate(system, meta[2], inputs)
+        for number, (name, lane) in enumerate((name, lane) for name in "AB" for lane in range(4)):
+            words = hex_words(folder / f"{name.lower()}_out{lane}.hex")[:meta[6 + number]]
+            expect(f"{folder.name} {name} lane {lane}", streams[name][lane], words)
+
+    command = [sys.executable, str(ROOT / "model" / "epc_system.py"), str(folder / "system.json")]
+    run = subprocess.run(command, capture_output=True, text=True)
+    expect(f"{folder.name} command exit", run.returncode, 0 if result.accepted else 1)
+    expect(f"{folder.name} command verdict", run.stdout.splitlines()[-1].split(":")[0],
+           "ACCEPT" if result.accepted else f"REJECT {result.reason}")
+
+# the look-ahead case passes the send-to-read distance alone
+lookahead_case = CASES / "pair_lookahead" / "system.json"
+if lookahead_case.exists():
+    verdict("pair_lookahead, stated timing", load_system(lookahead_case), "", lookahead=0)
+else:
+    failures.append(f"{lookahead_case} is missing")
 
 for failure in failures:
     print("FAIL", failure)
