@@ -81,12 +81,12 @@ set ring_request [get_cells {*u_ring_node?req_*_q*}]
 set_max_delay 1111 -ignore_clock_latency -from $ring_request -to [get_clocks step_clk]
 set_false_path -hold -from $ring_request -to [get_clocks step_clk]
 
-# The ring domain's views of both resets are synchronized back into the
-# step domain, where they hold the step half of the handshake in reset
-# until the ring half has cleared its toggle. One step bounds them.
-set ring_reset_views [get_cells {*u_ring_rst_sync?second_q* *u_step_rst_ring_sync?second_q*}]
-set_max_delay 1111 -ignore_clock_latency -from $ring_reset_views -to [get_clocks step_clk]
-set_false_path -hold -from $ring_reset_views -to [get_clocks step_clk]
+# The ring half's reset is registered and synchronized back into the step
+# domain, where it holds the step half of the handshake in reset until the
+# ring half has been through its own reset. One step bounds it.
+set ring_link_ready [get_cells {*u_ring_node?ring_link_ready_q*}]
+set_max_delay 1111 -ignore_clock_latency -from $ring_link_ready -to [get_clocks step_clk]
+set_false_path -hold -from $ring_link_ready -to [get_clocks step_clk]
 
 # The step side answers the same way, with its acknowledge toggle and the
 # held response, into the ring domain's synchronizer.

@@ -65,10 +65,9 @@ modes = ["func"]
 reason = "ring reset pin: it clears only the catcher flop of a reset synchronizer in each domain, whose two plain flops pass both assertion and release to the clock"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_ring_rst_sync.second_q", "u_step_rst_ring_sync.second_q"]
-modes = ["func"]
-reason = "the ring domain's views of both resets, synchronized back into the step domain to hold the step half of the handshake in reset until the ring half has cleared"
+scheme = "synchroniser"
+from = ["u_ring_node.ring_link_ready_q"]
+reason = "the ring half's reset, registered on ring_clk and synchronized into the step domain by a two-flop synchronizer, holds the step half of the handshake in reset until the ring half has been through its own reset"
 
 [[crossing]]
 scheme = "static"

@@ -82,8 +82,7 @@ set scan_strip_width 10.0
 set scan_exempt_patterns {
   u_ring_node.u_request_sync.first_q*
   u_ring_node.u_ack_sync.first_q*
-  u_ring_node.u_ring_ready_sync.first_q*
-  u_ring_node.u_step_ready_sync.first_q*
+  u_ring_node.u_ring_link_sync.first_q*
   u_step_rst_sync.*
   u_ring_rst_sync.*
   u_step_rst_ring_sync.*

@@ -112,6 +112,12 @@ module epc_ring_node
 
   assign ring_link_rst_n = ring_rst_n & step_rst_ring_n;
 
+  // The ring half's reset, registered for the step side's synchronizer
+  logic ring_link_ready_q;
+
+  always_ff @(posedge ring_clk)
+    ring_link_ready_q <= ring_link_rst_n;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_link_rst_n)
       req_toggle_q <= 1'b0;
@@ -251,31 +257,34 @@ module epc_ring_node
   logic sram_wait_q;                      // read data on the SRAM outputs
   logic request;
 
-  // The step side leaves its reset only once the ring side's own view of
-  // both resets has been released, so a reset pulse shorter than a ring
-  // clock period cannot show the step side a request toggle that the ring
-  // side has not yet cleared.
+  // A reset pulse can be over in the step domain before the ring domain
+  // has even seen it. The step side therefore leaves its reset only after
+  // the ring half has been in reset since the step side's reset began, and
+  // has left it again. Otherwise it would take the ring side's old request
+  // toggle for a new request and replay the last access.
   logic step_reset_n;
-  logic ring_half_ready;
-  logic step_reset_ring_ready;
+  logic step_reset_prev_q;
+  logic ring_link_ready;
+  logic ring_reset_seen_q;
 
   assign step_reset_n = step_rst_n & ring_rst_step_n;
 
-  epc_sync u_ring_ready_sync (
+  epc_sync u_ring_link_sync (
     .clk(step_clk),
-    .rst_n(step_reset_n),
-    .async_in(ring_rst_n),
-    .sync_out(ring_half_ready)
+    .rst_n(1'b1),
+    .async_in(ring_link_ready_q),
+    .sync_out(ring_link_ready)
   );
 
-  epc_sync u_step_ready_sync (
-    .clk(step_clk),
-    .rst_n(step_reset_n),
-    .async_in(step_rst_ring_n),
-    .sync_out(step_reset_ring_ready)
-  );
+  always_ff @(posedge step_clk) begin
+    step_reset_prev_q <= step_reset_n;
+    if (step_reset_prev_q & ~step_reset_n)
+      ring_reset_seen_q <= ~ring_link_ready;
+    else if (~ring_link_ready)
+      ring_reset_seen_q <= 1'b1;
+  end
 
-  assign step_link_rst_n = step_reset_n & ring_half_ready & step_reset_ring_ready;
+  assign step_link_rst_n = step_reset_n & ring_reset_seen_q & ring_link_ready;
 
   epc_sync u_request_sync (
     .clk(step_clk),
