@@ -38,19 +38,28 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6] {
 }
 
 # BUMP ROWS AND COLUMNS
-# Straps sit every half bump pitch, VDD and VSS in turn, centred on the die.
-# A VDD bump sits where a VDD strap of M8 crosses one of M9, and so does a
-# VSS bump.
+# Bump rows and columns sit every half bump pitch, VDD and VSS in turn,
+# centred on the die. The M8 and M9 straps alternate at an odd fraction of
+# that, counted from the first bump, so a VDD bump sits where a VDD strap of
+# M8 crosses one of M9, and so does a VSS bump.
 set half_pitch [expr {$bump_pitch / 2}]
 set columns [expr {int(floor(($die_width - $half_pitch) / $half_pitch)) + 1}]
 set bump_rows [expr {int(floor(($die_height - $half_pitch) / $half_pitch)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $half_pitch) / 2}]
 set first_y [expr {($die_height - ($bump_rows - 1) * $half_pitch) / 2}]
 
+set strap_step [expr {$half_pitch / $top_strap_steps}]
 foreach {layer strap first origin} [list M8 $strap_m8 $first_y $core_y0 M9 $strap_m9 $first_x $core_x0] {
   set width [dict get $strap width]
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$half_pitch - $width}] \
-    -pitch $bump_pitch -offset [expr {$first - $origin}] -starts_with POWER
+  set offset [expr {fmod($first - $origin, 2 * $strap_step)}]
+  set first_net POWER
+  if {$offset >= $strap_step} {
+    set offset [expr {$offset - $strap_step}]
+    set first_net GROUND
+  }
+  set spacing [expr {floor(($strap_step - $width) * $dbu) / $dbu}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+    -pitch [expr {2 * $strap_step}] -offset $offset -starts_with $first_net
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -160,7 +169,19 @@ if {$share > $m7_track_share_max} {
 }
 
 # FEED POINTS
-# One line for each bump: net, layer and centre in um.
+# One line for each bump: net, layer and centre in um. A bump that misses a
+# strap of its own net on M8 or M9 stops the stage.
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] in {M8 M9}} {
+        lappend straps [list $net [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+
 set bumps [open $::env(STAGE_OUT)/bumps.txt w]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
@@ -168,7 +189,23 @@ for {set column 0} {$column < $columns} {incr column} {
       continue
     }
     set net [expr {$column % 2 ? "VSS" : "VDD"}]
-    puts $bumps [format "%s M9 %.3f %.3f" $net [expr {$first_x + $column * $half_pitch}] [expr {$first_y + $row * $half_pitch}]]
+    set x [expr {$first_x + $column * $half_pitch}]
+    set y [expr {$first_y + $row * $half_pitch}]
+    foreach layer {M8 M9} {
+      set landed 0
+      foreach strap $straps {
+        lassign $strap strap_net strap_layer x0 y0 x1 y1
+        if {$strap_net eq $net && $strap_layer eq $layer &&
+            $x * $dbu >= $x0 && $x * $dbu <= $x1 && $y * $dbu >= $y0 && $y * $dbu <= $y1} {
+          set landed 1
+          break
+        }
+      }
+      if {!$landed} {
+        error [format "the %s bump at (%.3f, %.3f) lands on no %s strap of %s" $net $x $y $net $layer]
+      }
+    }
+    puts $bumps [format "%s M9 %.3f %.3f" $net $x $y]
   }
 }
 close $bumps

@@ -54,11 +54,17 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.400}
 set strap_m7 {width 0.544 spacing 0.576 per_tile 4}
 set m7_track_share_max 0.10
 
-# M8 and M9 straps run under the bump rows and columns. VDD and VSS bumps
-# each repeat every 50 um and are staggered by half of that.
+# VDD and VSS bumps each repeat every 50 um and are staggered by half of
+# that. M8 and M9 carry only the supply, so their straps alternate between
+# the nets as closely as the kit allows. They take the largest width of both
+# layers (2.0 um) and keep the 1.0 um spacing of wide wires. The number of
+# steps from a VDD to a VSS bump row must be odd, so that every bump lands
+# on a crossing of its own net, and seven steps of 3.571 um are the most
+# that fit.
 set bump_pitch 50.0
-set strap_m8 {width 1.600}
-set strap_m9 {width 1.600}
+set top_strap_steps 7
+set strap_m8 {width 2.000}
+set strap_m9 {width 2.000}
 
 # Cut pitches that keep the stacked vias of wide straps within the via
 # spacing rules, which the default arrays break above M6.
