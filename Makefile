@@ -228,6 +228,8 @@ SIGNOFF_CI := $(BUILD)/signoff-ci
 .PHONY: ci ci-function ci-early
 ci-function:
 	python3 model/test_model.py
+	python3 model/test_system.py
+	$(MAKE) --no-print-directory bench-pair
 	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/cluster-function
 	signoff run signoff/epc_tile.toml --only lock,design --out $(SIGNOFF_CI)/tile-design
 

@@ -12,6 +12,10 @@ specification" carries the fixes.
 A finding stays open until a testbench case or a run covers it. A later
 change to the architecture gets the same review and adds its findings here.
 
+A second reading of the plan against the requirements later found the
+cases DR-12 to DR-16. Each now has a directed test, an assertion or a check
+of the model, named in the last column.
+
 Findings
 --------
 
@@ -121,6 +125,71 @@ Findings
      - The stalled-power ratio is measured at SS and at the typical corner.
        SLVT is used only where a path needs it.
      - Own check ``check-stall-power``: stalled power is 13.48% of running power at SS and 4.55% at TT
+   * - DR-12
+     - Tile 3 produces A in step 96 and B in step 99 of a 100-step
+       schedule, and step 0 of tile 0 reads tile 3's result. Running on, it
+       gets A. After a stop between emulated cycles, the drain's no-ops have
+       passed B to ``result_q``, and the same step gets B. A product written
+       by the last step and read at step 0 differs the same way.
+     - moderate
+     - No-ops already keep ``result_q``. The specification now settles the
+       case, and the model rejects a tile-result read in steps 0 to 2 whose
+       tile executes in the last 3-s steps, and a step 0 read of a product
+       issued in the last step.
+     - Model tests: both patterns rejected, and random legal programs give
+       the same outputs running on and stopped between every cycle
+   * - DR-13
+     - Clusters drift apart through their own stalls. Cluster A is in step
+       98 of cycle 100 when B is in step 2 of cycle 101, and run clears. A
+       stops after cycle 100, while B waits for ever for a word that A sends
+       in cycle 101, and B's words stay in A's FIFO for the next program.
+     - serious
+     - ``ctl_run`` gives way to ``ctl_last_cycle``, the number of the last
+       emulated cycle to run. Every cluster stops after that cycle.
+       ``CTRL.RUN`` only permits a start.
+     - Two-cluster bench, case ``pair_exchange``: random holds on both
+       clusters, one shared limit, both stop after the same cycle and the
+       streams match the model
+   * - DR-14
+     - The reset synchronizers asserted at the time of the pin, so the
+       reset reached the D inputs of synchronous-reset flops at any time.
+       Some flops reset on one edge and others on the next, an output valid
+       could settle late, and a ring write could keep its enable while its
+       address cleared.
+     - serious
+     - Each synchronizer has a catcher flop cleared by the pin and two plain
+       flops, so the domain's reset asserts and releases on clock edges.
+       The root gates' forcing also comes from that output.
+     - Bench run ``test=step_reset`` (outputs hold until the stated edge and
+       reset on the next), the sign-off crossings check, and the timed paths
+       from each synchronizer's last flop
+   * - DR-15
+     - Cluster C reads lane 0 from A and lane 1 from B in every step, and B
+       needs nothing from C. While C waits 20 steps for A, B's words fill
+       lane 1 and the next ones are dropped, and C later takes the wrong
+       word in every step.
+     - serious
+     - The interface specification limits the words sent and not yet
+       popped on a lane to eight, whatever the stalls. The model's system
+       check rejects a schedule whose lane has no loop back to its source,
+       or a bound above eight.
+     - Model system tests, and the two-cluster bench cases
+       ``pair_runahead`` (rejected, and the bench sees the overflow) and
+       ``pair_runahead_ok`` (accepted, no overflow with a late input)
+   * - DR-16
+     - Clusters A and B each send a word to the other in step 10 and read
+       the other's word in step 12. Both freeze at the read with step 10
+       short of ``op_q``, and neither word is ever sent.
+     - serious
+     - The case holds, and is worse than stated: a frozen cluster also
+       holds the two steps fetched after the read and waits for their words,
+       so a read can stop the cluster two steps early. The interface
+       specification states that a read must come at least eight steps
+       after a send that it depends on, and the model's system check
+       rejects shorter distances.
+     - Model system tests, and the two-cluster bench cases
+       ``pair_deadlock`` and ``pair_lookahead`` (distances 5 and 6 hang)
+       and ``pair_exchange`` (distance 8 runs)
 
 Coverage to land
 ----------------

@@ -100,7 +100,7 @@ The inter-cluster lanes have no backpressure. A cluster that is held or
 stalled keeps taking words into its FIFOs of eight per lane, and the ninth
 unread word on a lane is dropped with the lane's overflow flag set. To avoid
 this, a compiled schedule keeps each lane within the FIFO depth and each
-read at least six steps after a send that it depends on, as the section
+read at least eight steps after a send that it depends on, as the section
 Schedules across clusters of "Camrose-EPC interface" states. The model's
 system check tests a set of schedules against those rules. A hold by the
 sequencer is safe on any cluster of a schedule that passes it.

@@ -316,12 +316,16 @@ Send-to-read distance
   In the cluster's own unstalled edges, the step at position p enters
   ``instr_q`` at edge p, pops its input lanes at edge p and sends its output
   word at edge p+5. A read of an empty lane freezes the whole cluster,
-  including the steps fetched before it, so the sends of positions r-5 to
-  r-1 wait with a read at r. A read at position r that depends, directly or
-  through other clusters, on a word that its own cluster sends at position s
-  must therefore come at r = s+6 or later. Two clusters that send to each
-  other in step 10 can read the other's word in step 16 at the earliest, and
-  at step 15 both wait for ever.
+  including the steps fetched before it. A frozen cluster holds the next
+  two steps at the SRAM output and in the first staging register, and it
+  resumes only when the words of all three are there. A read at position r
+  can therefore hold the cluster before edge r-2, with the sends of
+  positions r-7 and later still inside. A read at position r that depends,
+  directly or through other clusters, on a word that its own cluster sends
+  at position s must come at r = s+8 or later. Two clusters that send to
+  each other in step 10 can read the other's word in step 18 at the
+  earliest. At step 17 a hold that lands at the wrong edge leaves both
+  waiting for ever, and at step 16 or less they wait for ever without one.
 
 Run-ahead
   A source can run ahead of its reader until it waits for a word that
@@ -330,7 +334,9 @@ Run-ahead
   drops a word, and the reader takes the wrong word in every later step.
   A source that never waits for its reader runs ahead without bound.
 
-The check takes one emulated cycle of each cluster as a ring of events, in
+The check takes a read two steps early when it looks for deadlock, and at
+its pop when it counts the words on a lane. It takes one emulated cycle of
+each cluster as a ring of events, in
 which the step from the last event back to the first spans one cycle, and
 each word as an arc from its send to its pop, less the cycles between
 them. The system is free of deadlock when every loop of events and arcs

@@ -232,8 +232,8 @@ section Stops between emulated cycles).
 
 Clusters that exchange words must also keep the rules of the section
 Schedules across clusters of "Camrose-EPC interface": a read must come at
-least six steps after a send that it depends on, and no lane may hold more
-than eight words sent and not yet popped.
+least eight steps after a send that it depends on, and no lane may hold
+more than eight words sent and not yet popped.
 
 The schedule length and the SRAMs are written over the ring only while the
 cluster is stopped.

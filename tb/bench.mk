@@ -17,6 +17,7 @@ bench-cases:
 
 bench-model:
 	python3 model/test_model.py
+	python3 model/test_system.py
 
 # VERILATOR BUILD
 $(BENCH_BUILD)/verilator/epc_tb: tb/bench.f $(BENCH_FILES)
