@@ -43,3 +43,46 @@ proc write_routed_model {checkpoint libraries sdc spef model library_name} {
 
   write_timing_model -library_name $library_name $model
 }
+
+# OBSTRUCTION MARGIN
+# The router knows no corner-to-corner spacing, which the PDK sets at 20 nm
+# on M1 to M3. A top wire kept at the plain 18 nm from a tile's obstruction
+# met one of the tile's own M3 wires corner to corner at 18 nm. The
+# abstract's obstructions on those layers therefore grow by a margin, inside
+# the outline.
+proc grow_obstructions {lef layers margin} {
+  set source [open $lef]
+  set lines [split [read $source] "\n"]
+  close $source
+  set width 0.0
+  set height 0.0
+  set in_obstruction 0
+  set layer ""
+  set grown 0
+  set kept {}
+  foreach line $lines {
+    regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction} {
+      regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+      if {$layer in $layers &&
+          [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+        set line [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent \
+          [expr {max(0.0, $x0 - $margin)}] [expr {max(0.0, $y0 - $margin)}] \
+          [expr {min($width, $x1 + $margin)}] [expr {min($height, $y1 + $margin)}]]
+        incr grown
+      }
+    }
+    lappend kept $line
+  }
+  if {$grown == 0} {
+    error "no obstruction on $layers in $lef"
+  }
+  set target [open $lef w]
+  puts -nonewline $target [join $kept "\n"]
+  close $target
+  puts "grew $grown obstructions on $layers by $margin um"
+}
