@@ -6,10 +6,9 @@ the west and a routing band along the north and south edges. The strip holds
 the inter-cluster pin registers and FIFOs, the five instruction SRAMs in two
 facing columns, and the staging registers between them. The floorplan script
 reads the tile's size from its abstract and derives every position from it,
-so the numbers below follow the tile. They are worked out here for a tile of
-71.28 um square (256 rows of 0.27 um and a margin of 1.08 um on each side),
-which is the tile's first estimate, and they are estimates until the tile's
-own abstract replaces it.
+so the numbers below follow the tile. They are worked out for the routed
+tile of 53.19 um square (run R2), and the floorplan stage prints the same
+figures (run R8).
 
 Placement grid
 --------------
@@ -35,12 +34,12 @@ with the same pin of the tiles above and below it.
 ============== ============================== =========
 Item           Sum                            Size (um)
 ============== ============================== =========
-Pitch in x     71.28 + 12, down to 0.432      82.944
-Pitch in y     71.28 + 12, down to 0.54       83.160
-Channel in x   82.944 - 71.28                 11.664
-Channel in y   83.160 - 71.28                 11.880
-Array width    3 x 82.944 + 71.28             320.112
-Array height   3 x 83.160 + 71.28             320.760
+Pitch in x     53.19 + 12, down to 0.432      64.800
+Pitch in y     53.19 + 12, down to 0.54       64.800
+Channel in x   64.800 - 53.19                 11.610
+Channel in y   64.800 - 53.19                 11.610
+Array width    3 x 64.800 + 53.19             247.590
+Array height   3 x 64.800 + 53.19             247.590
 ============== ============================== =========
 
 West strip
@@ -73,8 +72,8 @@ hold rather than by their cells. A row narrower than 15 um can hold no tap
 cell, and rows stop 1.08 um short of each macro, so the pin register column
 needs 15 + 1.08 um and the SRAM channel 15 + 2 x 1.08 um, both rounded up to
 the placement grid. Their cells need much less. The 1,280 staging flops and
-their predecode take about 1,100 um2 at 60% use, or 4.4 um over the column's
-252 um.
+their predecode take about 1,100 um2 at 60% use, or 7.4 um over the
+column's 248 um.
 
 Outline
 -------
@@ -82,12 +81,12 @@ Outline
 ========= ======================================================== ==========
 Direction Sum                                                      Size (um)
 ========= ======================================================== ==========
-Width     2.16 + 79.488 (strip and gap) + 320.112 + 2.16           403.920
-Height    2.16 + 15.12 + 320.76 + 15.12, up to a row, + 2.16       355.320
+Width     2.16 + 79.488 (strip and gap) + 247.590 + 2.16           331.398
+Height    2.16 + 15.12 + 247.59 + 15.12, up to a row, + 2.16       282.150
 ========= ======================================================== ==========
 
 The bands are 15 um, rounded up to the placement grid. The aspect ratio is
-1.137, within the limit of 1.25. The tile array starts at (81.648, 17.28).
+1.175, within the limit of 1.25. The tile array starts at (81.648, 17.28).
 
 Keep-outs
 ---------
@@ -112,7 +111,7 @@ Pins                                 Edge  Layer Place
 ==================================== ===== ===== =============================================
 ``ic_*``                             west  M4    Over the array height, lane 0 at the north,
                                                  each lane's input word above its output word
-``step_clk``, ``rst_step_n``,        north M5    Within 6 um of the array's middle, where the
+``step_clk``, ``rst_step_n``,        north M5    Within 12 um of the array's middle, where the
 ``ctl_*``, ``sts_*``                             H-tree starts
 ``ring_*``, ``ring_clk``,            south M5    Under the strip, next to the SRAM write path
 ``rst_ring_n``, ``scan_in[9:8]``,
@@ -139,8 +138,8 @@ M5    0.12 um pairs, 5.4 um pitch                outside the tiles, and over the
 M6    0.288 um pairs, 5.4 um pitch               outside the tiles
 M7    0.544 um pairs, 17.792 um apart, four per  over each tile column from band to band,
       tile column                                and over the strip at the same pitch
-M8    1.6 um, VDD and VSS in turn every 25 um    whole die, under the bump rows
-M9    1.6 um, VDD and VSS in turn every 25 um    whole die, under the bump columns; the
+M8    2.0 um, VDD and VSS in turn every 3.571 um whole die, east to west
+M9    2.0 um, VDD and VSS in turn every 3.571 um whole die, north to south; the
                                                  cluster's supply pins
 ===== ========================================== ======================================
 
@@ -155,8 +154,8 @@ M7 tracks over a tile
 
 A strap of 0.544 um blocks every M7 track whose wire would come within the
 spacing of 0.04 um, which is 9 tracks of 0.064 um. Four pairs block 72 of the
-1,114 tracks over a tile, or 6.5%, against the 10% that the plan allows. The
-bus takes 640 tracks, which leaves 402 for the rest of the top. The power
+831 tracks over a tile, or 8.7%, against the 10% that the plan allows. The
+bus takes 640 tracks, which leaves 119 for the rest of the top. The power
 grid script counts this share on the built grid and stops above 10%.
 
 Bumps and vias
@@ -164,8 +163,18 @@ Bumps and vias
 
 VDD and VSS bumps each repeat every 50 um in both directions, staggered by
 25 um, and each lands where an M8 and an M9 strap of its net cross. The
-outline takes 56 of each. The grid script writes their centres, which the
-IR analysis takes as its feed points.
+outline takes 42 VDD and 30 VSS bumps. The grid script writes their centres,
+which the IR analysis takes as its feed points, and stops if a bump misses a
+strap of its own net.
+
+M8 and M9 carry only the supply, so their straps alternate between the nets
+as closely as the kit allows: 2.0 um wide, the largest width of both
+layers, with the 1.0 um spacing of wide wires. The number of steps from a
+VDD to a VSS bump row must be odd, so that every bump lands on a crossing of
+its own net, and seven steps of 3.571 um are the most that fit. With straps
+only under the bump rows, the SRAM strip's current ran along one M8 strap
+every 50 um to a single VSS bump column, and the static drop on VSS was
+2.59% (run R7). With the dense straps it is within the top's 1.5% (run R8).
 
 The via arrays between wide straps above M6 use a cut pitch of 0.078 um
 (M6 to M7 and M7 to M8) and 0.114 um (M8 to M9), because the default arrays
@@ -175,27 +184,17 @@ the grid script and every later analysis set it from the extraction rules.
 Against the plan
 ----------------
 
-The first estimate in the specification was about 380 x 350 um. The figures
-above differ as follows.
+The first estimate in the specification was about 380 x 350 um for a tile
+of 71 um. The tile came out at 53.19 um (run R2), and the figures above
+follow it.
 
 - The strip and its gap take 79.5 um rather than about 60 um, because the pin
   register column and the SRAM channel must each hold rows of at least 15 um,
-  and a plain gap of 12 um separates the SRAMs from tile column 0. The
-  outline grows to 403.9 x 355.3 um, and the aspect ratio stays at 1.14.
-- The channels are 11.664 um and 11.880 um, not 12 um, because the tile pitch
-  is rounded down to the placement grid.
-- In the horizontal channels the M6 straps of the top's grid take about 26
-  of the 185 M6 tracks, so three channels offer about 1,218 M4 and M6 tracks
-  to the 1,132 east-west nets through tile column 0, or 93%. The bands add
-  about 1,030 tracks after their own straps, and the plan already sends the
-  instruction words through them. The global route of the first placement
-  decides whether the channel straps must be thinned.
-- The power grid adds M8 strips of its own between the bump rows to reach
-  the M7 pairs in the channels and bands. They carry no signal and stay
-  within the M8 spacing rules.
-
-The floorplan and the grid were built with a stand-in tile abstract of the
-estimated size, with the tile's pins on M5 and its supply straps on M6. The
-grid connected every shape on both nets. No placement, routing or IR
-analysis has been run on it yet, and the figures must be taken again from
-the real tile abstract.
+  and a plain gap of 12 um separates the SRAMs from tile column 0.
+- The channels are 11.61 um, not 12 um, because the tile pitch is rounded
+  down to the placement grid.
+- The power grid fills M8 and M9 with straps rather than only under the
+  bumps, which the static drop at the SRAMs required.
+- The tile's abstract grows its M1 to M3 obstructions by 4 nm. The router
+  knows no corner-to-corner spacing, and a top wire threaded between a
+  tile's own M3 wires broke that rule by 2 nm (run R8).

@@ -113,7 +113,7 @@ def scan_sinks(module, net, inverted, seen):
     for cell, instance, pin, index in module.sinks.get(net, []):
         if cell.startswith(("BUF", "HB")) and pin == "A":
             found.extend(scan_sinks(module, module.outputs[(instance, "Y")], inverted, seen))
-        elif cell.startswith("INV") and pin == "A":
+        elif cell.startswith(("INV", "CKINV")) and pin == "A":
             found.extend(scan_sinks(module, module.outputs[(instance, "Y")], not inverted, seen))
         elif cell.startswith("SDF") and pin == "SI":
             found.append(("flop", instance, cell, inverted))
