@@ -16,6 +16,11 @@ R5a      cluster   detailed rte  -0.038    -0.067    +0.008      0          0   
 R5b      cluster   ECO           +0.078    0.000     +0.012      0          539   25,611 cells
 R6       cluster   ECO           +0.152    0.000     +0.012      0          0     24,933 cells
 R7       cluster   sign-off      +0.143    0.000     +0.012      0          1     93,504 um2 die, OPEN
+R8a      cluster   global route  n/a       n/a       n/a         18% of die n/a   tile layers blocked
+R8b      cluster   detailed rte  n/a       n/a       n/a         0          4,400 top keeps off M1-M3
+R8c      cluster   detailed rte  n/a       n/a       n/a         0          0     18 nm margin, 2,320 s
+R8       cluster   sign-off      +0.091    0.000     +0.012      0          0     10,276 top cells
+R9       tile      sign-off      +0.040    0.000     +0.008      0          0     1,895.6 um2, 73.4%
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -28,3 +33,6 @@ Records
 - ``r05_cluster_routed.rst``: R5, cluster routed, first sign-off and its fixes
 - ``r06_cluster_hotspot.rst``: R6, cluster routed clean
 - ``r07_cluster_signoff.rst``: R7, cluster whole sign-off
+- ``r08_cluster_reset_stop_grid.rst``: R8 and R8a to R8c, the cluster rebuilt
+  for the stop and reset cases, the power grid and the corner rule; R9, the
+  tile's sign-off repeated with the changed bench and abstract

@@ -2,33 +2,33 @@ name,figure,value
 epc_cluster,aspect_ratio,1.17455
 epc_cluster,bench_ops_per_step,16
 epc_cluster,bench_resume_latency_edges,3
-epc_cluster,bench_run_end_ns,55108.4
-epc_cluster,bench_run_start_ns,54966.2
-epc_cluster,bench_stall_end_ns,55451.7
+epc_cluster,bench_run_end_ns,48255.7
+epc_cluster,bench_run_start_ns,48113.5
+epc_cluster,bench_stall_end_ns,48599
 epc_cluster,bench_stall_latency_edges,3
-epc_cluster,bench_stall_start_ns,55122.8
-epc_cluster,cell_area_um2,3202.51
+epc_cluster,bench_stall_start_ns,48270.2
+epc_cluster,cell_area_um2,3239.36
 epc_cluster,core_area_um2,90872.1
 epc_cluster,die_area_um2,93503.9
-epc_cluster,excepted_endpoints,960
+epc_cluster,excepted_endpoints,940
 epc_cluster,exceptions,30
-epc_cluster,hold_slack_ns,0.011991
+epc_cluster,hold_slack_ns,0.012467
 epc_cluster,max_delays_ns,11.111
 epc_cluster,period_ns,1.111
-epc_cluster,power_mw,36.9991
-epc_cluster,setup_slack_ns,0.143006
-epc_cluster,synth_cells,10055
+epc_cluster,power_mw,37.1218
+epc_cluster,setup_slack_ns,0.091216
+epc_cluster,synth_cells,10276
 epc_cluster,throughput_gops,14.4014
-epc_cluster,timed_endpoints,36489
-epc_cluster,wire_length_um,1.07215e+06
+epc_cluster,timed_endpoints,36631
+epc_cluster,wire_length_um,1.08644e+06
 epc_tile,aspect_ratio,1
 epc_tile,bench_ops_per_step,16
 epc_tile,bench_resume_latency_edges,3
-epc_tile,bench_run_end_ns,55108.4
-epc_tile,bench_run_start_ns,54966.2
-epc_tile,bench_stall_end_ns,55451.7
+epc_tile,bench_run_end_ns,48255.7
+epc_tile,bench_run_start_ns,48113.5
+epc_tile,bench_stall_end_ns,48599
 epc_tile,bench_stall_latency_edges,3
-epc_tile,bench_stall_start_ns,55122.8
+epc_tile,bench_stall_start_ns,48270.2
 epc_tile,cell_area_um2,1895.6
 epc_tile,core_area_um2,2604.06
 epc_tile,die_area_um2,2829.18
@@ -37,7 +37,7 @@ epc_tile,exceptions,4
 epc_tile,hold_slack_ns,0.0084
 epc_tile,max_delays_ns,1.111
 epc_tile,period_ns,1.111
-epc_tile,power_mw,0.238643
+epc_tile,power_mw,0.240452
 epc_tile,setup_slack_ns,0.039584
 epc_tile,synth_cells,8438
 epc_tile,timed_endpoints,9638

@@ -40,7 +40,8 @@ reason = "the layout flow swaps the top's flops for scan flops and stitches chai
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.req_toggle_q", "u_ring_node.ack_toggle_q"]
-reason = "request and acknowledge toggles of the ring handshake, each through a two-flop synchronizer"
+gated_by = ["u_ring_node.ring_reset_seen_q"]
+reason = "request and acknowledge toggles of the ring handshake, each through a two-flop synchronizer; the step side's synchronizer is cleared until the ring half has been through its own reset (ring_reset_seen_q, a step-domain flop)"
 
 [[crossing]]
 scheme = "qualified"
