@@ -124,7 +124,7 @@ Findings
      - note
      - The stalled-power ratio is measured at SS and at the typical corner.
        SLVT is used only where a path needs it.
-     - Own check ``check-stall-power``: stalled power is 13.48% of running power at SS and 4.55% at TT
+     - Own check ``check-stall-power``: stalled power is 11.39% of running power at SS and 4.46% at TT (run R8)
    * - DR-12
      - Tile 3 produces A in step 96 and B in step 99 of a 100-step
        schedule, and step 0 of tile 0 reads tile 3's result. Running on, it
