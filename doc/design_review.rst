@@ -223,4 +223,13 @@ DR-9    The top power grid script, and the global route of the first top
 DR-10   The sign-off constraint and clock checks on the top
 DR-11   The stalled-power script on the stalled and running windows of the
         workload
+DR-12   Model tests of both rejected patterns, and 200 random legal
+        programs run on and stopped between every cycle with equal outputs
+DR-13   The two-cluster bench with random holds and one shared cycle limit
+DR-14   A step reset falling just before and just after an edge in
+        mid-traffic, with every output checked on the stated edge
+DR-15   The system check on a one-way feed and on a fed-back one, and the
+        two-cluster bench with a late input
+DR-16   The system check at distances 5 to 8, and the two-cluster bench at
+        distances 5, 6 and 8
 ======= ===================================================================
