@@ -9,7 +9,17 @@ layout changes. The RTL changes come from the review cases DR-13 and DR-14
   after the same emulated cycle (DR-13).
 - The reset synchronizers pass assertion as well as release through two
   plain flops behind a pulse catcher (DR-14).
-- Bench run ``test=step_reset`` then failed. After a step reset pulse of
+  With the earlier synchronizer put back into a copy of the RTL, the
+  changed bench run ``test=step_reset`` fails, because the outputs reset
+  at the time of the pin::
+
+    BENCH FAIL step_reset: reset before an edge: after edge 30043, before the
+    reset edge 30045: running=0 word=0 overflow=0000 (expected 1000)
+
+  The bench cannot show metastability, only that the reset now acts on the
+  stated edges. The two-cluster bench needs the new port, so it was not run
+  on the design with ``ctl_run``.
+- Bench run ``test=step_reset`` then failed on the new RTL. After a step reset pulse of
   0.3 ns just after an edge the cluster started again by itself::
 
     BENCH FAIL step_reset: outputs after the reset edge 61162: out_valid=0000
