@@ -245,8 +245,10 @@ While running, emulated cycles follow each other with no gap. When no next
 cycle is allowed at the moment the fetch would read step 0 of the next
 cycle, the fetch stops, no-ops fill the pipeline until the last step has
 left W and its words are sent, and the cluster stops. ``sts_running`` falls
-after the last word has left. The steps of an emulated cycle are always
-executed in full.
+after the last word has left. When the limit has been raised during the
+drain and ``CTRL.RUN`` is set, the cluster starts again at once, and
+``sts_running`` may stay high without a gap. The steps of an emulated cycle
+are always executed in full.
 
 Clusters stall independently and drift apart by up to a cycle or more.
 Because every cluster compares the same number with its own count, all
