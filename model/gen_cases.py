@@ -741,6 +741,7 @@ def coverage(programs):
 # PAIR CASES
 
 PAIR_CYCLES = 10
+PAIR_RESTART_CYCLES = PAIR_CYCLES + 6   # limit raised to after the common stop
 PAIR_LANES = 3                       # lanes 0 to 2 cross between the clusters, lane 3 is outside
 PAIR_OUTCOMES = {"accept": 0, "deadlock": 1, "unbounded": 2, "bound": 2}
 THIRD_RATE_SENDS = (0, 2, 3, 10, 12, 13, 14, 15)
@@ -837,30 +838,49 @@ def write_pair(case, system, seed):
         raise SystemExit(f"pair_{case}: the checker gives {seen}, not {system.expect}\n{verdict.text()}")
 
     rng = random.Random(seed)
-    inputs = {}
-    for cluster in "AB":
-        pops = sum(3 in system.programs[cluster].pops(step) for step in range(system.length(cluster)))
-        inputs[(cluster, 3)] = input_words(rng, pops * PAIR_CYCLES)
+    pops = {cluster: sum(3 in system.programs[cluster].pops(step) for step in range(system.length(cluster)))
+            for cluster in "AB"}
+    inputs = {(cluster, 3): input_words(rng, pops[cluster] * PAIR_CYCLES) for cluster in "AB"}
 
-    # A rejected system has no output to compare, only its outcome.
+    # A rejected system has no output to compare, only its outcome. An
+    # accepted one is run again after its stop up to the raised limit, so its
+    # files hold the words of PAIR_RESTART_CYCLES cycles, and those of the
+    # first PAIR_CYCLES cycles are their prefix.
     if verdict.accepted:
         streams = simulate(system, PAIR_CYCLES, inputs)
         bound = max(lane.bound for lane in verdict.lanes if isinstance(lane.bound, int))
+        restart_inputs = {end: words + input_words(rng, pops[end[0]] * (PAIR_RESTART_CYCLES - PAIR_CYCLES))
+                          for end, words in inputs.items()}
+        restart_streams = simulate(system, PAIR_RESTART_CYCLES, restart_inputs)
+        for cluster in "AB":
+            for lane in range(LANES):
+                if restart_streams[cluster][lane][:len(streams[cluster][lane])] != streams[cluster][lane]:
+                    raise SystemExit(f"pair_{case}: {cluster} lane {lane} changes its first cycles on a restart")
+        restart = [PAIR_RESTART_CYCLES] + [len(restart_streams[cluster][lane])
+                                           for cluster in "AB" for lane in range(LANES)]
     else:
         streams = {cluster: [[] for _ in range(LANES)] for cluster in "AB"}
         bound = 0
+        restart_inputs = inputs
+        restart_streams = streams
+        restart = [0] * (1 + 2 * LANES)
 
+    # Words 0 to 14 of meta.hex describe the first run (LENGTH of A and B,
+    # cycles, outcome, lane 3 words of A and B, words on lanes 0 to 3 of A
+    # and then B, lane bound). Words 15 to 23 give the raised limit and the
+    # words on the eight lanes up to it, or 0 in a rejected case.
     meta = [system.programs["A"].length, system.programs["B"].length, PAIR_CYCLES,
             PAIR_OUTCOMES[system.expect], len(inputs[("A", 3)]), len(inputs[("B", 3)])]
     for cluster in "AB":
         prefix = cluster.lower()
         hex_file(folder / f"{prefix}_prog.hex", 640,
                  [system.programs[cluster].step_word(step) for step in range(system.length(cluster))])
-        hex_file(folder / f"{prefix}_in3.hex", 32, inputs[(cluster, 3)] or [0])
+        hex_file(folder / f"{prefix}_in3.hex", 32, restart_inputs[(cluster, 3)] or [0])
         for lane in range(LANES):
-            hex_file(folder / f"{prefix}_out{lane}.hex", 32, streams[cluster][lane] or [0])
+            hex_file(folder / f"{prefix}_out{lane}.hex", 32, restart_streams[cluster][lane] or [0])
     meta += [len(streams[cluster][lane]) for cluster in "AB" for lane in range(LANES)]
     meta.append(bound)
+    meta += restart
     hex_file(folder / "meta.hex", 32, meta)
 
     description = {

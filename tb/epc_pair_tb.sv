@@ -10,6 +10,7 @@ module epc_pair_tb;
   localparam int LINKED_LANES = 3;
   localparam int FIFO_WORDS = 8;
   localparam int QUIET_EDGES = 2000;           // edges without a word that count as a deadlock
+  localparam int STOPPED_EDGES = 400;          // edges watched after the common stop
   localparam int LANE3_DELAY = 40;             // edges that B's lane 3 words are held back
   localparam real RING_PERIOD_NS = 10.0;
   localparam logic [31:0] MISSING = 32'hdead_beef; // meta.hex entries that the file did not give
@@ -153,7 +154,8 @@ module epc_pair_tb;
   localparam int FEED_A = 2;
   localparam int FEED_B = 3;
   localparam int DELAY_B = 4;
-  int unsigned random_state [5];
+  localparam int RESTART = 5;
+  int unsigned random_state [6];
 
   function automatic int unsigned next_random(input int user, input int unsigned range);
     int unsigned x;
@@ -205,13 +207,18 @@ module epc_pair_tb;
   logic [639:0] program_words [2 * MAX_STEPS];
   logic [31:0]  lane3_words [2 * MAX_WORDS];
   logic [31:0]  expected_words [8 * MAX_WORDS];  // by side and lane
-  logic [31:0]  meta [16];
+  logic [31:0]  meta [24];
 
   int length_value [2];                          // LENGTH: index of the last step
   int cycles;
   int outcome;
   int lane3_count [2];
   int expected_count [2][4];
+  int restart_cycles;                            // limit raised to after the common stop
+  int restart_count [2][4];
+  int lane3_restart [2];
+  int word_limit [2][4];                         // words allowed on each lane in this run
+  int lane3_limit [2];
   int sends_per_cycle [2][4];
   int send_steps [2][4][MAX_STEPS];
   int lane3_before [2][MAX_STEPS + 1];           // lane 3 pops in the steps before a step
@@ -220,7 +227,7 @@ module epc_pair_tb;
     string folder;
     string prefix [2] = '{"a_", "b_"};
     folder = {"tests/cases/", case_name, "/"};
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 24; i++)
       meta[i] = MISSING;
     $readmemh({folder, "meta.hex"}, meta);
     for (int side = 0; side < 2; side++) begin
@@ -236,23 +243,29 @@ module epc_pair_tb;
     outcome = int'(meta[3]);
     lane3_count[0] = int'(meta[4]);
     lane3_count[1] = int'(meta[5]);
+    restart_cycles = int'(meta[15]);
     for (int lane = 0; lane < 4; lane++) begin
       expected_count[0][lane] = int'(meta[6 + lane]);
       expected_count[1][lane] = int'(meta[10 + lane]);
+      restart_count[0][lane] = int'(meta[16 + lane]);
+      restart_count[1][lane] = int'(meta[20 + lane]);
     end
-    if ($isunknown(meta[14]) || meta[14] == MISSING || length_value[0] > 255 || length_value[1] > 255
+    if ($isunknown(meta[23]) || meta[23] == MISSING || length_value[0] > 255 || length_value[1] > 255
         || cycles < 1 || cycles > 32767 || outcome > OVERFLOW)
       fail($sformatf("case file %smeta.hex is missing or out of range", folder));
+    if (outcome == COMPLETES ? restart_cycles <= cycles || restart_cycles > 32767 : restart_cycles != 0)
+      fail($sformatf("case %s: raised limit %0d after %0d cycles", case_name, restart_cycles, cycles));
     for (int side = 0; side < 2; side++) begin
-      if (lane3_count[side] > MAX_WORDS)
-        fail($sformatf("case %s: more lane 3 words than the bench holds", case_name));
-      for (int lane = 0; lane < 4; lane++)
-        if (expected_count[side][lane] > MAX_WORDS)
+      for (int lane = 0; lane < 4; lane++) begin
+        if (expected_count[side][lane] > MAX_WORDS || restart_count[side][lane] > MAX_WORDS)
           fail($sformatf("case %s: a longer stream than the bench holds", case_name));
+        if (outcome == COMPLETES && restart_count[side][lane] < expected_count[side][lane])
+          fail($sformatf("case %s: fewer words after the restart than before it", case_name));
+      end
     end
     stream_check_on = outcome == COMPLETES;
-    $display("case %s: LENGTH %0d and %0d, %0d cycles, outcome %0d, lane bound %0d",
-             case_name, length_value[0], length_value[1], cycles, outcome, meta[14]);
+    $display("case %s: LENGTH %0d and %0d, %0d cycles then %0d, outcome %0d, lane bound %0d",
+             case_name, length_value[0], length_value[1], cycles, restart_cycles, outcome, meta[14]);
   endtask
 
   // Which steps send on each lane, and which pop lane 3. A field that the
@@ -284,6 +297,14 @@ module epc_pair_tb;
           sends_per_cycle[side][lane]++;
         end
     end
+
+    // lane 3 words of the raised limit follow those of the first run in the file
+    if (lane3_count[side] != cycles * lane3_before[side][length_value[side] + 1])
+      fail($sformatf("case %s: %0d lane 3 words for %0d cycles of cluster %s, which pops %0d a cycle", case_name,
+                     lane3_count[side], cycles, cluster_name(side), lane3_before[side][length_value[side] + 1]));
+    lane3_restart[side] = restart_cycles * lane3_before[side][length_value[side] + 1];
+    if (lane3_restart[side] > MAX_WORDS)
+      fail($sformatf("case %s: more lane 3 words than the bench holds", case_name));
   endtask
 
   // MONITOR AND LANE 3 FEEDER
@@ -334,7 +355,7 @@ module epc_pair_tb;
                            cluster_name(side), sts_overflow[side]));
         end
       end
-      if (feed_on && lane3_sent[side] < lane3_count[side] && (side == 0 || lane3_sent[side] < lane3_held_from)
+      if (feed_on && lane3_sent[side] < lane3_limit[side] && (side == 0 || lane3_sent[side] < lane3_held_from)
           && lane3_sent[side] < lane3_popped(side) + FIFO_WORDS
           && next_random(side == 0 ? FEED_A : FEED_B, 4) != 0) begin
         feed_valid[side] = 1'b1;
@@ -355,9 +376,9 @@ module epc_pair_tb;
     if (sts_running[side] !== 1'b1)
       fail($sformatf("cluster %s lane %0d: a word while sts_running is low", cluster_name(side), lane));
     if (stream_check_on && overflow_edge == 0) begin
-      if (index >= expected_count[side][lane])
+      if (index >= word_limit[side][lane])
         fail($sformatf("cluster %s lane %0d: word %0d (%h) beyond the %0d expected",
-                       cluster_name(side), lane, index, word, expected_count[side][lane]));
+                       cluster_name(side), lane, index, word, word_limit[side][lane]));
       else if (word !== expected_words[(4 * side + lane) * MAX_WORDS + index])
         fail($sformatf("cluster %s lane %0d: word %0d is %h, expected %h", cluster_name(side), lane, index,
                        word, expected_words[(4 * side + lane) * MAX_WORDS + index]));
@@ -526,12 +547,12 @@ module epc_pair_tb;
 
   // A process that outlives its run leaves the signals alone.
   task automatic random_holds(input int side, input int number);
-    while (holds_on && number == run_number) begin
+    while (holds_on && number == hold_round) begin
       step_sync(20 + next_random(side == 0 ? HOLDS_A : HOLDS_B, 300));
-      if (holds_on && number == run_number && !(side == 0 && a_free)) begin
+      if (holds_on && number == hold_round && !(side == 0 && a_free)) begin
         ctl_hold[side] = 1'b1;
         step_sync(1 + next_random(side == 0 ? HOLDS_A : HOLDS_B, 60));
-        if (number == run_number)
+        if (number == hold_round)
           ctl_hold[side] = 1'b0;
       end
     end
@@ -542,13 +563,13 @@ module epc_pair_tb;
     steps = length_value[1] + 1;
     if (cycles < 2)
       return;
-    while (holds_on && number == run_number && steps_known[1] < steps - 8 && done_pulses[1] == 0)
+    while (holds_on && number == hold_round && steps_known[1] < steps - 8 && done_pulses[1] == 0)
       step_sync(1);
-    if (!holds_on || number != run_number)
+    if (!holds_on || number != hold_round)
       return;
     ctl_hold[1] = 1'b1;
     step_sync(2 * (length_value[0] + 1) + 40);
-    if (number == run_number)
+    if (number == hold_round)
       ctl_hold[1] = 1'b0;
   endtask
 
@@ -575,7 +596,7 @@ module epc_pair_tb;
     int unsigned stalled;
     int waited;
     int words_before;
-    if (!holds_on || number != run_number)
+    if (!holds_on || number != hold_round)
       return;
     held_from = lane3_held_from;
     if (held_from == MAX_WORDS) begin
@@ -591,7 +612,7 @@ module epc_pair_tb;
       step_sync(1);
       waited++;
     end
-    if (number != run_number)
+    if (number != hold_round)
       return;
     a_free = 1;
     while (ctl_hold[0])
@@ -599,7 +620,7 @@ module epc_pair_tb;
     stalled = edges;
     words_before = words_seen[0][0] + words_seen[0][1] + words_seen[0][2];
     step_sync(LANE3_DELAY);
-    if (number != run_number)
+    if (number != hold_round)
       return;
     lane3_held_from = MAX_WORDS;
     a_free = 0;
@@ -608,22 +629,25 @@ module epc_pair_tb;
   endtask
 
   // RUNS
-  int run_number = 0;
+  int hold_round = 0;
 
   task automatic run_case(input int seed);
     int waited;
     int unsigned first_edge;
     real first_time;
     int errors_before;
-    run_number++;
+    bit stopped;
+    hold_round++;
     errors_before = errors;
     first_edge = edges;
     first_time = $realtime;
     run_name = $sformatf("%s,seed=%0d,link=%0d", case_name, seed, link_stages);
-    for (int user = 0; user < 5; user++)
+    for (int user = 0; user < 6; user++)
       random_state[user] = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(user) << 24) | 32'h1;
     lead_most = 0;
     a_free = 0;
+    word_limit = expected_count;
+    lane3_limit = lane3_count;
     fork
       permit_run(0);
       permit_run(1);
@@ -642,13 +666,28 @@ module epc_pair_tb;
     last_word_edge = edges;
     holds_on = 1;
     fork
-      random_holds(0, run_number);
-      random_holds(1, run_number);
-      boundary_hold(run_number);
-      delay_lane3(run_number);
+      random_holds(0, hold_round);
+      random_holds(1, hold_round);
+      boundary_hold(hold_round);
+      delay_lane3(hold_round);
     join_none
+    run_until_stop();
 
-    // run until both have stopped, B has overflowed, or no word has left for a long time
+    case (outcome)
+      COMPLETES: begin
+        check_stop(cycles, "the first stop", stopped);
+        if (stopped)
+          restart();
+      end
+      DEADLOCK: check_deadlock();
+      default: check_overflow();
+    endcase
+    $display("run %s: %s in %0d edges, %0.1f us", run_name, errors == errors_before ? "PASS" : "FAIL",
+             edges - first_edge, ($realtime - first_time) / 1000.0);
+  endtask
+
+  // run until both have stopped, B has overflowed, or no word has left for a long time
+  task automatic run_until_stop();
     while ((sts_running[0] === 1'b1 || sts_running[1] === 1'b1)
            && edges < last_word_edge + QUIET_EDGES
            && !(outcome == OVERFLOW && overflow_first[1] != 0))
@@ -658,47 +697,122 @@ module epc_pair_tb;
     ctl_hold[1] = 1'b0;
     $display("done pulses A %0d, B %0d; A ran up to %0d steps ahead of B", done_pulses[0], done_pulses[1],
              lead_most);
-
-    case (outcome)
-      COMPLETES: check_completes();
-      DEADLOCK: check_deadlock();
-      default: check_overflow();
-    endcase
-    $display("run %s: %s in %0d edges, %0.1f us", run_name, errors == errors_before ? "PASS" : "FAIL",
-             edges - first_edge, ($realtime - first_time) / 1000.0);
   endtask
 
-  task automatic check_completes();
-    if (sts_running[0] === 1'b1 || sts_running[1] === 1'b1) begin
-      fail($sformatf("no word for %0d edges with running A=%b B=%b, stalled A=%b B=%b; lane 3 sent A %0d of %0d, B %0d of %0d",
-                     QUIET_EDGES, sts_running[0], sts_running[1], sts_stalled[0], sts_stalled[1],
-                     lane3_sent[0], lane3_count[0], lane3_sent[1], lane3_count[1]));
+  // STOP AND RESTART
+  // A word left in a FIFO at the stop, or a cluster that stopped after
+  // another cycle, would shift every word after the restart, so the whole
+  // streams of the raised limit check that both stop after the same cycle
+  // with empty FIFOs.
+  task automatic check_stop(input int limit, input string what, output bit stopped);
+    int unsigned stop_edge;
+    stop_edge = edges;
+    stopped = !(sts_running[0] === 1'b1 || sts_running[1] === 1'b1);
+    if (!stopped) begin
+      fail($sformatf("before %s, no word for %0d edges with running A=%b B=%b, stalled A=%b B=%b; lane 3 sent A %0d of %0d, B %0d of %0d",
+                     what, QUIET_EDGES, sts_running[0], sts_running[1], sts_stalled[0], sts_stalled[1],
+                     lane3_sent[0], lane3_limit[0], lane3_sent[1], lane3_limit[1]));
       return;
     end
     step_sync(20);
     for (int side = 0; side < 2; side++) begin
-      if (done_pulses[side] != cycles)
-        fail($sformatf("cluster %s: %0d sts_cycle_done pulses, expected %0d", cluster_name(side),
-                       done_pulses[side], cycles));
+      if (done_pulses[side] != limit)
+        fail($sformatf("cluster %s at %s: %0d sts_cycle_done pulses, expected %0d", cluster_name(side), what,
+                       done_pulses[side], limit));
       for (int lane = 0; lane < 4; lane++)
-        if (words_seen[side][lane] != expected_count[side][lane])
-          fail($sformatf("cluster %s lane %0d: %0d words, expected %0d", cluster_name(side), lane,
-                         words_seen[side][lane], expected_count[side][lane]));
-      if (lane3_sent[side] != lane3_count[side])
-        fail($sformatf("cluster %s: %0d of %0d lane 3 words sent", cluster_name(side), lane3_sent[side],
-                       lane3_count[side]));
+        if (words_seen[side][lane] != word_limit[side][lane])
+          fail($sformatf("cluster %s lane %0d at %s: %0d words, expected %0d", cluster_name(side), lane, what,
+                         words_seen[side][lane], word_limit[side][lane]));
+      if (lane3_sent[side] != lane3_limit[side])
+        fail($sformatf("cluster %s at %s: %0d of %0d lane 3 words sent", cluster_name(side), what,
+                       lane3_sent[side], lane3_limit[side]));
     end
     fork
       begin
-        ring_read_expect(0, ADDR_CYCLES, 32'(cycles), "CYCLES after the run");
-        ring_read_expect(0, ADDR_STATUS, 32'h0, "STATUS after the run");
+        ring_read_expect(0, ADDR_CYCLES, 32'(limit), {"CYCLES at ", what});
+        ring_read_expect(0, ADDR_STATUS, 32'h0, {"STATUS at ", what});
       end
       begin
-        ring_read_expect(1, ADDR_CYCLES, 32'(cycles), "CYCLES after the run");
-        ring_read_expect(1, ADDR_STATUS, 32'h0, "STATUS after the run");
+        ring_read_expect(1, ADDR_CYCLES, 32'(limit), {"CYCLES at ", what});
+        ring_read_expect(1, ADDR_STATUS, 32'h0, {"STATUS at ", what});
       end
+      watch_stopped(stop_edge, what);
     join
-    $display("note: the case gives the streams of %0d cycles only, so a raised limit is not checked", cycles);
+  endtask
+
+  // Lane 3 words of the next cycles are fed while stopped, and the FIFOs
+  // must keep them for the restart.
+  task automatic watch_stopped(input int unsigned stop_edge, input string what);
+    int words_before [2][4];
+    int pulses_before [2];
+    words_before = words_seen;
+    pulses_before = done_pulses;
+    if (restart_cycles > done_pulses[0])
+      lane3_limit = lane3_restart;
+    while (edges < stop_edge + STOPPED_EDGES) begin
+      for (int side = 0; side < 2; side++)
+        if (sts_running[side] !== 1'b0 || sts_stalled[side] !== 1'b0) begin
+          fail($sformatf("cluster %s after %s: sts_running=%b sts_stalled=%b while the limit stays", cluster_name(side),
+                         what, sts_running[side], sts_stalled[side]));
+          return;
+        end
+      step_sync(1);
+    end
+    if (words_seen != words_before || done_pulses != pulses_before)
+      fail($sformatf("after %s: words or sts_cycle_done pulses while stopped", what));
+    $display("both stopped at %s for %0d edges; lane 3 words sent A %0d, B %0d", what, STOPPED_EDGES,
+             lane3_sent[0], lane3_sent[1]);
+  endtask
+
+  // One cluster is held through the start for a seeded number of edges, so
+  // the other runs ahead from the first step.
+  task automatic restart();
+    int waited;
+    int held;
+    int hold_edges;
+    int words_before;
+    int unsigned raised_edge;
+    bit stopped;
+    hold_round++;
+    a_free = 0;
+    lane3_held_from = MAX_WORDS;
+    word_limit = restart_count;
+    held = int'(next_random(RESTART, 2));
+    hold_edges = length_value[held] + 1 + int'(next_random(RESTART, 2 * (length_value[held] + 1)));
+    ctl_hold[held] = 1'b1;
+    step_sync(4);
+
+    ctl_last_cycle = 16'(restart_cycles);
+    raised_edge = edges;
+    waited = 0;
+    while (!(sts_running[0] === 1'b1 && sts_running[1] === 1'b1) && waited < 50) begin
+      step_sync(1);
+      waited++;
+    end
+    if (waited >= 50) begin
+      fail($sformatf("limit raised to %0d, and running A=%b B=%b", restart_cycles, sts_running[0], sts_running[1]));
+      return;
+    end
+    words_before = words_seen[held][0] + words_seen[held][1] + words_seen[held][2] + words_seen[held][3];
+    step_sync(hold_edges);
+    if (sts_stalled[held] !== 1'b1
+        || words_seen[held][0] + words_seen[held][1] + words_seen[held][2] + words_seen[held][3] != words_before)
+      fail($sformatf("cluster %s, held through the start: sts_stalled=%b, %0d words sent", cluster_name(held),
+                     sts_stalled[held],
+                     words_seen[held][0] + words_seen[held][1] + words_seen[held][2] + words_seen[held][3] - words_before));
+    ctl_hold[held] = 1'b0;
+    $display("limit raised to %0d at edge %0d, both running %0d edges later; %s held for %0d edges",
+             restart_cycles, raised_edge, waited, cluster_name(held), hold_edges);
+
+    last_word_edge = edges;
+    lead_most = 0;
+    holds_on = 1;
+    fork
+      random_holds(0, hold_round);
+      random_holds(1, hold_round);
+    join_none
+    run_until_stop();
+    check_stop(restart_cycles, "the second stop", stopped);
   endtask
 
   task automatic check_deadlock();
