@@ -147,9 +147,10 @@ Findings
      - ``ctl_run`` gives way to ``ctl_last_cycle``, the number of the last
        emulated cycle to run. Every cluster stops after that cycle.
        ``CTRL.RUN`` only permits a start.
-     - Two-cluster bench, case ``pair_exchange``: random holds on both
-       clusters, one shared limit, both stop after the same cycle and the
-       streams match the model
+     - Two-cluster bench, cases ``pair_exchange`` and ``pair_runahead_ok``:
+       random holds on both clusters and one shared limit. Both stop after
+       the same cycle, stay stopped, restart under a raised limit with one
+       of them held, and every stream matches the model over both runs
    * - DR-14
      - The reset synchronizers asserted at the time of the pin, so the
        reset reached the D inputs of synchronous-reset flops at any time.
@@ -225,7 +226,8 @@ DR-11   The stalled-power script on the stalled and running windows of the
         workload
 DR-12   Model tests of both rejected patterns, and 200 random legal
         programs run on and stopped between every cycle with equal outputs
-DR-13   The two-cluster bench with random holds and one shared cycle limit
+DR-13   The two-cluster bench with random holds, one shared cycle limit,
+        a common stop and a restart
 DR-14   A step reset falling just before and just after an edge in
         mid-traffic, with every output checked on the stated edge
 DR-15   The system check on a one-way feed and on a fed-back one, and the
