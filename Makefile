@@ -32,7 +32,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 # TOOLS
 include tools/flow.mk
 include tb/bench.mk
-include tools/poppy.mk
+include tools/fourstate.mk
 include tools/ownchecks.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
