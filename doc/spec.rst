@@ -39,14 +39,18 @@ Partitions
 =============== ====== =========== =========== ========== ====================================
 Partition       Copies Cells (est) Flops (est) Synthesis  Contents
 =============== ====== =========== =========== ========== ====================================
-``epc_tile``    16     25,500      2,000       8,438      Data stack, broadcast select, operand
+``epc_tile``    16     8,500       2,000       8,438      Data stack, broadcast select, operand
                                                           registers, execute units, result
 ``epc_cluster`` 1      14,000      3,500       10,026     Fetch and staging, input FIFOs,
                                                           output registers, stall logic,
                                                           ring node
 =============== ====== =========== =========== ========== ====================================
 
-The plan totals about 422,000 placed cells. A tile's flops are mostly its
+The plan totals about 146,000 placed cells. The first estimate was 25,500
+cells a tile and 422,000 in all. No accepted stack depth comes near it (run
+R1), so the estimate was corrected to 8,500 cells a tile at depth 56 once
+the first synthesis had been read, and the tile's cell ceiling of 17,000 is
+twice that. A tile's flops are mostly its
 stack (56 entries of 32 bits, 1,792 flops, at the depth that was set), with
 about 570 more in the pipeline. The top's are mostly the two 640-bit staging registers (1,280) and
 the four FIFOs of eight words (1,024).
@@ -357,7 +361,7 @@ Threshold voltage
 -----------------
 
 LVT is the base library. SLVT is used only where a path needs it and must
-stay at or below 28% of the cells of each partition (7,140 of 25,500 in a
+stay at or below 28% of the cells of each partition (2,380 of 8,500 in a
 tile, estimate). At SS and 100 C an SLVT cell leaks about six times an LVT
 one. With SLVT at its cap, leakage would be about 0.72 + 0.28 x 6, or 2.4
 times that of an all-LVT design, and much of the 15% stalled budget.
@@ -372,7 +376,7 @@ from the synthesized area.
 =================================== ==================== =====================
 Figure                              Plan (estimate)      As built (run)
 =================================== ==================== =====================
-Tile cells                          25,500               8,438 at depth 56 (R1)
+Tile cells                          25,500, then 8,500   8,438 at depth 56 (R1)
 Tile outline                        71 um square         53.19 um square (R2)
 Cluster outline                     380 x 350 um         331.4 x 282.2 um (R3)
 Aspect ratio                        1.09                 1.175 (R3)

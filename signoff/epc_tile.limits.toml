@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 51000                  # ceiling: twice the tile's estimate of 25,500
+cells = 17000                  # ceiling: twice the tile's corrected estimate of 8,500 at depth 56
 
 [limits]
 ir_drop_pct = 0.5              # the tile's share of the 2% static drop per rail
@@ -34,3 +34,8 @@ uncertainty_ns = [0.008, 0.030]
 figure = "aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.0
+
+# Outline at RTL freeze: 53.19 um square, 56% starting utilization at depth 56
+[[goal]]
+figure = "die_area_um2"
+max = 2830
