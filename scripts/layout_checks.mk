@@ -11,7 +11,8 @@ LAYOUT_TILE_DEF ?= $(BUILD)/epc_tile/final/final.def
 LAYOUT_TILE_SYNTHESIS ?= $(BUILD)/epc_tile/synth/epc_tile.v
 LAYOUT_TILE_LEF ?= $(BUILD)/epc_tile/views_slow/epc_tile.lef
 LAYOUT_TILE_SPEF = $(BUILD)/epc_tile/views_$(1)/epc_tile.spef
-LAYOUT_KIT_LEFS = $(shell echo 'source flow/common/platform.tcl; puts [concat $$cell_lefs $$sram_lef]' | tclsh)
+LAYOUT_KIT_LEFS = $(shell echo 'source flow/common/platform.tcl; puts [concat $$tech_lef $$cell_lefs $$sram_lef]' | tclsh)
+LAYOUT_PIN_ACCESS_DEPTH = $(shell echo 'source flow/tile/settings.tcl; puts $$pin_access_depth' | tclsh)
 
 FLAT_INPUTS = $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_SPEF) $(LAYOUT_TILE_NETLIST) \
 	$(call LAYOUT_TILE_SPEF,slow) $(call LAYOUT_TILE_SPEF,fast) \
@@ -51,11 +52,12 @@ check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 check-clock-skew: $(FLAT_INPUTS) scripts/clock_skew.tcl
 	@$(call flat_sessions,scripts/clock_skew.tcl,$(LAYOUT_SKEW_SESSIONS),$(LAYOUT_CHECKS)/skew,CLOCK-SKEW)
 
-# UTILIZATION, CHANNELS, OUTLINES AND SLVT SHARE
+# UTILIZATION, CHANNELS, OUTLINES, TOP WIRING IN THE TILES AND SLVT SHARE
 check-layout-figures: $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_SYNTHESIS) $(LAYOUT_TILE_LEF) \
 		flow/tile/settings.tcl scripts/layout_figures.py
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/layout_figures.py --cluster-def $(LAYOUT_CLUSTER_DEF) --tile-def $(LAYOUT_TILE_DEF) \
 	  --tile-synthesis $(LAYOUT_TILE_SYNTHESIS) --tile-settings flow/tile/settings.tcl \
+	  --pin-access-depth $(LAYOUT_PIN_ACCESS_DEPTH) \
 	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) > $(LAYOUT_CHECKS)/figures.log 2>&1; \
 	status=$$?; cat $(LAYOUT_CHECKS)/figures.log; exit $$status

@@ -17,6 +17,10 @@ set pin_size {0.024 0.200}
 set pin_track_pitch 0.048
 set pin_track_offset 0.012
 
+# The top reaches a pin only along the pin itself, on M5 from outside the
+# tile, so the access depth is the pin's length into the tile.
+set pin_access_depth [lindex $pin_size 1]
+
 # POWER GRID
 set rail_width 0.018
 set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
