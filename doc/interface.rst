@@ -20,7 +20,7 @@ Port                     Dir Edge  Meaning
 ``step_clk``             in  north Step clock, 900 MHz in ``func``
 ``rst_step_n``           in  north Step-domain reset, asynchronous, active low
 ``ctl_last_cycle[15:0]`` in  north Number of the last emulated cycle to run, modulo 2^16
-``ctl_hold``             in  north Hold: freeze the running cluster at once
+``ctl_hold``             in  north Hold: freeze the running cluster (see Stalls)
 ``sts_running``          out north The cluster is running (start to end of drain)
 ``sts_stalled``          out north The running cluster is frozen by a stall
 ``sts_cycle_done``       out north One-cycle pulse at the end of each emulated cycle
@@ -258,25 +258,28 @@ so the sequencer must raise or set ``ctl_last_cycle`` before any cluster
 can begin the cycle after the new last one. The sequencer can count the
 ``sts_cycle_done`` pulses of each cluster to know where it stands.
 
-``ctl_hold`` freezes the running cluster like a stall. A hold sampled at
-edge h sets ``stall_q`` at edge h+1, and the gated registers do not see
-edge h+3 or later edges until the hold is released. A release sampled at edge
-r lets the gated registers see edge r+3 again, unless an empty lane still
-holds the stall.
-
-``sts_stalled`` is high while the running cluster is frozen by a hold or an
-empty lane.
-
 Stalls
 ------
 
 The stall register ``stall_q`` in the top is set when a step in flight reads
 an input lane that will be empty at its pop, by a hold, and while the
 cluster is stopped. It drives one free-running flop in each partition, which
-drives that partition's root clock gate. When ``stall_q`` is set at edge s,
-edge s+1 is the last that the gated registers see, and they do not see edge
-s+2. When it clears at edge s, they see edge s+2 again. Every gated register
-of the cluster, stacks included, stops and resumes on the same edge.
+drives that partition's root clock gate. The stall latency is counted from
+the edge that sets ``stall_q``, at which the stall is registered at the top.
+When ``stall_q`` is set at edge s, edge s+1 is the last that the gated
+registers see, and they do not see edge s+2. When it clears at edge s, they
+see edge s+2 again. Every gated register of the cluster, stacks included,
+stops and resumes on the same edge.
+
+``ctl_hold`` freezes the running cluster like a stall, one edge later
+because of its pin register. A hold sampled at edge h sets ``stall_q`` at
+edge h+1, and a release sampled at edge r clears it at edge r+1 unless an
+empty lane still holds the stall. Counted from the edge that samples the
+pin, the gated registers therefore do not see edge h+3 or any later edge
+until the release, and they see edge r+3 again.
+
+``sts_stalled`` is high while the running cluster is frozen by a hold or an
+empty lane.
 
 The stall decision is made three edges ahead of the pop and counts the words
 promised to the steps already in flight, so no step consumes a word that has

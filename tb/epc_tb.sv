@@ -10,6 +10,8 @@ module epc_tb;
   localparam int HISTORY = 4096;
   localparam int RING_QUEUE = 64;
   localparam int FIFO_WORDS = 8;
+  localparam int STALL_EDGES = 2;              // stall_q set to the first edge the gated registers miss
+  localparam int HOLD_PIN_EDGES = 1;           // ctl_hold sampled to stall_q set
   localparam real RING_PERIOD_NS = 10.0;
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
@@ -817,6 +819,10 @@ module epc_tb;
     int unsigned stall_last;
     int unsigned frozen_edge;
     int unsigned resumed_edge;
+    int hold_to_frozen;
+    int release_to_resumed;
+    int stall_to_frozen;
+    int clear_to_resumed;
     int cycle_steps;
     real ops_per_step;
     frozen_edge = 0;
@@ -854,14 +860,35 @@ module epc_tb;
     stall_last = release_edge;
     $display("FIGURE stall_start_ns %0.3f", edge_time[stall_first % HISTORY]);
     $display("FIGURE stall_end_ns %0.3f", edge_time[stall_last % HISTORY]);
+
+    // stall and resume latency
     for (int unsigned e = hold_edge + 1; e <= release_edge && frozen_edge == 0; e++)
       if (!any_out[e % HISTORY])
         frozen_edge = e;
     for (int unsigned e = release_edge + 1; e <= release_edge + 20 && resumed_edge == 0; e++)
       if (any_out[e % HISTORY])
         resumed_edge = e;
-    $display("FIGURE stall_latency_edges %0d", frozen_edge - hold_edge);
-    $display("FIGURE resume_latency_edges %0d", resumed_edge - release_edge);
+    if (frozen_edge == 0 || resumed_edge == 0)
+      fail($sformatf("workload: no frozen or no resumed edge for the hold (h=%0d, r=%0d)", hold_edge, release_edge));
+    else begin
+      hold_to_frozen = int'(frozen_edge - hold_edge);
+      release_to_resumed = int'(resumed_edge - release_edge);
+      $display("FIGURE hold_pin_to_frozen_edges %0d", hold_to_frozen);
+      $display("FIGURE release_pin_to_resumed_edges %0d", release_to_resumed);
+
+      // No port shows the edge that sets or clears stall_q, so both figures
+      // from it are the pin figures less the hold pin register's edge.
+      stall_to_frozen = hold_to_frozen - HOLD_PIN_EDGES;
+      clear_to_resumed = release_to_resumed - HOLD_PIN_EDGES;
+      $display("FIGURE stall_q_to_frozen_edges %0d", stall_to_frozen);
+      $display("FIGURE stall_q_clear_to_resumed_edges %0d", clear_to_resumed);
+      if (stall_to_frozen > STALL_EDGES)
+        fail($sformatf("workload: the gated registers froze %0d edges after stall_q was set, at most %0d allowed",
+                       stall_to_frozen, STALL_EDGES));
+      if (clear_to_resumed > STALL_EDGES)
+        fail($sformatf("workload: the gated registers resumed %0d edges after stall_q cleared, at most %0d allowed",
+                       clear_to_resumed, STALL_EDGES));
+    end
 
     // empty-lane stall in cycle 6
     wait_position(first_position + 6 * cycle_steps + 2);
