@@ -142,6 +142,50 @@ $(BUILD)/epc_cluster/final/final.gds: $(BUILD)/epc_cluster/final/final.def $(BUI
 $(BUILD)/epc_cluster/place/epc_cluster.v $(BUILD)/epc_cluster/place/epc_cluster.def: $(BUILD)/epc_cluster/place/epc_cluster.odb
 $(BUILD)/epc_cluster/groute/overflow.txt: $(BUILD)/epc_cluster/groute/congestion.rpt
 
+# CLUSTER VIEWS
+# The abstract and the timing views come from the database that the final
+# DEF is written from, one corner a session, each with the tile's view of
+# its own corner.
+$(eval $(call layout_stage,epc_cluster,abstract,$(BUILD)/epc_cluster/eco/epc_cluster.odb,epc_cluster.lef))
+$(eval $(call layout_stage,epc_cluster,views_slow,$(BUILD)/epc_cluster/eco/epc_cluster.odb,epc_cluster_ss.lib))
+$(eval $(call layout_stage,epc_cluster,views_fast,$(BUILD)/epc_cluster/eco/epc_cluster.odb,epc_cluster_ff.lib))
+$(BUILD)/epc_cluster/views_slow/inputs.sha: $(BUILD)/epc_tile/views_slow/epc_tile_ss.lib
+$(BUILD)/epc_cluster/views_fast/inputs.sha: $(BUILD)/epc_tile/views_fast/epc_tile_ff.lib
+$(BUILD)/epc_cluster/views_fast/epc_cluster_ff.lib: export MACRO_LIBS_FAST := $(epc_cluster_MACRO_LIBS_FAST)
+
+# HAND-OFF
+# Each file of the hand-off by its name there, then the product that it is
+# copied from. The cluster has one extraction for both corners. The tile's
+# views were each written with an extraction of their own session.
+VIEWS := $(BUILD)/views
+HANDOFF := \
+	epc_cluster.lef=$(BUILD)/epc_cluster/abstract/epc_cluster.lef \
+	epc_cluster_ss.lib=$(BUILD)/epc_cluster/views_slow/epc_cluster_ss.lib \
+	epc_cluster_ff.lib=$(BUILD)/epc_cluster/views_fast/epc_cluster_ff.lib \
+	epc_cluster.v=$(BUILD)/epc_cluster/final/final.v \
+	epc_cluster.spef=$(BUILD)/epc_cluster/spef/epc_cluster.spef \
+	epc_cluster.gds=$(BUILD)/epc_cluster/final/final.gds \
+	epc_cluster.func.sdc=constraints/epc_cluster.func.sdc \
+	epc_cluster.shift.sdc=constraints/epc_cluster.shift.sdc \
+	epc_tile.lef=$(BUILD)/epc_tile/views_slow/epc_tile.lef \
+	epc_tile_ss.lib=$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib \
+	epc_tile_ff.lib=$(BUILD)/epc_tile/views_fast/epc_tile_ff.lib \
+	epc_tile.v=$(BUILD)/epc_tile/final/final.v \
+	epc_tile_ss.spef=$(BUILD)/epc_tile/views_slow/epc_tile.spef \
+	epc_tile_ff.spef=$(BUILD)/epc_tile/views_fast/epc_tile.spef \
+	epc_tile.gds=$(BUILD)/epc_tile/final/final.gds \
+	epc_tile.func.sdc=constraints/epc_tile.func.sdc \
+	epc_tile.shift.sdc=constraints/epc_tile.shift.sdc
+
+.PHONY: views
+views: $(foreach file,$(HANDOFF),$(lastword $(subst =, ,$(file))))
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for file in $(HANDOFF); do cp $${file#*=} $(VIEWS)/$${file%%=*} || exit 1; done
+	commit=$$(git describe --always --dirty 2>/dev/null || echo unknown); \
+	  cd $(VIEWS) && { echo "# commit $$commit"; sha256sum $(foreach file,$(HANDOFF),$(firstword $(subst =, ,$(file)))); } > SHA256SUMS
+	ls -l $(VIEWS)
+
 # PICTURES
 $(BUILD)/epc_cluster/place/epc_cluster.png: $(BUILD)/epc_cluster/place/epc_cluster.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(epc_cluster_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
