@@ -44,45 +44,133 @@ proc write_routed_model {checkpoint libraries sdc spef model library_name} {
   write_timing_model -library_name $library_name $model
 }
 
-# OBSTRUCTION MARGIN
-# The router knows no corner-to-corner spacing, which the PDK sets at 20 nm
-# on M1 to M3. A top wire kept at the plain 18 nm from a tile's obstruction
-# met one of the tile's own M3 wires corner to corner at 18 nm. The
-# abstract's obstructions on those layers therefore grow by a margin, inside
-# the outline.
-proc grow_obstructions {lef layers margin} {
+# COVERED ABSTRACT
+# M1 to M6 belong to the tile, so its abstract covers each of those layers
+# over the whole outline and leaves only its pins open. A pin's opening is
+# the pin grown by the router's spacing to a wide obstruction, because the
+# kit's LEF counts an obstruction's own width (USEMINSPACING OBS OFF). The
+# top can then reach a pin only on the pin itself, and nothing else of the
+# tile's wiring shows.
+proc cover_obstructions {lef layers clearance} {
   set source [open $lef]
   set lines [split [read $source] "\n"]
   close $source
+
+  # Outline and pin shapes
   set width 0.0
   set height 0.0
-  set in_obstruction 0
+  set openings [dict create]
+  set pin ""
   set layer ""
-  set grown 0
-  set kept {}
   foreach line $lines {
     regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set in_obstruction 0
-    } elseif {$in_obstruction} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin ""
+      continue
+    }
+    if {$pin ne ""} {
       regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
       if {$layer in $layers &&
-          [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-        set line [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent \
-          [expr {max(0.0, $x0 - $margin)}] [expr {max(0.0, $y0 - $margin)}] \
-          [expr {min($width, $x1 + $margin)}] [expr {min($height, $y1 + $margin)}]]
-        incr grown
+          [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        dict lappend openings $layer [list \
+          [expr {max(0.0, $x0 - $clearance)}] [expr {max(0.0, $y0 - $clearance)}] \
+          [expr {min($width, $x1 + $clearance)}] [expr {min($height, $y1 + $clearance)}]]
       }
     }
-    lappend kept $line
   }
-  if {$grown == 0} {
-    error "no obstruction on $layers in $lef"
+  if {$width <= 0 || [dict size $openings] == 0} {
+    error "no outline or no pin on $layers in $lef"
+  }
+
+  # Obstructions on other layers are kept, those on the covered layers go
+  set kept {}
+  set in_obstruction 0
+  set drop 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+      lappend kept $line
+      foreach covered $layers {
+        lappend kept "      LAYER $covered ;"
+        set count 0
+        foreach rect [cover_rects $width $height [expr {[dict exists $openings $covered] ? [dict get $openings $covered] : {}}]] {
+          lappend kept [format "        RECT %.4f %.4f %.4f %.4f ;" {*}$rect]
+          incr count
+        }
+        puts "covered $covered with $count rectangles"
+      }
+      continue
+    }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set drop [expr {$layer in $layers}]
+      if {$drop} {
+        continue
+      }
+    } elseif {$in_obstruction && $drop} {
+      continue
+    }
+    lappend kept $line
   }
   set target [open $lef w]
   puts -nonewline $target [join $kept "\n"]
   close $target
-  puts "grew $grown obstructions on $layers by $margin um"
+}
+
+# The outline less the openings, as rectangles in horizontal bands: the
+# band edges are the openings' edges, and bands with the same free spans
+# are joined.
+proc cover_rects {width height openings} {
+  set edges [list 0.0 $height]
+  foreach box $openings {
+    lappend edges [lindex $box 1] [lindex $box 3]
+  }
+  set edges [lsort -real -unique $edges]
+  set rects {}
+  set open_band {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    if {$high - $low < 1e-6} {
+      continue
+    }
+    set spans {}
+    foreach box $openings {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $high - 1e-6 && $y1 > $low + 1e-6} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set free {}
+    set x 0.0
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $x + 1e-6} {
+        lappend free [list $x $x0]
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < $width - 1e-6} {
+      lappend free [list $x $width]
+    }
+    if {$free eq [lindex $open_band 1]} {
+      lset open_band 2 $high
+      continue
+    }
+    if {$open_band ne ""} {
+      lappend rects {*}[band_rects $open_band]
+    }
+    set open_band [list $low $free $high]
+  }
+  if {$open_band ne ""} {
+    lappend rects {*}[band_rects $open_band]
+  }
+  return $rects
+}
+
+proc band_rects {band} {
+  lassign $band low free high
+  lmap span $free { list [lindex $span 0] $low [lindex $span 1] $high }
 }

@@ -21,6 +21,13 @@ set pin_track_offset 0.012
 # tile, so the access depth is the pin's length into the tile.
 set pin_access_depth [lindex $pin_size 1]
 
+# ABSTRACT
+# The abstract covers M1 to M6 over the whole tile, so the top routes over
+# a tile on M7 alone. Each pin stays open with the router's 72 nm spacing
+# to a wide obstruction on M4 to M6.
+set abstract_layers {M1 M2 M3 M4 M5 M6}
+set abstract_pin_clearance 0.072
+
 # POWER GRID
 set rail_width 0.018
 set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}

@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/load.tcl
 source flow/common/views.tcl
+source flow/tile/settings.tcl
 set_thread_count $::env(THREADS)
 set out $::env(STAGE_OUT)
 set design $::env(DESIGN)
@@ -10,7 +11,4 @@ write_routed_model $::env(STAGE_IN) $liberty_ss $sdc $out/$design.spef $out/${de
 
 # ABSTRACT
 write_abstract_lef $out/$design.lef
-# The router keeps 18 nm from an obstruction, and 4 nm more clears the
-# 20 nm corner rule. A margin of 18 nm cost the top's router 2,320 s
-# against 277 s, in the gaps near the tile pins.
-grow_obstructions $out/$design.lef {M1 M2 M3} 0.004
+cover_obstructions $out/$design.lef $abstract_layers $abstract_pin_clearance
