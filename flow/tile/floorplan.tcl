@@ -62,21 +62,25 @@ for {set bit 19} {$bit >= 0} {incr bit -1} {
 set north_order [concat {*}[lrange $north_slices 0 15] $centre {*}[lrange $north_slices 16 31]]
 set first_track [expr {int(ceil(($core_margin - $pin_track_offset) / $pin_track_pitch))}]
 set last_track [expr {int(floor(($core_margin + $core_side - $pin_track_offset) / $pin_track_pitch))}]
-set step [expr {($last_track - $first_track) / [llength $north_order]}]
-if {$step < 2} {
-  error "[llength $north_order] pins do not fit the north edge at two tracks apart"
+# The pins spread evenly over the whole edge, because the top carries every
+# bus bit over the tile column on an M7 trunk near its pin, and M7 has fewer
+# tracks over the tile than the bus has bits over the pins' span.
+set count [llength $north_order]
+set spacing [expr {double($last_track - $first_track) / ($count - 1)}]
+if {$spacing < 2} {
+  error "$count pins do not fit the north edge at two tracks apart"
 }
-set start [expr {$first_track + ($last_track - $first_track - $step * ([llength $north_order] - 1)) / 2}]
 
 set north_y [expr {$die_side - [lindex $pin_size 1] / 2}]
 set south_y [expr {[lindex $pin_size 1] / 2}]
-set track $start
 set pin_x [dict create]
+set index 0
 foreach pin $north_order {
+  set track [expr {$first_track + int(round($index * $spacing))}]
   set x [expr {$pin_track_offset + $track * $pin_track_pitch}]
   dict set pin_x $pin $track
   place_pin -pin_name $pin -layer $pin_layer -location [list $x $north_y] -pin_size $pin_size
-  incr track $step
+  incr index
 }
 
 # South edge: each bit slice spreads its ten words over the span that the
