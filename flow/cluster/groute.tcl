@@ -10,6 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
 # Congestion is allowed to remain, so that the map shows where it sits.
+# The router writes its markers only where it finds congestion, so an old
+# file is removed first.
+file delete -force $out/overflow_markers.rpt
 global_route -congestion_report_file $out/overflow_markers.rpt -allow_congestion -verbose
 write_guides $out/$design.guide
 
@@ -79,6 +82,28 @@ foreach layer $layers {
   dict set totals $name [list $capacity_sum $usage_sum $overflow_sum $overflow_cells]
 }
 close $map
+
+# WORST GCELLS
+# Usage includes what obstructions take, so a gcell is over when its usage
+# passes its capacity.
+set worst {}
+foreach layer $layers {
+  for {set x 0} {$x < $columns} {incr x} {
+    for {set y 0} {$y < $rows} {incr y} {
+      set over [expr {int([$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y])}]
+      if {$over > 0} {
+        lappend worst [list $over [$layer getName] [lindex $grid_x $x] [lindex $grid_y $y]]
+      }
+    }
+  }
+}
+set hot [open $out/hot_gcells.txt w]
+foreach item [lrange [lsort -integer -decreasing -index 0 $worst] 0 199] {
+  lassign $item over name x y
+  puts $hot [format "%-3s %9.3f %9.3f over by %d" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $over]
+}
+puts $hot [format "gcells over capacity: %d" [llength $worst]]
+close $hot
 
 # OVERFLOW PER LAYER
 set summary [open $out/overflow.txt w]

@@ -4,7 +4,7 @@
 set core_margin 2.16
 set tile_channel_max 12.0                ;# the specification's limit
 set band_height 15.0
-set strip_gap_min 12.0                   ;# SRAM column to tile column 0
+set strip_gap_min 24.0                   ;# SRAM column to tile column 0
 
 # Tiles sit on a grid of 0.432 um (8 sites, 9 M5 tracks), so their M5 pins
 # land on the top's tracks, and on 0.54 um (2 rows), so their rails keep the
@@ -110,6 +110,11 @@ set place_density 0.30
 set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# BROADCAST BUFFERS
+# Each bus bit drives one buffer per tile column and one tap for the top's
+# output-lane select, all in the channel or band beside its driver.
+set bus_column_buffer BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
 # The H-tree to the tile clock pins is built by hand from these cells, one
