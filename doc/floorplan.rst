@@ -8,7 +8,7 @@ facing columns, and the staging registers between them. The floorplan script
 reads the tile's size from its abstract and derives every position from it,
 so the numbers below follow the tile. They are worked out for the routed
 tile of 53.19 um square (run R2), and the floorplan stage prints the same
-figures (run R8).
+figures (run R10).
 
 Placement grid
 --------------
@@ -56,7 +56,8 @@ Pin register column          16.416     ``ic_*`` pin registers, input FIFOs,
 West SRAM column             16.72      SRAMs 0, 2 and 4, mirrored (MY)
 SRAM channel                 17.408     ``stage1_q``, ``stage2_q``, predecode
 East SRAM column             16.72      SRAMs 1 and 3 (R0)
-Gap to tile column 0         12.224     routing only
+Gap to tile column 0         24.320     routing, and the output-lane taps at
+                                        the heights of the channels
 ============================ ========== =====================================
 
 The SRAM pins are on the left edge of the macro, so the west column is
@@ -81,12 +82,12 @@ Outline
 ========= ======================================================== ==========
 Direction Sum                                                      Size (um)
 ========= ======================================================== ==========
-Width     2.16 + 79.488 (strip and gap) + 247.590 + 2.16           331.398
+Width     2.16 + 91.584 (strip and gap) + 247.590 + 2.16           343.494
 Height    2.16 + 15.12 + 247.59 + 15.12, up to a row, + 2.16       282.150
 ========= ======================================================== ==========
 
 The bands are 15 um, rounded up to the placement grid. The aspect ratio is
-1.175, within the limit of 1.25. The tile array starts at (81.648, 17.28).
+1.217, within the limit of 1.25. The tile array starts at (93.744, 17.28).
 
 Keep-outs
 ---------
@@ -94,14 +95,67 @@ Keep-outs
 - Rows stop 1.08 um short of every macro, so no cell sits against a tile's
   pin edge or an SRAM's pin edge.
 - Rows narrower than 15 um are removed. This clears the three vertical tile
-  channels and the gap between the strip and the array, which the plan keeps
-  for routing only. The instruction nets run south in these channels on M3
-  and M5.
+  channels, which the plan keeps for routing only. The gap between the strip
+  and the array is 24 um wide and keeps its rows, which hold the output-lane
+  taps and some of the strip's logic.
 - The three horizontal channels keep their rows under a partial blockage of
   30%. They carry the east-west nets of the top on M4 and M6, and the bus and
   the clock tree need repeaters and buffers there.
 - The bands stay open. The north band takes the ``ctl_*`` and ``sts_*``
   registers and the root of the clock tree, and the south band the ring node.
+
+Gap to the array
+----------------
+
+Every net between the strip and the array turns in the gap into its
+channel or band, since the tiles leave no horizontal track between them on
+M1 to M6. The east SRAM column blocks M1 to M4 from 54 to 224 um, so the
+strip's own nets reach the gap over the SRAMs on M6 or around their ends,
+and then run north or south to their channel. With a gap of 12 um that turn
+was the hottest place of the global route and the detailed route did not
+close there. At 24 um it routes clean (run R10), and the aspect ratio
+stays at 1.217, within 1.25.
+
+Broadcast bus
+-------------
+
+The bus has 640 bits, and each reaches the matching pin of all 16 tiles.
+Each bit drives one buffer for each tile column. The buffer sits in the
+channel just north of the tile that drives the bit, or in the band beside
+its pins for an input word, at the x of the bit's pins in its column. It
+drives the column's four pins of that bit on one straight trunk, which the
+router lays on M7 over the tiles, and it is held in place and kept out of
+timing repair. The bit itself therefore crosses the array from east to
+west once, in one channel or band, and the top's output-lane select takes
+it through one more buffer (a tap) at the west end of the same channel, in
+the gap. Each row's results thus enter the strip through their own
+channel.
+
+M7 over a tile has 831 tracks, of which the straps take 72, against 640
+trunks. The tile's pins are therefore spread evenly over its north and
+south edges, so the trunks above them are spread too. The router still
+moves some trunks into the vertical channels, which have M3, M5 and M7.
+
+Tile abstract and pin access
+----------------------------
+
+M1 to M6 belong to the tiles, and the top uses only M7 over a tile (and M8
+and M9 for the supply). The tile's abstract covers each of M1 to M6 over the
+whole outline and leaves only the pins open.
+
+- The tile's pins are M5 shapes of 0.024 x 0.2 um at the edge, so the top
+  reaches a pin on M5 from the channel, along the pin's own track. The
+  pin-access depth is the pin's length, 0.2 um. The layout figures count
+  every top wire, via and patch on M1 to M6 inside a tile beyond that
+  depth, and fail on any.
+- Each opening is the pin grown by 72 nm, which is the kit's spacing to
+  metal wider than 25 nm on M4 to M6. The kit's LEF counts an
+  obstruction's own width (``USEMINSPACING OBS OFF``), so a narrower
+  opening leaves no legal wire on the pin. On M5 the openings of
+  neighbouring pins merge into one strip 0.272 um deep along each pin row.
+- The tile's M6 supply straps are pins too and stay open in the same way.
+  The top's M7 straps land on them with vias, which the layout figures
+  allow.
 
 Pins
 ----
@@ -188,13 +242,15 @@ The first estimate in the specification was about 380 x 350 um for a tile
 of 71 um. The tile came out at 53.19 um (run R2), and the figures above
 follow it.
 
-- The strip and its gap take 79.5 um rather than about 60 um, because the pin
+- The strip and its gap take 91.6 um rather than about 60 um, because the pin
   register column and the SRAM channel must each hold rows of at least 15 um,
-  and a plain gap of 12 um separates the SRAMs from tile column 0.
+  and the gap to tile column 0 is 24 um (see Gap to the array).
 - The channels are 11.61 um, not 12 um, because the tile pitch is rounded
   down to the placement grid.
 - The power grid fills M8 and M9 with straps rather than only under the
   bumps, which the static drop at the SRAMs required.
-- The tile's abstract grows its M1 to M3 obstructions by 4 nm. The router
-  knows no corner-to-corner spacing, and a top wire threaded between a
-  tile's own M3 wires broke that rule by 2 nm (run R8).
+- The tile's abstract covers M1 to M6 apart from its pins. Before run R10 it
+  showed only the tile's own shapes, and the top routed 88,418 um of wire
+  on those layers inside the tiles (run R8's layout).
+- Each bus bit has a buffer for every tile column and a tap for the
+  output-lane select, which the plan does not name.

@@ -96,25 +96,15 @@ if {[llength $column_x] != 2} {
 }
 
 # KEEP-OUTS
-# No cell stands in a vertical tile channel beside a tile, or in the gap
-# between the SRAM strip and tile column 0 where an SRAM and a tile face. The horizontal channels stay under their density
+# No cell stands in a vertical tile channel beside a tile. The gap between
+# the strip and tile column 0 keeps its rows for the output-lane taps and
+# the strip's logic. The horizontal channels stay under their density
 # limit, and the whole core under the placement density.
 set array_x0 [lindex $tile_x 0]
 set array_x1 [expr {[lindex $tile_x end] + $tile_width}]
 set array_y0 [lindex $tile_y 0]
 set array_y1 [expr {[lindex $tile_y end] + $tile_height}]
-set strip_x1 [expr {[lindex $column_x end] + [[[lindex $srams 0] getMaster] getWidth]}]
 set keepouts {}
-foreach sram [dict get $sram_columns [lindex $column_x end]] {
-  set box [$sram getBBox]
-  foreach y $tile_y {
-    set low [expr {max([$box yMin], $y)}]
-    set high [expr {min([$box yMax], $y + $tile_height)}]
-    if {$low < $high} {
-      lappend keepouts [list $strip_x1 $low $array_x0 $high "gap between [$sram getName] and tile column 0"]
-    }
-  }
-}
 for {set k 1} {$k < 4} {incr k} {
   foreach y $tile_y {
     lappend keepouts [list [expr {[lindex $tile_x [expr {$k - 1}]] + $tile_width}] $y [lindex $tile_x $k] [expr {$y + $tile_height}] "vertical channel $k"]
@@ -359,7 +349,7 @@ proc chain_step {net chain} {
         lappend next [list flop $inst]
       } elseif {$master_name eq "epc_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
         lappend next [list tile [$inst findITerm "scan_out\[$index\]"]]
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }

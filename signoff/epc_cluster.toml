@@ -82,78 +82,78 @@ reason = "scan inputs reach only the scan flops' scan data pins, which scan_en (
 # static drop is fed there rather than over every M9 pin.
 [power]
 sources.VDD = [
-  ["M9", 15.699, 16.075],
-  ["M9", 15.699, 66.075],
-  ["M9", 15.699, 116.075],
-  ["M9", 15.699, 166.075],
-  ["M9", 15.699, 216.075],
-  ["M9", 15.699, 266.075],
-  ["M9", 65.699, 16.075],
-  ["M9", 65.699, 66.075],
-  ["M9", 65.699, 116.075],
-  ["M9", 65.699, 166.075],
-  ["M9", 65.699, 216.075],
-  ["M9", 65.699, 266.075],
-  ["M9", 115.699, 16.075],
-  ["M9", 115.699, 66.075],
-  ["M9", 115.699, 116.075],
-  ["M9", 115.699, 166.075],
-  ["M9", 115.699, 216.075],
-  ["M9", 115.699, 266.075],
-  ["M9", 165.699, 16.075],
-  ["M9", 165.699, 66.075],
-  ["M9", 165.699, 116.075],
-  ["M9", 165.699, 166.075],
-  ["M9", 165.699, 216.075],
-  ["M9", 165.699, 266.075],
-  ["M9", 215.699, 16.075],
-  ["M9", 215.699, 66.075],
-  ["M9", 215.699, 116.075],
-  ["M9", 215.699, 166.075],
-  ["M9", 215.699, 216.075],
-  ["M9", 215.699, 266.075],
-  ["M9", 265.699, 16.075],
-  ["M9", 265.699, 66.075],
-  ["M9", 265.699, 116.075],
-  ["M9", 265.699, 166.075],
-  ["M9", 265.699, 216.075],
-  ["M9", 265.699, 266.075],
-  ["M9", 315.699, 16.075],
-  ["M9", 315.699, 66.075],
-  ["M9", 315.699, 116.075],
-  ["M9", 315.699, 166.075],
-  ["M9", 315.699, 216.075],
-  ["M9", 315.699, 266.075]
+  ["M9", 21.747, 16.075],
+  ["M9", 21.747, 66.075],
+  ["M9", 21.747, 116.075],
+  ["M9", 21.747, 166.075],
+  ["M9", 21.747, 216.075],
+  ["M9", 21.747, 266.075],
+  ["M9", 71.747, 16.075],
+  ["M9", 71.747, 66.075],
+  ["M9", 71.747, 116.075],
+  ["M9", 71.747, 166.075],
+  ["M9", 71.747, 216.075],
+  ["M9", 71.747, 266.075],
+  ["M9", 121.747, 16.075],
+  ["M9", 121.747, 66.075],
+  ["M9", 121.747, 116.075],
+  ["M9", 121.747, 166.075],
+  ["M9", 121.747, 216.075],
+  ["M9", 121.747, 266.075],
+  ["M9", 171.747, 16.075],
+  ["M9", 171.747, 66.075],
+  ["M9", 171.747, 116.075],
+  ["M9", 171.747, 166.075],
+  ["M9", 171.747, 216.075],
+  ["M9", 171.747, 266.075],
+  ["M9", 221.747, 16.075],
+  ["M9", 221.747, 66.075],
+  ["M9", 221.747, 116.075],
+  ["M9", 221.747, 166.075],
+  ["M9", 221.747, 216.075],
+  ["M9", 221.747, 266.075],
+  ["M9", 271.747, 16.075],
+  ["M9", 271.747, 66.075],
+  ["M9", 271.747, 116.075],
+  ["M9", 271.747, 166.075],
+  ["M9", 271.747, 216.075],
+  ["M9", 271.747, 266.075],
+  ["M9", 321.747, 16.075],
+  ["M9", 321.747, 66.075],
+  ["M9", 321.747, 116.075],
+  ["M9", 321.747, 166.075],
+  ["M9", 321.747, 216.075],
+  ["M9", 321.747, 266.075]
 ]
 sources.VSS = [
-  ["M9", 40.699, 41.075],
-  ["M9", 40.699, 91.075],
-  ["M9", 40.699, 141.075],
-  ["M9", 40.699, 191.075],
-  ["M9", 40.699, 241.075],
-  ["M9", 90.699, 41.075],
-  ["M9", 90.699, 91.075],
-  ["M9", 90.699, 141.075],
-  ["M9", 90.699, 191.075],
-  ["M9", 90.699, 241.075],
-  ["M9", 140.699, 41.075],
-  ["M9", 140.699, 91.075],
-  ["M9", 140.699, 141.075],
-  ["M9", 140.699, 191.075],
-  ["M9", 140.699, 241.075],
-  ["M9", 190.699, 41.075],
-  ["M9", 190.699, 91.075],
-  ["M9", 190.699, 141.075],
-  ["M9", 190.699, 191.075],
-  ["M9", 190.699, 241.075],
-  ["M9", 240.699, 41.075],
-  ["M9", 240.699, 91.075],
-  ["M9", 240.699, 141.075],
-  ["M9", 240.699, 191.075],
-  ["M9", 240.699, 241.075],
-  ["M9", 290.699, 41.075],
-  ["M9", 290.699, 91.075],
-  ["M9", 290.699, 141.075],
-  ["M9", 290.699, 191.075],
-  ["M9", 290.699, 241.075]
+  ["M9", 46.747, 41.075],
+  ["M9", 46.747, 91.075],
+  ["M9", 46.747, 141.075],
+  ["M9", 46.747, 191.075],
+  ["M9", 46.747, 241.075],
+  ["M9", 96.747, 41.075],
+  ["M9", 96.747, 91.075],
+  ["M9", 96.747, 141.075],
+  ["M9", 96.747, 191.075],
+  ["M9", 96.747, 241.075],
+  ["M9", 146.747, 41.075],
+  ["M9", 146.747, 91.075],
+  ["M9", 146.747, 141.075],
+  ["M9", 146.747, 191.075],
+  ["M9", 146.747, 241.075],
+  ["M9", 196.747, 41.075],
+  ["M9", 196.747, 91.075],
+  ["M9", 196.747, 141.075],
+  ["M9", 196.747, 191.075],
+  ["M9", 196.747, 241.075],
+  ["M9", 246.747, 41.075],
+  ["M9", 246.747, 91.075],
+  ["M9", 246.747, 141.075],
+  ["M9", 246.747, 191.075],
+  ["M9", 246.747, 241.075],
+  ["M9", 296.747, 41.075],
+  ["M9", 296.747, 91.075],
+  ["M9", 296.747, 141.075],
+  ["M9", 296.747, 191.075],
+  ["M9", 296.747, 241.075]
 ]
