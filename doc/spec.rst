@@ -378,8 +378,8 @@ Figure                              Plan (estimate)      As built (run)
 =================================== ==================== =====================
 Tile cells                          25,500, then 8,500   8,438 at depth 56 (R1)
 Tile outline                        71 um square         53.19 um square (R2)
-Cluster outline                     380 x 350 um         331.4 x 282.2 um (R3)
-Aspect ratio                        1.09                 1.175 (R3)
+Cluster outline                     380 x 350 um         343.5 x 282.2 um (R10)
+Aspect ratio                        1.09                 1.217 (R10)
 Tile channels                       12 um                11.6 um (R3)
 East-west nets through column 0     1,132                1,192 (R3)
 M7 tracks taken by straps per tile  at most 10%          8.7% (R3)
@@ -389,7 +389,8 @@ Each stack entry adds about 80 cells, so no depth from 32 to 56 reaches the
 estimate. The tile is therefore about a third of the planned size, and the
 array, the strip and the bands follow from its abstract. The SRAM strip comes
 out wider than 60 um because the pin-register column and the staging channel
-each keep rows of at least 15 um beside the macros (see "Camrose-EPC
+each keep rows of at least 15 um beside the macros, and the gap to the array
+is 24 um, where the strip's nets turn into the channels (see "Camrose-EPC
 floorplan").
 
 Tile
