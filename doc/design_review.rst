@@ -16,6 +16,11 @@ A second reading of the plan against the requirements later found the
 cases DR-12 to DR-16. Each now has a directed test, an assertion or a check
 of the model, named in the last column.
 
+The floorplan changed for run R10: the tiles' abstract covers M1 to M6, the
+gap to the array is 24 um and every bus bit has a buffer per tile column.
+Before the layout ran, the changed floorplan note was read against the
+requirements by a reviewer with no part in it, who found DR-17 to DR-20.
+
 Findings
 --------
 
@@ -194,6 +199,42 @@ Findings
 
 Coverage to land
 ----------------
+   * - DR-17
+     - Four M7 pairs of 0.544 um over a tile block 88 of its 831 tracks
+       (10.6%), over the plan's 10%, because the kit keeps a wire 72 nm
+       from metal wider than 32 nm. The note counted 9 tracks a strap with
+       the narrow spacing, and gave a pair pitch (17.792 um) that the grid
+       did not use.
+     - moderate
+     - Three pairs, 17.728 um apart, block at most 66 tracks (7.9%). The
+       grid script now counts every tile with the spacing table's largest
+       value, and stops above 10%; it stopped on the four pairs.
+     - Power grid stage of run R11; sign-off ir of run R11
+   * - DR-18
+     - The note's static drop figure came from run R8, with the old
+       outline, bumps, M7 grid and abstract. The new outline has 30 VSS
+       bumps, and VSS was the rail over its share in run R7.
+     - moderate
+     - The drop is judged again on the new layout, with the new bumps.
+     - Sign-off ir of run R11
+   * - DR-19
+     - The note spread "the tile's pins" over both edges, but a column
+       buffer beside the driving tile needs every result pin on the north
+       edge.
+     - minor
+     - The pins keep their edges and are only spread along them; the note
+       says so.
+     - Floorplan check of the tile (pin sides)
+   * - DR-20
+     - The column buffers and trunks are kept out of timing repair, so hold
+       can be padded only on the driver net. Between adjacent columns the
+       hop is short (about 70 ps at FF by estimate) against a hold
+       window of 108 ps if the skew used its whole 100 ps budget.
+     - minor
+     - Hold repair pads the driver net, as the note now says. The real
+       skew is far under its budget, and hold is judged flat across the
+       hierarchy.
+     - Sign-off hold at FF and the flat timing check, run R11
 
 Each finding closes with the case or run below, and its entry in the table
 then names it.
@@ -234,4 +275,9 @@ DR-15   The system check on a one-way feed and on a fed-back one, and the
         two-cluster bench with a late input
 DR-16   The system check at distances 5 to 8, and the two-cluster bench at
         distances 5, 6 and 8
+DR-17   The power grid stage's count of M7 tracks over every tile, and the
+        sign-off ir check of run R11
+DR-18   The sign-off ir check of run R11
+DR-19   The floorplan check of the tile, which holds every pin to its edge
+DR-20   Sign-off hold at FF and the flat timing check, run R11
 ======= ===================================================================

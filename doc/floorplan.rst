@@ -120,21 +120,25 @@ Broadcast bus
 -------------
 
 The bus has 640 bits, and each reaches the matching pin of all 16 tiles.
-Each bit drives one buffer for each tile column. The buffer sits in the
-channel just north of the tile that drives the bit, or in the band beside
-its pins for an input word, at the x of the bit's pins in its column. It
-drives the column's four pins of that bit on one straight trunk, which the
-router lays on M7 over the tiles, and it is held in place and kept out of
-timing repair. The bit itself therefore crosses the array from east to
-west once, in one channel or band, and the top's output-lane select takes
-it through one more buffer (a tap) at the west end of the same channel, in
-the gap. Each row's results thus enter the strip through their own
-channel.
+Each result leaves its tile from the north edge, and each input word from
+the strip. Each bit drives one buffer for each tile column. The buffer sits
+in the channel just north of the tile that drives the bit, or in the band
+beside its pins for an input word, at the x of the bit's pins in its
+column. It drives the column's four pins of that bit on one straight trunk,
+which the router lays on M7 over the tiles, and it is held in place and
+kept out of timing repair. The bit itself therefore crosses the array from
+east to west once, in one channel or band, and the top's output-lane select
+takes it through one more buffer (a tap) at the west end of the same
+channel, in the gap. Each row's results thus enter the strip through their
+own channel. Hold repair may pad the driver net ahead of the column
+buffers, and the trunks stay as they are.
 
-M7 over a tile has 831 tracks, of which the straps take 72, against 640
-trunks. The tile's pins are therefore spread evenly over its north and
-south edges, so the trunks above them are spread too. The router still
-moves some trunks into the vertical channels, which have M3, M5 and M7.
+M7 over a tile has 831 tracks, of which the straps take at most 66, against
+640 trunks. The tile's pins keep their edges (the bus words alternate
+between north and south, and the result, instruction, clock, stall, reset
+and scan pins are on the north edge), but they are spread evenly along
+each edge, so the trunks above them are spread too. The router still moves
+some trunks into the vertical channels, which have M3, M5 and M7.
 
 Tile abstract and pin access
 ----------------------------
@@ -206,11 +210,17 @@ the same grid.
 M7 tracks over a tile
 ~~~~~~~~~~~~~~~~~~~~~
 
-A strap of 0.544 um blocks every M7 track whose wire would come within the
-spacing of 0.04 um, which is 9 tracks of 0.064 um. Four pairs block 72 of the
-831 tracks over a tile, or 8.7%, against the 10% that the plan allows. The
-bus takes 640 tracks, which leaves 119 for the rest of the top. The power
-grid script counts this share on the built grid and stops above 10%.
+A strap of 0.544 um is wide metal, and the kit keeps a wire 72 nm from
+metal wider than 32 nm on M7. A strap therefore blocks every track within
+0.544 / 2 + 0.072 + 0.016 um of its centre line, which is 11 or 12 tracks of
+0.064 um, as the strap falls on the track grid. The tile pitch of 64.8 um is
+not a whole number of tracks, so the straps fall differently in alternate
+columns. Three pairs block at most 66 of the 831 tracks over a tile, or
+7.9%, against the 10% that the plan allows. Four pairs blocked up to 88
+(10.6%), which the earlier count missed because it took the 32 nm spacing
+of narrow wires. The bus takes 640 tracks, which leaves 125 for the rest of
+the top. The power grid script counts the share over every tile on the built
+grid and stops above 10%.
 
 Bumps and vias
 ~~~~~~~~~~~~~~

@@ -120,51 +120,66 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # M7 SHARE OVER A TILE
-# Counts the M7 tracks over one tile that a strap covers or comes within a
-# spacing of, and holds the count to the plan's share. All tiles carry the
-# same grid.
-set tile_box {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $tile_master} {
-    set tile_box [$inst getBBox]
-    break
-  }
-}
+# Counts the M7 tracks over each tile that a strap covers or comes within a
+# spacing of, and holds the count to the plan's share. A strap is wide
+# metal, so a wire keeps the spacing table's largest value from it. The
+# column pitch is not a whole number of M7 tracks, so the straps snap to
+# the tracks differently in alternate columns and every tile is counted.
 set m7 [$tech findLayer M7]
 set spacing [$m7 getSpacing]
+foreach row [$m7 getV55SpacingTable] {
+  foreach value $row {
+    set spacing [expr {max($spacing, $value)}]
+  }
+}
 set half_wire [expr {[$m7 getWidth] / 2}]
-set blocked {}
+set m7_straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
-        continue
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+        lappend m7_straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       }
-      if {[$wire xMax] <= [$tile_box xMin] || [$wire xMin] >= [$tile_box xMax] ||
-          [$wire yMax] <= [$tile_box yMin] || [$wire yMin] >= [$tile_box yMax]} {
-        continue
-      }
-      lappend blocked [list [expr {[$wire xMin] - $spacing - $half_wire}] [expr {[$wire xMax] + $spacing + $half_wire}]]
     }
   }
 }
-set tracks 0
-set taken 0
-foreach x [[$block findTrackGrid $m7] getGridX] {
-  if {$x < [$tile_box xMin] || $x > [$tile_box xMax]} {
+set track_x [[$block findTrackGrid $m7] getGridX]
+set worst_share 0.0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} {
     continue
   }
-  incr tracks
-  foreach span $blocked {
-    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
-      incr taken
-      break
+  set tile_box [$inst getBBox]
+  set blocked {}
+  foreach strap $m7_straps {
+    lassign $strap x0 y0 x1 y1
+    if {$x1 <= [$tile_box xMin] || $x0 >= [$tile_box xMax] || $y1 <= [$tile_box yMin] || $y0 >= [$tile_box yMax]} {
+      continue
+    }
+    lappend blocked [list [expr {$x0 - $spacing - $half_wire}] [expr {$x1 + $spacing + $half_wire}]]
+  }
+  set tracks 0
+  set taken 0
+  foreach x $track_x {
+    if {$x < [$tile_box xMin] || $x > [$tile_box xMax]} {
+      continue
+    }
+    incr tracks
+    foreach span $blocked {
+      if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+        incr taken
+        break
+      }
     }
   }
+  set share [expr {double($taken) / $tracks}]
+  if {$share > $worst_share} {
+    set worst_share $share
+    set worst [format "%s: %d of %d tracks" [$inst getName] $taken $tracks]
+  }
 }
-set share [expr {double($taken) / $tracks}]
-puts [format "M7 over a tile: %d of %d tracks taken by straps (%.1f%%)" $taken $tracks [expr {100 * $share}]]
-if {$share > $m7_track_share_max} {
+puts [format "M7 over a tile: at most %.1f%% of the tracks taken by straps (%s)" [expr {100 * $worst_share}] $worst]
+if {$worst_share > $m7_track_share_max} {
   error "the M7 straps take more than [expr {100 * $m7_track_share_max}]% of the tracks over a tile"
 }
 

@@ -48,10 +48,11 @@ set rail_width 0.018
 set strap_m5 {width 0.120 spacing 0.072 pitch 5.400}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.400}
 
-# M7 pairs at a quarter of the tile pitch, four over each tile, crossing its
-# M6 straps. Each pair blocks 22 M7 tracks, so four take about 8% of the
-# tracks over a tile against the 10% that the plan allows.
-set strap_m7 {width 0.544 spacing 0.576 per_tile 4}
+# M7 pairs at a third of the tile width, three over each tile, crossing its
+# M6 straps. A wire keeps 72 nm from a strap this wide, so each strap blocks
+# 11 or 12 tracks, and three pairs take at most 66 of the 831 tracks over a
+# tile (7.9%) against the 10% that the plan allows. Four pairs took 10.6%.
+set strap_m7 {width 0.544 spacing 0.576 per_tile 3}
 set m7_track_share_max 0.10
 
 # VDD and VSS bumps each repeat every 50 um and are staggered by half of
