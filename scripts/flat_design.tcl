@@ -53,10 +53,19 @@ foreach tile $tiles {
 }
 
 # PARASITICS
+# The timer grounds every coupling capacitor scaled by this factor, and at 2
+# it stands for neighbours that switch the other way at the same time. The
+# reader scales them only when it keeps them as capacitors, and otherwise
+# grounds them whole for any factor above zero, so they are kept.
+set coupling_factor $::env(FLAT_COUPLING_FACTOR)
+if {![string is double -strict $coupling_factor] || $coupling_factor < 0} {
+  error "coupling factor '$coupling_factor' is not a number of zero or more"
+}
+
 # A name that the SPEF and the netlist spell differently is only a warning of
 # the reader, and would leave its net without wires, so any warning stops.
 proc read_parasitics {arguments} {
-  set messages [captured { read_spef {*}$arguments }]
+  set messages [captured { read_spef -keep_capacitive_coupling -coupling_reduction_factor $::coupling_factor {*}$arguments }]
   puts -nonewline $messages
   set warnings [regexp -all -line {^\[?Warning|^\[WARNING} $messages]
   if {$warnings > 0} {
@@ -110,5 +119,5 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-puts [format "loaded %s %s: %d tiles, unannotated drivers %d and %d without loads, partially annotated %d, %d s" \
-  $corner $mode [llength $tiles] $unannotated $dangling $partial [elapsed]]
+puts [format "loaded %s %s: %d tiles, coupling factor %s, unannotated drivers %d and %d without loads, partially annotated %d, %d s" \
+  $corner $mode [llength $tiles] $coupling_factor $unannotated $dangling $partial [elapsed]]

@@ -1,5 +1,6 @@
 LAYOUT_CHECKS := $(BUILD)/ownchecks/layout
 LAYOUT_SESSION_SECONDS ?= 3600
+LAYOUT_COUPLING_FACTOR ?= 1.0
 LAYOUT_SDC_DIR ?= constraints
 LAYOUT_TIMING_SESSIONS ?= slow.func slow.shift fast.func fast.shift
 LAYOUT_SKEW_SESSIONS ?= slow.func fast.func
@@ -19,6 +20,12 @@ FLAT_INPUTS = $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_SPEF) $(LAYOUT_TILE_NET
 	$(LAYOUT_SDC_DIR)/epc_cluster.func.sdc $(LAYOUT_SDC_DIR)/epc_cluster.shift.sdc scripts/flat_design.tcl
 
 # FLAT SESSIONS
+# Arguments: corner, mode, result folder, coupling factor.
+flat_environment = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(LAYOUT_SDC_DIR)/epc_cluster.$(2).sdc \
+  FLAT_CLUSTER_NETLIST=$(LAYOUT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(LAYOUT_CLUSTER_SPEF) \
+  FLAT_TILE_NETLIST=$(LAYOUT_TILE_NETLIST) FLAT_TILE_SPEF=$(BUILD)/epc_tile/views_$(1)/epc_tile.spef \
+  FLAT_COUPLING_FACTOR=$(4) FLAT_ARRIVALS=$(3)/$(1).$(2).arrivals
+
 # Arguments: script, sessions as corner.mode, result folder, verdict tag.
 # Each session is a timer of its own, started in the background so that all
 # of them run at once, and each must exit cleanly with its own PASS line.
@@ -26,10 +33,7 @@ define flat_sessions
 mkdir -p $(3); status=0; pids=""; \
 for session in $(2); do \
   corner=$${session%.*}; mode=$${session#*.}; \
-  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(LAYOUT_SDC_DIR)/epc_cluster.$$mode.sdc \
-  FLAT_CLUSTER_NETLIST=$(LAYOUT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(LAYOUT_CLUSTER_SPEF) \
-  FLAT_TILE_NETLIST=$(LAYOUT_TILE_NETLIST) FLAT_TILE_SPEF=$(BUILD)/epc_tile/views_$$corner/epc_tile.spef \
-  FLAT_ARRIVALS=$(3)/$$session.arrivals \
+  $(call flat_environment,$$corner,$$mode,$(3),$(LAYOUT_COUPLING_FACTOR)) \
   timeout $(LAYOUT_SESSION_SECONDS) sta -no_init -no_splash -exit $(1) > $(3)/$$session.log 2>&1 & \
   pids="$$pids $$!"; \
 done; \
@@ -42,11 +46,27 @@ done; \
 if [ $$status -eq 0 ]; then echo "$(4) PASS"; else echo "$(4) FAIL"; exit 1; fi
 endef
 
-.PHONY: check-flat-timing check-clock-skew check-layout-figures
+.PHONY: check-flat-timing check-flat-timing-miller check-clock-skew check-layout-figures
 
 # FLAT TIMING ACROSS THE HIERARCHY
 check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	@$(call flat_sessions,scripts/flat_timing.tcl,$(LAYOUT_TIMING_SESSIONS),$(LAYOUT_CHECKS)/timing,FLAT-TIMING)
+
+# SETUP WITH COUPLING AT TWICE ITS VALUE
+# An estimate of crosstalk at SS with no limit to meet, so the session fails
+# only when it cannot run or annotate the wires.
+LAYOUT_MILLER_LOG = $(LAYOUT_CHECKS)/timing_miller/slow.func.log
+
+check-flat-timing-miller: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@mkdir -p $(dir $(LAYOUT_MILLER_LOG)); \
+	$(call flat_environment,slow,func,$(LAYOUT_CHECKS)/timing_miller,2.0) FLAT_MILLER=1 \
+	  timeout $(LAYOUT_SESSION_SECONDS) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(LAYOUT_MILLER_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^FLAT-TIMING-MILLER ' $(LAYOUT_MILLER_LOG) || true; \
+	grep -E '^runtime' $(LAYOUT_MILLER_LOG) | sed 's/^/slow.func /'; \
+	if [ $$status -ne 0 ] || ! grep -qE '^FLAT-TIMING-MILLER slow func setup WNS ' $(LAYOUT_MILLER_LOG); then \
+	  echo "FLAT-TIMING-MILLER FAIL"; exit 1; \
+	fi
 
 # STEP CLOCK SKEW, TILE TO TOP TO TILE
 check-clock-skew: $(FLAT_INPUTS) scripts/clock_skew.tcl
