@@ -287,15 +287,16 @@ ci: ci-function ci-early
 # Both levels from a clean checkout to GDS, the whole sign-off of the tile
 # and then of the cluster, and the project's own checks on the routed
 # netlists. Every step runs even when one fails, and the target fails if
-# any did.
+# any did. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv, which later runs are compared with.
 OWN_CHECKS := check-scan check-reset-x check-stall-power check-stall-latency \
 	check-flat-timing check-clock-skew check-layout-figures
 
 .PHONY: signoff
 signoff: final-tile final-cluster
 	@failed=0; \
-	signoff run signoff/epc_tile.toml --out $(BUILD)/signoff/epc_tile || failed=1; \
-	signoff run signoff/epc_cluster.toml --out $(BUILD)/signoff/epc_cluster || failed=1; \
+	signoff run signoff/epc_tile.toml --out $(BUILD)/signoff/epc_tile $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/epc_cluster.toml --out $(BUILD)/signoff/epc_cluster $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check \
 	    OWNCHECKS_TILE_NETLIST=$(BUILD)/epc_tile/final/final.v \
