@@ -42,15 +42,21 @@ check-reset-x: tests/ownchecks/reset_x_tb.sv tests/ownchecks/ring_access.svh $(O
 	$(call ownchecks_verdict,RESET-X,$(OWNCHECKS)/reset_x/reset_x.log)
 
 # STALLED AND RUNNING POWER
-# The routed netlists and their parasitics are taken where they exist, else
-# the placed netlists.
+# The routed netlists are taken where they exist, else the placed netlists.
+# A routed netlist is analysed with its own extraction and never with pin
+# loads alone, so its SPEF is named outright and a missing one fails.
 POWER := $(OWNCHECKS)/stall_power
 POWER_TILE_ROUTED := $(wildcard $(BUILD)/epc_tile/final/final.v)
 POWER_TILE_NETLIST ?= $(or $(POWER_TILE_ROUTED),$(OWNCHECKS_TILE_NETLIST))
-POWER_TILE_SPEF ?= $(if $(POWER_TILE_ROUTED),$(firstword $(wildcard $(BUILD)/epc_tile/final/*.spef $(BUILD)/epc_tile/views_slow/epc_tile.spef)))
+POWER_TILE_SPEF ?= $(if $(POWER_TILE_ROUTED),$(BUILD)/epc_tile/views_slow/epc_tile.spef)
 POWER_CLUSTER_ROUTED := $(wildcard $(BUILD)/epc_cluster/final/final.v)
 POWER_CLUSTER_NETLIST ?= $(or $(POWER_CLUSTER_ROUTED),$(OWNCHECKS_CLUSTER_NETLIST))
-POWER_CLUSTER_SPEF ?= $(if $(POWER_CLUSTER_ROUTED),$(firstword $(wildcard $(BUILD)/epc_cluster/final/*.spef)))
+POWER_CLUSTER_SPEF ?= $(if $(POWER_CLUSTER_ROUTED),$(BUILD)/epc_cluster/spef/epc_cluster.spef)
+
+# Tile views for the top, one per corner
+POWER_TILE_LIBERTY_ss ?= $(if $(POWER_TILE_ROUTED),$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib)
+POWER_TILE_LIBERTY_tt ?= $(if $(POWER_TILE_ROUTED),$(BUILD)/epc_tile/views_typical/epc_tile_tt.lib)
+POWER_TILE_VIEWS = $(foreach corner,$(POWER_CORNERS),$(if $(POWER_TILE_LIBERTY_$(corner)),$(corner)=$(POWER_TILE_LIBERTY_$(corner))))
 POWER_NETLISTS = $(POWER_TILE_NETLIST) $(POWER_CLUSTER_NETLIST)
 POWER_SIM_FILES = $(POWER)/asap7_cells.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
 	$(POWER_NETLISTS) tb/epc_tb.sv tests/ownchecks/power_tb.sv
@@ -75,10 +81,18 @@ power_window_ps = $$(awk '$$1 == "$(1)_start_ns" {start = $$2} $$1 == "$(1)_end_
 # The netlists are stamped by content rather than named as prerequisites, so
 # that the check measures the layout as it stands and never starts the flow.
 # The stamp hangs on a phony target, which unlike FORCE is never taken for
-# an intermediate file that need not be made.
+# an intermediate file that need not be made. Only the simulations hang on
+# it, and every analysis reads the parasitics afresh.
 .PHONY: power-inputs
 $(POWER)/inputs.sha: power-inputs
-	@python3 scripts/stamp.py $@ $(POWER_NETLISTS) $(POWER_TILE_SPEF) $(POWER_CLUSTER_SPEF)
+	@python3 scripts/stamp.py $@ $(POWER_NETLISTS)
+
+# Parasitics and views, checked ahead of the simulations
+.PHONY: power-parasitics
+power-parasitics:
+	@python3 scripts/stall_power.py inputs --corners $(POWER_CORNERS) \
+	  --tile-netlist $(POWER_TILE_NETLIST) --tile-spef "$(POWER_TILE_SPEF)" \
+	  --top-netlist $(POWER_CLUSTER_NETLIST) --top-spef "$(POWER_CLUSTER_SPEF)" --tile-views "$(POWER_TILE_VIEWS)"
 
 $(POWER)/asap7_cells.sv: $(POWER)/inputs.sha scripts/cell_models.py flow/common/platform.tcl
 	@mkdir -p $(@D)
@@ -107,20 +121,23 @@ $(POWER)/running.saif $(POWER)/stalled.saif &: $(POWER)/windows.txt tools/ownche
 	  echo "STALL-POWER FAIL an activity run failed, see $(POWER)/running.log and $(POWER)/stalled.log"; exit 1; fi
 
 # One analysis session per tile and corner, and one for the top with the
-# tiles left as black boxes.
+# tiles as macros of their views.
 define power_session
 part=$$0; corner=$$1; \
+liberty=; \
 if [ $$part = top ]; then design=epc_cluster; netlist=$(POWER_CLUSTER_NETLIST); spef=$(POWER_CLUSTER_SPEF); clocks="step_clk ring_clk"; \
+  for view in $(POWER_TILE_VIEWS); do if [ $${view%%=*} = $$corner ]; then liberty=$${view#*=}; fi; done; \
 else design=epc_tile; netlist=$(POWER_TILE_NETLIST); spef=$(POWER_TILE_SPEF); clocks=step_clk; fi; \
 POWER_DESIGN=$$design POWER_CORNER=$$corner POWER_NETLIST=$$netlist POWER_SPEF="$$spef" POWER_CLOCK_PORTS="$$clocks" \
+POWER_BLOCK_LIBERTY="$$liberty" \
 POWER_ACTIVITY="running $(POWER)/running/$$part.saif stalled $(POWER)/stalled/$$part.saif" \
 POWER_OUTPUT=$(POWER)/reports/$$part.$$corner \
 timeout $(POWER_SESSION_SECONDS) sta -no_init -no_splash -exit scripts/stall_power.tcl > $(POWER)/reports/$$part.$$corner.log 2>&1; \
 echo $$? > $(POWER)/reports/$$part.$$corner.status
 endef
 
-check-stall-power: $(POWER_RUNNING_ACTIVITY) $(POWER_STALLED_ACTIVITY) $(POWER)/windows.txt $(POWER)/inputs.sha \
-	scripts/stall_power.py scripts/stall_power.tcl
+check-stall-power: power-parasitics $(POWER_RUNNING_ACTIVITY) $(POWER_STALLED_ACTIVITY) $(POWER)/windows.txt \
+	$(POWER)/inputs.sha scripts/stall_power.py scripts/stall_power.tcl
 	@rm -rf $(POWER)/running $(POWER)/stalled $(POWER)/reports
 	@mkdir -p $(POWER)/reports
 	@python3 scripts/stall_power.py split --activity $(POWER_RUNNING_ACTIVITY) --scope $(POWER_SCOPE) \
@@ -132,7 +149,8 @@ check-stall-power: $(POWER_RUNNING_ACTIVITY) $(POWER_STALLED_ACTIVITY) $(POWER)/
 	  xargs -P $(POWER_JOBS) -L 1 sh -c '$(power_session)'
 	@python3 scripts/stall_power.py summary --reports $(POWER)/reports --corners $(POWER_CORNERS) \
 	  --limit-pct $(STALL_POWER_LIMIT_PCT) --tile-netlist $(POWER_TILE_NETLIST) --tile-spef "$(POWER_TILE_SPEF)" \
-	  --top-netlist $(POWER_CLUSTER_NETLIST) --top-spef "$(POWER_CLUSTER_SPEF)" > $(POWER)/summary.txt; \
+	  --top-netlist $(POWER_CLUSTER_NETLIST) --top-spef "$(POWER_CLUSTER_SPEF)" --tile-views "$(POWER_TILE_VIEWS)" \
+	  > $(POWER)/summary.txt; \
 	status=$$?; grep -vE '^STALL-POWER (PASS|FAIL)' $(POWER)/summary.txt; (exit $$status); \
 	$(call ownchecks_verdict,STALL-POWER,$(POWER)/summary.txt)
 

@@ -136,7 +136,8 @@ def read_facts(path):
         if len(words) != 2:
             fail(f"{path}: cannot read {line!r}")
         facts[words[0]] = words[1]
-    for key in ("cells", "clock_gates", "clock_buffers", "blackbox_pins", "parasitics"):
+    for key in ("cells", "clock_gates", "clock_buffers", "block_pins", "parasitics", "drivers",
+                "unannotated_drivers", "unloaded_drivers", "partial_drivers", "standard_pins", "macro_outputs"):
         if key not in facts:
             fail(f"{path}: no {key}")
     return facts
@@ -181,9 +182,21 @@ def read_pin_count(path):
     return sum(counts.values())
 
 
+# Only a pin whose activity came from the simulation counts as measured.
+def read_origins(path, count):
+    origins = {}
+    for line in read_lines(path):
+        words = line.split()
+        if len(words) != 2 or not words[1].isdigit():
+            fail(f"{path}: cannot read {line!r}")
+        origins[words[0]] = int(words[1])
+    if sum(origins.values()) != count:
+        fail(f"{path}: {sum(origins.values())} pins, {count} expected")
+    return origins.get("saif", 0), origins
+
+
 def part_power(directory, part, corner, windows):
     stem = directory / f"{part}.{corner}"
-    facts = read_facts(Path(f"{stem}.facts"))
     log = read_lines(Path(f"{stem}.log"))
     errors = [line for line in log if line.startswith("Error")]
     if errors:
@@ -191,6 +204,7 @@ def part_power(directory, part, corner, windows):
     status = read_lines(Path(f"{stem}.status"))
     if status != ["0"]:
         fail(f"{stem}: the analysis ended with status {' '.join(status)}")
+    facts = read_facts(Path(f"{stem}.facts"))
     annotated = [int(match.group(1)) for match in map(ANNOTATED.match, log) if match]
     if len(annotated) != len(windows):
         fail(f"{stem}.log: {len(annotated)} activity files read, {len(windows)} expected")
@@ -202,7 +216,8 @@ def part_power(directory, part, corner, windows):
             fail(f"{stem}.{window}.power: clock or pad power where none is defined")
         gates = read_instances(Path(f"{stem}.{window}.gates"), int(facts["clock_gates"]))
         buffers = read_instances(Path(f"{stem}.{window}.buffers"), int(facts["clock_buffers"]))
-        pins = read_pin_count(Path(f"{stem}.{window}.annotation")) - int(facts["blackbox_pins"])
+        pins = read_pin_count(Path(f"{stem}.{window}.annotation")) - int(facts["block_pins"])
+        simulated, origins = read_origins(Path(f"{stem}.{window}.origins"), int(facts["standard_pins"]))
         power = {
             "total": groups["Total"]["total"] - groups["Macro"]["total"],
             "clock_tree": gates + buffers,
@@ -211,6 +226,9 @@ def part_power(directory, part, corner, windows):
             "leakage": groups["Total"]["leakage"] - groups["Macro"]["leakage"],
             "annotated": count,
             "pins": pins,
+            "simulated": simulated,
+            "standard_pins": int(facts["standard_pins"]),
+            "origins": origins,
         }
         if min(power["registers"], power["logic"]) < -1e-9:
             fail(f"{stem}.{window}: the clock tree is not inside the register and logic groups")
@@ -220,10 +238,53 @@ def part_power(directory, part, corner, windows):
     return facts, results
 
 
+def stage(netlist):
+    return STAGES.get(Path(netlist).parent.name, Path(netlist).parent.name)
+
+
 def netlist_note(name, netlist, spef):
-    stage = STAGES.get(Path(netlist).parent.name, Path(netlist).parent.name)
     parasitics = f"with parasitics from {spef}" if spef else "without parasitics (pin loads only)"
-    return f"{name}: {stage} netlist {netlist}, {parasitics}"
+    return f"{name}: {stage(netlist)} netlist {netlist}, {parasitics}"
+
+
+def tile_views(text):
+    views = {}
+    for word in text.split():
+        corner, _, path = word.partition("=")
+        if path:
+            views[corner] = path
+    return views
+
+
+# INPUTS
+# Checked before the simulations, so that a missing extraction fails at once.
+def inputs(options):
+    parts = [("epc_tile", options.tile_netlist, options.tile_spef),
+             ("epc_cluster", options.top_netlist, options.top_spef)]
+    for design, netlist, spef in parts:
+        if not Path(netlist).is_file():
+            fail(f"{design}: netlist {netlist} is missing")
+        if stage(netlist) == "routed" and not spef:
+            fail(f"{design}: {netlist} is routed, but no SPEF is named")
+        if not spef:
+            continue
+        if not Path(spef).is_file():
+            fail(f"{design}: SPEF {spef} is missing")
+        with open(spef) as handle:
+            header = [next(handle, "") for _ in range(20)]
+        names = [line.split(None, 1)[1].strip().strip('"') for line in header if line.startswith("*DESIGN ")]
+        if names != [design]:
+            fail(f"{design}: SPEF {spef} is of {' '.join(names) or 'no design'}")
+        print(f"STALL-POWER {design}: {stage(netlist)} netlist {netlist} with {spef}")
+
+    views = tile_views(options.tile_views)
+    if options.top_spef:
+        for corner in options.corners:
+            if corner not in views:
+                fail(f"no tile view at {corner.upper()}, which the top's SPEF needs to reach the tile pins")
+    for path in views.values():
+        if not Path(path).is_file():
+            fail(f"tile view {path} is missing")
 
 
 def summary(options):
@@ -232,37 +293,73 @@ def summary(options):
     windows = ["running", "stalled"]
     columns = ["total", "clock_tree", "registers", "logic", "leakage"]
 
-    print("STALL-POWER " + netlist_note("tile", options.tile_netlist, options.tile_spef))
-    print("STALL-POWER " + netlist_note("top", options.top_netlist, options.top_spef))
-    print("STALL-POWER standard cells only: the SRAM macros are left out")
-    print(f"{'corner':<7}{'window':<9}" + "".join(f"{name + ' mW':>15}" for name in columns) + f"{'annotated':>12}")
+    for name, netlist, spef in (("tile", options.tile_netlist, options.tile_spef),
+                                ("top", options.top_netlist, options.top_spef)):
+        if stage(netlist) == "routed" and not spef:
+            fail(f"{name}: {netlist} is routed, but no SPEF is named")
+        print("STALL-POWER " + netlist_note(name, netlist, spef))
+    views = tile_views(options.tile_views)
+    if views:
+        print("STALL-POWER top: the tiles are macros of their views "
+              + ", ".join(f"{path} ({corner.upper()})" for corner, path in views.items()))
+    print("STALL-POWER standard cells only: the SRAMs, and the tiles' views at the top, are left out")
 
     failures = []
     ratios = {}
     details = []
+    parasitics = []
+    power_rows = []
     for corner in options.corners:
-        sums = {window: dict.fromkeys(columns + ["annotated", "pins"], 0) for window in windows}
+        sums = {window: dict.fromkeys(columns + ["simulated", "standard_pins"], 0) for window in windows}
+        drivers = {"top": dict.fromkeys(["drivers", "unloaded", "unannotated", "partial"], 0),
+                   "tiles": dict.fromkeys(["drivers", "unloaded", "unannotated", "partial"], 0)}
         for part in parts:
             facts, results = part_power(directory, part, corner, windows)
             expected = "spef" if (options.top_spef if part == "top" else options.tile_spef) else "none"
             if facts["parasitics"] != expected:
                 fail(f"{part}.{corner}: parasitics {facts['parasitics']}, {expected} expected")
+            count = {key: int(facts[f"{key}_drivers"]) for key in ("unloaded", "unannotated", "partial")}
+            count["drivers"] = int(facts["drivers"])
+            for key in count:
+                drivers["top" if part == "top" else "tiles"][key] += count[key]
+            loaded = count["drivers"] - count["unloaded"]
+            wired = (count["drivers"] - count["unannotated"] - count["partial"]) / loaded
+            if expected == "spef" and wired < 1:
+                failures.append(f"{corner.upper()} {part}: {wired:.2%} of loaded drivers with parasitics")
             for window in windows:
                 for key in sums[window]:
                     sums[window][key] += results[window][key]
                 share = results[window]["annotated"] / results[window]["pins"]
+                simulated = results[window]["simulated"] / results[window]["standard_pins"]
                 details.append(f"{corner} {window} {part} " + " ".join(
-                    f"{key}={results[window][key] * 1e3:.4f}" for key in columns) + f" annotated={share:.4%}")
+                    f"{key}={results[window][key] * 1e3:.4f}" for key in columns)
+                    + f" annotated={share:.4%} simulated={simulated:.4%} parasitics={wired:.4%}")
                 if results[window]["annotated"] < results[window]["pins"]:
                     failures.append(f"{corner.upper()} {window} {part}: {share:.2%} of pins annotated")
+                if simulated < 1:
+                    other = ", ".join(f"{origin} {pins}" for origin, pins in results[window]["origins"].items()
+                                      if origin != "saif")
+                    failures.append(f"{corner.upper()} {window} {part}: {simulated:.2%} of cell pins take the "
+                                    f"simulated activity ({other})")
+        for group, count in drivers.items():
+            loaded = count["drivers"] - count["unloaded"]
+            wired = (count["drivers"] - count["unannotated"] - count["partial"]) / loaded
+            parasitics.append(f"{corner.upper():<7}{group:<9}{count['drivers']:>15}{count['unloaded']:>15}"
+                              f"{count['partial']:>15}{wired:>15.2%}")
         for window in windows:
-            share = sums[window]["annotated"] / sums[window]["pins"]
-            print(f"{corner.upper():<7}{window:<9}" + "".join(f"{sums[window][key] * 1e3:>15.3f}" for key in columns)
-                  + f"{share:>12.2%}")
+            share = sums[window]["simulated"] / sums[window]["standard_pins"]
+            power_rows.append(f"{corner.upper():<7}{window:<9}"
+                              + "".join(f"{sums[window][key] * 1e3:>15.3f}" for key in columns) + f"{share:>12.2%}")
         ratios[corner] = sums["stalled"]["total"] / sums["running"]["total"]
-        print(f"{corner.upper():<7}{'ratio':<9}{ratios[corner]:>15.2%}")
+        power_rows.append(f"{corner.upper():<7}{'ratio':<9}{ratios[corner]:>15.2%}")
         if ratios[corner] > options.limit_pct / 100:
             failures.append(f"{corner.upper()}: stalled power is {ratios[corner]:.2%} of running power")
+
+    # Tables
+    print(f"{'corner':<7}{'part':<9}{'drivers':>15}{'unloaded':>15}{'partial':>15}{'with SPEF':>15}")
+    print("\n".join(parasitics))
+    print(f"{'corner':<7}{'window':<9}" + "".join(f"{name + ' mW':>15}" for name in columns) + f"{'activity':>12}")
+    print("\n".join(power_rows))
 
     (directory / "parts.txt").write_text("\n".join(details) + "\n")
     verdict = "FAIL" if failures else "PASS"
@@ -285,6 +382,15 @@ def main():
     split_command.add_argument("--output", required=True)
     split_command.set_defaults(run=split)
 
+    inputs_command = commands.add_parser("inputs")
+    inputs_command.add_argument("--corners", nargs="+", required=True)
+    inputs_command.add_argument("--tile-netlist", required=True)
+    inputs_command.add_argument("--tile-spef", default="")
+    inputs_command.add_argument("--top-netlist", required=True)
+    inputs_command.add_argument("--top-spef", default="")
+    inputs_command.add_argument("--tile-views", default="", help="CORNER=LIBERTY, space-separated")
+    inputs_command.set_defaults(run=inputs)
+
     summary_command = commands.add_parser("summary")
     summary_command.add_argument("--reports", required=True)
     summary_command.add_argument("--tiles", type=int, default=16)
@@ -294,6 +400,7 @@ def main():
     summary_command.add_argument("--tile-spef", default="")
     summary_command.add_argument("--top-netlist", required=True)
     summary_command.add_argument("--top-spef", default="")
+    summary_command.add_argument("--tile-views", default="", help="CORNER=LIBERTY, space-separated")
     summary_command.set_defaults(run=summary)
 
     options = parser.parse_args()

@@ -8,14 +8,101 @@ set output $::env(POWER_OUTPUT)
 foreach file [set liberty_$corner] {
   read_liberty $file
 }
+set standard_libraries [lmap library [get_libs *] {get_name $library}]
 read_liberty $sram_lib
+
+# The top takes the tiles as macros of their Liberty view, which gives the
+# SPEF the tiles' bus order and the top's nets the tiles' pin loads. A
+# black box numbers a bus from its first connection and would leave every
+# tile pin out of the parasitics.
+if {$::env(POWER_BLOCK_LIBERTY) ne ""} {
+  read_liberty $::env(POWER_BLOCK_LIBERTY)
+}
 read_verilog $::env(POWER_NETLIST)
 link_design $design
 
-# The tile's SPEF is extracted once, at the slow corner, and serves both
-# corners, because the kit has a single set of wire rules.
+# Macros and standard cells
+# A tile without its view is a black box, which is neither.
+proc library_cells {libraries} {
+  set names {}
+  foreach library $libraries {
+    foreach lib_cell [get_lib_cells $library/*] {
+      dict set names [get_name $lib_cell] 1
+    }
+  }
+  return $names
+}
+
+set macro_libraries {}
+foreach library [get_libs *] {
+  if {[get_name $library] ni $standard_libraries} {
+    lappend macro_libraries [get_name $library]
+  }
+}
+set standard_names [library_cells $standard_libraries]
+set macro_names [library_cells $macro_libraries]
+set macros {}
+set standard_cells {}
+foreach cell [get_cells *] {
+  set reference [get_property $cell ref_name]
+  if {[dict exists $macro_names $reference]} {
+    lappend macros $cell
+  } elseif {[dict exists $standard_names $reference]} {
+    lappend standard_cells $cell
+  }
+}
+set standard_pins [get_pins -of_objects $standard_cells -filter "direction == input || direction == output"]
+
+# PARASITICS
+# Each level has one extraction, which serves both corners because the kit
+# has a single set of wire rules. Before the SPEF is read every driver
+# counts as unannotated, which gives the number of drivers.
+report_parasitic_annotation > $output.drivers
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
+}
+report_parasitic_annotation -report_unannotated > $output.parasitics
+
+proc found_count {file what} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^Found (\\d+) $what drivers\\.$" $text -> count]} {
+    puts "Error: no count of $what drivers in $file"
+    exit 1
+  }
+  return $count
+}
+
+set drivers [found_count $output.drivers unannotated]
+set unannotated_drivers [found_count $output.parasitics unannotated]
+set partial_drivers [found_count $output.parasitics "partially unannotated"]
+
+# An output that drives no load has no wire to extract.
+set unloaded_drivers 0
+if {$::env(POWER_SPEF) ne ""} {
+  set channel [open $output.parasitics]
+  set listing [split [read $channel] "\n"]
+  close $channel
+  set section ""
+  foreach line $listing {
+    if {[regexp {^Found \d+ (.*) drivers\.$} $line -> section]} {
+      continue
+    }
+    if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "Error: unannotated driver $name not found"
+      exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+      incr unloaded_drivers
+    }
+  }
 }
 
 # CLOCK TREE
@@ -57,16 +144,44 @@ foreach cell $clock_cells {
     lappend clock_buffers $cell
   }
 }
-set blackboxes [get_cells -quiet -filter "ref_name == epc_tile"]
-set blackbox_pins [llength [get_pins -quiet -of_objects $blackboxes]]
+set blocks [get_cells -quiet -filter "ref_name == epc_tile"]
+set block_pins [llength [get_pins -quiet -of_objects $blocks]]
+
+# MACRO OUTPUTS
+# The power analysis carries activity only through cells that it can
+# evaluate, so the logic behind an SRAM or tile output would take none,
+# although the simulation gives each of its pins. The macros' outputs are
+# therefore cut from their nets, and the loads start the propagation. Only
+# the drivers are lost, and their power is the macros' own.
+set macro_outputs 0
+foreach pin [get_pins -quiet -of_objects $macros -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    disconnect_pin $net $pin
+    incr macro_outputs
+  }
+}
 
 set facts [open $output.facts w]
 puts $facts "cells [llength [get_cells *]]"
 puts $facts "clock_gates [llength $clock_gates]"
 puts $facts "clock_buffers [llength $clock_buffers]"
-puts $facts "blackbox_pins $blackbox_pins"
+puts $facts "block_pins $block_pins"
 puts $facts "parasitics [expr {$::env(POWER_SPEF) ne "" ? "spef" : "none"}]"
+puts $facts "drivers $drivers"
+puts $facts "unannotated_drivers $unannotated_drivers"
+puts $facts "unloaded_drivers $unloaded_drivers"
+puts $facts "partial_drivers $partial_drivers"
+puts $facts "standard_pins [llength $standard_pins]"
+puts $facts "macro_outputs $macro_outputs"
 close $facts
+
+# A SPEF that leaves a loaded net out ends the session here.
+if {$::env(POWER_SPEF) ne "" && ($unannotated_drivers > $unloaded_drivers || $partial_drivers > 0)} {
+  puts "Error: [expr {$unannotated_drivers - $unloaded_drivers}] loaded drivers without parasitics and\
+    $partial_drivers partly without, see $output.parasitics"
+  exit 1
+}
 
 # POWER PER WINDOW
 # Only the tiles' pins may lack activity, since each tile has a session of
@@ -82,11 +197,22 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     puts "Error: no count of unannotated pins in $output.$window.annotation"
     exit 1
   }
-  if {$unannotated > $blackbox_pins} {
+  if {$unannotated > $block_pins} {
     puts "Error: $unannotated pins without activity from $activity"
     exit 1
   }
   report_power -digits 4 > $output.$window.power
   report_power -digits 4 -instances $clock_gates > $output.$window.gates
   report_power -digits 4 -instances $clock_buffers > $output.$window.buffers
+
+  # Where the power took each pin's activity from
+  set origins [dict create]
+  foreach pin $standard_pins {
+    dict incr origins [lindex [get_property $pin activity] 2]
+  }
+  set channel [open $output.$window.origins w]
+  dict for {origin count} $origins {
+    puts $channel "$origin $count"
+  }
+  close $channel
 }
