@@ -18,6 +18,23 @@ if {[info exists ::env(REPAIR_HOOK)]} {
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 
+# BUS BUFFERS BACK TO REPAIR
+# With the trunks routed on M7, repair can size the bus buffers and buffer
+# the trunks that still need it. The estimate at placement took the trunks
+# for thinner layers and put 1,900 repeaters on them, which the router
+# could then not clear; left out of repair, the far pins of some trunks
+# missed the slew limit by up to 490 ps.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match bus_w* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "released $released bus buffers to repair"
+
 # TIMING REPAIR ON ROUTES
 repair_design
 repair_timing -setup -setup_margin $setup_margin

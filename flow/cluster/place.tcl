@@ -90,8 +90,8 @@ for {set word 0} {$word < 20} {incr word} {
 puts "inserted $inserted broadcast column buffers and $taps taps for the output-lane select"
 
 # The buffers are legalized where they were put and then held there, and
-# neither they nor their trunks are rebuffered, so each trunk stays one
-# straight net over its column.
+# neither they nor their nets are rebuffered until the global route, so
+# each trunk stays one straight net over its column.
 detailed_placement
 foreach inst $column_buffers {
   set db_inst [sta::sta_to_db_inst $inst]
