@@ -2,7 +2,7 @@ Camrose-EPC integration notes
 =============================
 
 The cluster (``epc_cluster``) goes into the chip as one hard macro, placed
-64 times. It is 331.398 x 282.150 um, routes its signals on M1 to M7 and
+64 times. It is 343.494 x 282.150 um, routes its signals on M1 to M7 and
 carries its supply grid on M8 and M9, where the chip's bumps land. The chip
 routes nothing over the cluster. The inter-cluster lanes leave on the west
 edge towards the network router, the step clock, step control and status
@@ -11,41 +11,44 @@ the south edge. Ports and registers are specified in "Camrose-EPC
 interface", the outline in "Camrose-EPC floorplan" and the constraints in
 "Camrose-EPC timing constraints".
 
-Figures marked "build a28cce1" come from the build of commit ``a28cce1``
-in ``build/``, whose flow reproduced the figures of run R8 after its ECO
-stage (setup +101 ps at SS and hold +13 ps at FF). Sign-off figures come
-from runs R8 (cluster) and R9 (tile), as listed in ``runs/index.rst``.
+Figures come from the release build of commit ``f0eabf4`` and its whole
+sign-off, run R12 (SIGNOFF PASS at both levels, the cluster with setup
++60.6 ps at SS and hold +13.7 ps at FF), or from our reading of its views.
+Other runs are named.
 
 Hand-off
 --------
 
 ``make views`` empties ``build/views`` and fills it with the files below.
-It writes the cluster's abstract and its two timing views from the routed
-database that the final DEF is written from
-(``build/epc_cluster/eco/epc_cluster.odb``), in stages of their own under
-``build/epc_cluster/abstract``, ``views_slow`` and ``views_fast``, and copies
-everything else from the flow's products. ``SHA256SUMS`` gives the
-checksum of every file and the commit that built them. The views follow the
-routed databases, so the hand-off for a release is rebuilt after the whole
-sign-off::
+Stages of their own write the cluster's abstract and timing views from the
+database of the final DEF, ``build/epc_cluster/resize2/epc_cluster.odb``
+(after two ECO rounds and two driver-sizing rounds), and the rest is copied
+from the flow's products. The views follow the routed databases, so a
+release rebuilds the hand-off after the whole sign-off::
 
   make signoff
   make views
+
+``SHA256SUMS`` gives every file's checksum and the commit, which reads
+``f0eabf4-dirty`` in run R12 only because the sign-off's record had changed
+``runs/signoff.csv``. The GDS files, the tile's abstract and models and the
+constraints match the sign-off's inputs.
 
 ================================== ==========================================================
 File                               Content
 ================================== ==========================================================
 ``epc_cluster.lef``                Abstract: outline, signal pins, VDD and VSS on M9,
                                    obstructions on M1 to M9 cut back around the pins
-``epc_cluster_ss.lib``             Timing model at SS (0.63 V, 100 C)
-``epc_cluster_ff.lib``             Timing model at FF
+``epc_cluster_ss.lib``,            Timing models at SS (0.63 V, 100 C) and FF
+``epc_cluster_ff.lib``
 ``epc_cluster.v``                  Routed netlist, with ``epc_tile`` and ``fakeram_256x128``
                                    as instances
 ``epc_cluster.spef``               Parasitics of the cluster's own wiring, for both corners
 ``epc_cluster.gds``                Merged layout with the 16 tiles (see SRAM estimates)
 ``epc_cluster.func.sdc``,          Constraints of the cluster in each mode
 ``epc_cluster.shift.sdc``
-``epc_tile.lef``                   Abstract of the tile, as the cluster's router used it
+``epc_tile.lef``                   Abstract of the tile, covered on M1 to M6 apart from its
+                                   pins, as the cluster's router used it
 ``epc_tile_ss.lib``,               Timing models of the tile
 ``epc_tile_ff.lib``
 ``epc_tile.v``                     Routed netlist of the tile
@@ -56,21 +59,16 @@ File                               Content
 ``epc_tile.shift.sdc``
 ================================== ==========================================================
 
-The tile's files are needed only to time or check the cluster flat, since
-the cluster's netlist instantiates ``epc_tile``. The two tile SPEF files
-come from the same extraction rules, run in two sessions. They differ only
-in the order of a few nodes and in the fifth digit of some values, and
-both total 16.525 pF (build a28cce1). The kit has one set of rules, which
-serves both corners.
+The tile's files are needed only to time or check the cluster flat. Its
+two SPEF files, from two sessions with the same rules, differ only in the
+fifth digit of a few values (12,118 nets, 16.431 pF).
 
-Each timing model was written in a session of its own, with only its
-corner's libraries, the tile's view of the same corner and the SRAM's kit
-view loaded. It was written from the ``func`` constraints with the
-``set_driving_cell`` lines taken out, because a driver on ``step_clk``
-would be counted into every arc. Each session extracts the cluster again
-with the same rules, and its SPEF holds the same 27,119 nets and 210.735 pF
-in all as ``epc_cluster.spef`` (build a28cce1). The ``area`` of a model is the sum of its
-cells' areas (40,448.7 um2 for the cluster), not the outline.
+Each timing model comes from a session of its own corner, with the
+``func`` constraints less the ``set_driving_cell`` lines, because a driver
+on ``step_clk`` would be counted into every arc. The session's extraction
+cuts the wires into more segments than ``epc_cluster.spef`` but gives each
+of the 26,591 nets the same capacitance (216.051 pF in all). A model's
+``area`` sums its cells, tiles and SRAMs (40,501.4 um2), not the outline.
 
 Abstract
 --------
@@ -82,25 +80,20 @@ on M4, M5 and M9 are cut back around every pin shape by a track pitch and
 the layer's spacing to wide metal (0.120 um on M4 and M5, 1.080 um on M9).
 The VDD and VSS pins are the M9 straps of the cluster's grid. Their
 clearances leave M9 blocked only in a frame around the straps (1.071 um on
-the north and south edges, 2.9 um on the west and east edges), and no wire
-fits between two straps in any case.
+the north and south edges, about 1.8 um on the west and east edges), and
+no wire fits between two straps in any case.
 
-We tried the abstract in a scratch session on build a28cce1, with a test
-top whose own pins were routed to six of the cluster's pins
-(``ic_in_data[0]`` and ``ic_out_data[0]`` on M4, ``ctl_hold``,
-``sts_running``, ``ring_in_valid`` and ``ring_out_valid`` on M5). All six
-nets routed with no violation. With cut-backs of one pitch, the router left
-36 spacing violations between those wires and the obstruction, because it
-takes an obstruction as wide metal. It also routed the whole-outline
-obstructions clean, so the cut-backs serve routers that refuse a pin under
-an obstruction.
+On build ``a28cce1`` (the older outline) a test top routed six nets to an
+abstract of this kind with no violation, and to whole-outline obstructions
+as well. Cut-backs of one pitch left 36 spacing violations, since the
+router takes an obstruction as wide metal. The release's abstract was not
+tried again.
 
 Pins
 ~~~~
 
 All signal pins are 0.024 um wide and 0.200 um deep, each on a track of its
-layer. Positions are pin centres along the edge, in um from the cluster's
-origin, read from ``epc_cluster.lef`` of build a28cce1.
+layer. Positions are pin centres in um from the cluster's origin.
 
 ====================================== ===== ===== ======================================
 Pins                                   Edge  Layer Position
@@ -108,27 +101,39 @@ Pins                                   Edge  Layer Position
 ``ic_in_*``, ``ic_out_*`` (264)        west  M4    y 21.132 to 260.988, lane 0 at the
                                                    north, each lane's input word above
                                                    its output word
-``ctl_last_cycle[15:0]``, ``ctl_hold`` north M5    x 194.028 to 208.620
-``rst_step_n``                         north M5    x 209.532
-``step_clk``                           north M5    x 210.444
-``sts_*`` (7)                          north M5    x 211.356 to 216.828
-``ring_clk``, ``rst_ring_n``           south M5    x 4.620, 5.196
-``ring_in_*`` (57)                     south M5    x 5.772 to 38.028
-``ring_out_*`` (57)                    south M5    x 38.604 to 70.860
-``scan_in[9:8]``, ``scan_out[9:8]``    south M5    x 71.436 to 73.164
-``scan_in``, ``scan_out`` of chains    south M5    x 106.284 to 110.172, and 64.8 um
+``ctl_last_cycle[15:0]``, ``ctl_hold`` north M5    x 206.124 to 220.716
+``rst_step_n``                         north M5    x 221.628
+``step_clk``                           north M5    x 222.540
+``sts_*`` (7)                          north M5    x 223.452 to 228.924
+``ring_clk``, ``rst_ring_n``           south M5    x 4.812, 5.436
+``ring_in_*`` (57)                     south M5    x 6.060 to 41.004
+``ring_out_*`` (57)                    south M5    x 41.628 to 76.572
+``scan_in[9:8]``, ``scan_out[9:8]``    south M5    x 77.196 to 79.068
+``scan_in``, ``scan_out`` of chains    south M5    x 118.380 to 122.268, and 64.8 um
 2c and 2c+1                                        further east for each column c
-``scan_en``                            south M5    x 205.404
-VDD (45 straps), VSS (46 straps)       top   M9    2.0 um wide, y 2.151 to 279.999,
+``scan_en``                            south M5    x 217.500
+VDD (47 straps), VSS (48 straps)       top   M9    2.0 um wide, y 2.151 to 279.999,
                                                    alternating every 3.571 um
 ====================================== ===== ===== ======================================
 
-We read the abstract against "Camrose-EPC floorplan". Its size equals the
-outline there (331.398 x 282.150 um). Every pin lies on the edge and layer
-that the floorplan gives: the lanes over the tile array's height (y 17.28
-to 264.87), the north pins within 12 um of the array's middle at x 205.443,
-the ring pins under the west strip, each pair of chains within 2 um of its
-tile column's middle, and ``scan_en`` under the array's middle.
+Against "Camrose-EPC floorplan", the size equals the outline and every pin
+lies on its edge and layer: the lanes over the array (y 17.28 to 264.87),
+the north pins within 12 um of the array's middle (x 217.539), each pair
+of chains within 2 um of its column's middle, and ``scan_en`` under the
+array's middle. The floorplan puts the ring pins and the cluster's own
+scan pins under the strip (to x 69.424), but its script runs that row to
+the middle of the gap, where 16 of them lie (``ring_out_data[31:20]`` and
+the four scan pins).
+
+Tile abstract
+~~~~~~~~~~~~~
+
+M1 to M6 belong to the tile, so its abstract covers them over the whole
+53.19 um outline and opens only the pins, grown by the kit's 72 nm spacing
+to wide metal. The 720 signal pins (M5, 0.024 x 0.200 um) are spread along
+the north (400) and south (320) edges, and the supply pins are ten M6
+straps per net. Beyond the pin-access depth of 0.2 um the top has no
+wiring on M1 to M6 inside a tile, apart from 960 M7 vias on those straps.
 
 Clocks and modes
 ----------------
@@ -136,21 +141,23 @@ Clocks and modes
 ============ ============ ============= =================== ===================
 Clock        ``func``     ``shift``     Insertion at SS     Insertion at FF
 ============ ============ ============= =================== ===================
-``step_clk`` 1111 ps      10000 ps      445.7 to 487.9 ps   263.2 to 293.9 ps
-``ring_clk`` 10000 ps     10000 ps      97.9 to 104.1 ps    59.9 to 63.9 ps
+``step_clk`` 1111 ps      10000 ps      447.6 to 518.6 ps   268.1 to 314.9 ps
+``ring_clk`` 10000 ps     10000 ps      108.8 to 116.5 ps   67.4 to 72.7 ps
 ============ ============ ============= =================== ===================
 
-The insertion is the span between the fastest and the slowest register,
-read from the timing models of build a28cce1 at a clock slew of 20 ps.
-The two clocks are asynchronous, and the chip needs no relation between
-them. In ``shift`` both run at 100 MHz with ``scan_en`` high, which opens
-every clock gate but the SRAMs'. ``scan_en`` must be low in ``func``.
+The insertion spans the fastest to the slowest clock pin in the timing
+models, at a clock slew of 20 ps. It seems to take in the SRAMs, whose
+clock pin is the latest at SS in a timing session. The two clocks are
+asynchronous, and the chip needs no relation between them. In ``shift``
+both run at 100 MHz with ``scan_en`` high, which opens every clock gate but
+the SRAMs'. ``scan_en`` must be low in ``func``.
 
 Every port budget counts from the mean clock arrival at the cluster's
-registers, which lies one insertion (467 ps at SS, 279 ps at FF, the mean
-of the span above) after the ``step_clk`` pin. The chip tree should
-therefore reach all 64 ``step_clk`` pins with equal delay, so that the
-clusters' register clocks line up.
+registers, 473 ps at SS and 289 ps at FF after the ``step_clk`` pin, and
+the port registers lie within 10.1 ps of it. The constraints take the
+register nearest the mean as their reference. The chip tree should reach
+all 64 ``step_clk`` pins with equal delay, so that the clusters' register
+clocks line up.
 
 Resets
 ~~~~~~
@@ -199,8 +206,8 @@ Scan
 The cluster has ten chains. Chain k (0 to 7) threads chain k mod 2 of the
 four tiles in column k/2 from north to south, chain 8 holds the top's
 step-domain flops and chain 9 its ring-domain flops. The lengths below were
-traced by ``scripts/scan_chains.py`` through the routed netlists of build
-a28cce1. No chain inverts.
+traced by ``scripts/scan_chains.py`` through the routed netlists of run
+R12, on which the shift test passed. No chain inverts.
 
 ========== ====== =====================================
 Chains     Flops  Clock
@@ -220,9 +227,8 @@ Port budgets
 
 Every ``ic_*``, ``ctl_*``, ``sts_*`` and ``ring_*`` port has a register next
 to its pin. A budget is the share of the period that the chip uses outside
-the cluster, counted from the mean clock arrival at the registers. The
-cluster's budgets are the specification's, and the minimum is 0 on every
-port.
+the cluster. The cluster's budgets are the specification's, and the
+minimum is 0 on every port.
 
 ============================= ============ ========== ========= =====
 Ports                         Clock        ``func``   ``shift`` Edge
@@ -240,65 +246,60 @@ Models against the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We read the worst setup and clock-to-output arcs of each group from
-``build/views/epc_cluster_ss.lib`` of build a28cce1, at a clock and data
-slew of 20 ps and a load of 4 fF. A setup arc at the pin lies one insertion
-earlier than at the mean arrival, and a clock-to-output arc one insertion
-later. The outside delay, the setup uncertainty and the cluster's share
-must then fit in the period.
+``epc_cluster_ss.lib`` at a clock and data slew of 20 ps and a load of
+4 fF. The mean arrival is taken as the middle of the insertion span
+(483.1 ps on ``step_clk``, 10 ps after the sign-off's mean, and 112.6 ps on
+``ring_clk``). A setup arc at the pin lies one insertion earlier than at
+the mean arrival, and a clock-to-output arc one insertion later. The
+outside delay, the setup uncertainty and the cluster's share must then fit
+in the period.
 
-The models' setup arcs already carry the 5% derate, but their
-clock-to-output arcs carry none, as the timing session of the cross-check
-below showed with and without the derate. A chip SDC with our
+The setup arcs carry the 5% derate, but the clock-to-output arcs carry
+none. At zero slew the model lets ``ctl_last_cycle[8]`` arrive 185.8 ps
+after the clock, where a timing session on the views' netlist and SPEF
+gives 177.1 ps with the derate and 210.3 ps without. It gives
+``ic_out_data[85]`` 808.1 ps with the derate and 769.6 ps without, against
+780.7 ps in the model. A chip SDC with our
 ``set_timing_derate -late -cell_delay 1.05`` applies it to the macro's
-arcs, as the cluster's constraints do to the tiles' models. The table adds
-it.
+arcs, and the table adds it. The last column is the group's worst slack in
+that session, with the ``func`` constraints less their drivers.
 
-============== ======================= ======= ========= ======= ====== ===========
-Ports          Worst arc at the pin    Derated From mean Budget  Uncert Left of the
-                                               arrival                  period
-============== ======================= ======= ========= ======= ====== ===========
-``ic_in_*``    setup -164.8            -164.8  302.0     500     30     279.0 of 1111
-               (``ic_in_data[100]``)
-``ctl_*``      setup -165.2            -165.2  301.6     610     30     169.4 of 1111
-               (``ctl_last_cycle[1]``)
-``ring_in_*``  setup 28.8              28.8    129.8     4000    200    5670.2 of 10000
-               (``ring_in_addr[14]``)
-``ic_out_*``   clock to output 785.8   825.1   358.2     500     30     222.8 of 1111
-               (``ic_out_data[2]``)
-``sts_*``      clock to output 729.2   765.7   298.8     610     30     172.2 of 1111
-               (``sts_cycle_done``)
-``ring_out_*`` clock to output 246.0   258.3   157.3     4000    200    5642.7 of 10000
-               (``ring_out_data[30]``)
-============== ======================= ======= ========= ======= ====== ===========
+============== ======================= ======= ========= ====== ====== =============== =======
+Ports          Worst arc at the pin    Derated From mean Budget Uncert Left of the     Session
+                                               arrival                 period          slack
+============== ======================= ======= ========= ====== ====== =============== =======
+``ic_in_*``    setup -215.6            -215.6  267.4     500    30     313.6 of 1111   311.7
+               (``ic_in_data[99]``)
+``ctl_*``      setup -185.3            -185.3  297.8     610    30     173.2 of 1111   171.1
+               (``ctl_last_cycle[8]``)
+``ring_in_*``  setup 20.3              20.3    133.0     4000   200    5667.0 of 10000 5666.5
+               (``ring_in_hop[4]``)
+``ic_out_*``   clock to output 786.7   826.0   343.0     500    30     238.0 of 1111   249.8
+               (``ic_out_data[85]``)
+``sts_*``      clock to output 732.1   768.7   285.6     610    30     185.4 of 1111   198.7
+               (``sts_overflow[2]``)
+``ring_out_*`` clock to output 270.6   284.2   171.5     4000   200    5628.5 of 10000 5636.9
+               (``ring_out_data[22]``)
+============== ======================= ======= ========= ====== ====== =============== =======
 
-All figures are in ps. The insertion taken is 466.8 ps on ``step_clk`` and
-101.0 ps on ``ring_clk``. Every group fits its budget, the ``ctl_*`` inputs
-with the least to spare.
+All figures are in ps. Every group fits its budget, the ``ctl_*`` inputs
+with the least to spare. The session agrees within about 2 ps on the
+inputs, and the table is 8 to 13 ps the tighter on the outputs.
 
-As a cross-check, a timing session with the ``func`` constraints (without
-drivers) on the database and SPEF of build a28cce1 gave these slacks:
-
-- 143.3 ps on ``ctl_last_cycle[1]`` and 181.1 ps on ``sts_cycle_done``
-- 252.9 ps on ``ic_in_data[100]`` and 318.9 ps on ``ic_in_valid[3]``
-- 218.5 ps on ``ic_out_data[2]`` and 300.4 ps on ``ic_out_valid[2]``
-
-The constraints count the budget from the register nearest the mean,
-whose late arrival is 26 ps after the models' mean insertion, and this
-accounts for most of the difference from the table.
-
-At FF the worst hold arc of an input (``ic_in_valid[1]``, 221.0 ps at the
-pin) lies 57.6 ps before the mean arrival (278.6 ps), so the minimum of 0
-holds there. The hold arcs were not compared with a timing session.
+At FF the worst hold arc of an input (``ic_in_data[97]``, 243.1 ps at the
+pin) lies 48.4 ps before the middle of the FF span (291.5 ps). The
+constraints count the minimum input delay from the early arrival of their
+reference register instead (252.3 ps), so a session at FF left only 9.2 ps
+on ``ic_in_*``, 30.9 ps on ``ctl_*`` and 15.1 ps on ``ring_in_*``.
 
 Tile budgets
 ~~~~~~~~~~~~
 
-The tile's budgets are the project's own, derived in the section Tile
-budgets of "Camrose-EPC timing constraints" from the floorplan and the
-specification's cycle budgets. A path from one tile to another, or from
-the top into a tile, is split into shares of the sending partition, the top
-and the receiving partition. With 30 ps of setup uncertainty the shares of
-one path add up to 1081 ps.
+The tile's budgets are the project's own, derived from the floorplan and
+the specification's cycle budgets in the section Tile budgets of
+"Camrose-EPC timing constraints". A path between tiles, or from the top
+into a tile, is split into shares of the sender, the top and the receiver,
+which add up to 1081 ps with 30 ps of setup uncertainty.
 
 ============================ ======= ========= =============================================
 Tile ports                   Kind    Budget    Derivation
@@ -321,14 +322,11 @@ and the 311 ps left were spread over the three shares.
 Power
 -----
 
-The VDD and VSS pins are the cluster's M9 straps (see Pins). M8 and M9
-carry only the supply, each with straps of 2.0 um that alternate between
-VDD and VSS every 3.571 um.
-
-The bumps of each rail repeat every 50 um in both directions, and the two
-rails are staggered by 25 um. The outline takes 42 VDD bumps, the first at
-(15.699, 16.075) um, and 30 VSS bumps, the first at (40.699, 41.075) um, as
-the grid stage of build a28cce1 wrote them
+M8 and M9 carry only the supply, with straps of 2.0 um that alternate
+between VDD and VSS every 3.571 um. The bumps of each rail repeat every
+50 um in both directions, staggered by 25 um between the rails. The outline
+takes 42 VDD bumps, the first at (21.747, 16.075) um, and 30 VSS bumps, the
+first at (46.747, 41.075) um, as the grid stage wrote them
 (``build/epc_cluster/pdn/bumps.txt``) and ``signoff/epc_cluster.toml``
 lists them. Each lands where an M8 and an M9 strap of its own net cross.
 
@@ -340,12 +338,12 @@ top.
 ======= ====== ========================= ====
 Level   Share  Static drop measured      Run
 ======= ====== ========================= ====
-tile    0.5%   0.10%                     R9
-cluster 1.5%   0.72% VDD, 0.98% VSS      R8
+tile    0.5%   0.13%                     R12
+cluster 1.5%   0.78% VDD, 1.03% VSS      R12
 ======= ====== ========================= ====
 
-The cluster draws 37.1 mW at SS with the testbench's workload (run R8), of
-which 30 mW are the five SRAMs at the specification's 6 mW each.
+The cluster draws 37.0 mW at SS with the testbench's workload, of which
+30 mW are the five SRAMs at the specification's 6 mW each.
 
 Corners and derates
 -------------------
@@ -370,51 +368,50 @@ SRAM estimates
 --------------
 
 The kit gives ``fakeram_256x128`` a LEF abstract and a typical timing view
-only, so these figures are estimates:
+only, so these are estimates:
 
-- the setup and hold of every path to or from an SRAM pin, at every
-  corner
+- the setup and hold of every path to or from an SRAM pin
 - the SRAM power of 6 mW each, and with it the cluster's power and the
   static drop at the west strip, where the drop peaks
-- the stalled-to-running power ratio of 11.39% at SS, from the project's
-  own check on the netlists of runs R8 and R9, which leaves the SRAMs out
+- the stalled-to-running power ratio, whose check leaves the SRAMs out
+  (see run R12 for its figures)
 
-The merged GDS holds an empty cell named ``fakeram_256x128``, with no
-shape on any layer, no child cell and no bounding box. The cluster places
-it five times, mirrored (MY) with its origin at (35.296, 183.6),
-(35.296, 97.2) and (35.296, 10.8) um, and unmirrored (R0) at
-(52.704, 140.4) and (52.704, 54.0) um, for the 16.72 x 84.0 um outline of
-the kit's LEF (GDS of build a28cce1). The cluster's own wires and straps
-over and around the SRAMs are drawn, and end at the LEF's pins. The chip
-must put the SRAM's drawn layout into that cell before its own DRC and
-LVS. Sign-off's DRC and LVS took the SRAM as its LEF pins (run R8).
+The merged GDS holds ``fakeram_256x128`` as an empty cell. The cluster
+places it mirrored (MY) at (35.296, 183.6), (35.296, 97.2) and (35.296,
+10.8) um and unmirrored (R0) at (52.704, 140.4) and (52.704, 54.0) um, for
+the 16.72 x 84.0 um outline of the kit's LEF. The cluster's own wires
+around the SRAMs end at the LEF's pins. The chip must put the SRAM's drawn
+layout into that cell before its own DRC and LVS. Sign-off's DRC and LVS
+took the SRAM as its LEF pins.
 
 Known weaknesses and unchecked items
 ------------------------------------
 
-- The models leave out path exceptions with a ``-to`` or ``-through``
-  (the layout tool warns of this when it writes them). The reset pins and,
-  in ``func``, the scan outputs therefore carry ordinary arcs where the SDC
-  bounds them by a maximum delay (1049.5 ps from ``step_clk`` to
-  ``scan_out[8]`` at SS). The chip should time the scan ports in ``shift``
+- The models leave out path exceptions with a ``-to`` or ``-through``. The
+  reset pins and, in ``func``, the scan outputs therefore carry ordinary
+  arcs where the SDC bounds them by a maximum delay (up to 741.9 ps to
+  ``scan_out[0]`` at SS). The chip should time the scan ports in ``shift``
   only, and bound the resets as our SDC does.
 - The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for
-  ``at_mean_arrival``, which names the register nearest the mean clock
-  arrival. A chip flow without the helper must replace those words with
-  the clock and a reference register of its own.
-- Only the project's own router has tried the abstract, on the test top of
-  six nets described under Abstract. This repository has no chip top, and
-  a router that reads obstructions differently has not been tried.
-- Sign-off does not judge a block's timing model against its layout. The
-  project's flat timing check times the tiles flat inside the cluster, but
-  of the cluster's own models only the six ports of the cross-check above
-  were compared with a timing session, and no hold arc.
-- The DRC deck ran on 198 of the die's 986 windows (run R8), because the
-  sign-off command checks a sample of them, and the 18 rules that the kit's
-  stock blocks also break were not judged.
-- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no devices (run R8).
-- The kit has no antenna rules, so the antenna checks can only pass, and
-  neither abstract carries antenna figures on its pins.
+  ``at_mean_arrival``. A chip flow without it must name a reference
+  register of its own, and recheck input hold.
+- This repository has no chip top, and only our own router has tried the
+  cluster's abstract. Sign-off does not judge a timing model against its
+  layout, and we compared only the worst port of each group.
+- With every coupling capacitor counted twice, the layout of run R11 read
+  -135.1 ps at SS on the SRAMs' read outputs into ``stage1_q`` and
+  ``stall_q``, while the bus kept at least +44 ps (run R13). No limit asks
+  for this analysis.
+- The stalled-power check leaves out the top's wires driven by tile
+  outputs (544 nets), which fall between the tile and top sessions, and
+  does not check that a SPEF comes from its netlist's database (run R13).
+  17.7% of the simulated signals stay unknown throughout, which moves only
+  the leakage.
+- DRC ran on 203 of the die's 1,015 windows with no judged marker, since
+  sign-off checks a sample, and the 18 rules that the kit's stock blocks
+  also break were not judged.
+- The kit has no LVS deck, so sign-off traced metal and vias to the cells'
+  pins and extracted no devices. It has no antenna rules, so the antenna
+  checks can only pass.
 - The SRAM is a black box in the GDS, and its timing and power are
-  estimates (see SRAM estimates).
+  estimates.
