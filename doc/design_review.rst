@@ -129,7 +129,7 @@ Findings
      - note
      - The stalled-power ratio is measured at SS and at the typical corner.
        SLVT is used only where a path needs it.
-     - Own check ``check-stall-power``: stalled power is 11.39% of running power at SS and 4.46% at TT (run R8)
+     - Own check ``check-stall-power``, with the top's extracted wires: stalled power is 9.71% of running power at SS and 4.14% at TT (run R12)
    * - DR-12
      - Tile 3 produces A in step 96 and B in step 99 of a 100-step
        schedule, and step 0 of tile 0 reads tile 3's result. Running on, it
@@ -209,14 +209,14 @@ Coverage to land
      - Three pairs, 17.728 um apart, block at most 66 tracks (7.9%). The
        grid script now counts every tile with the spacing table's largest
        value, and stops above 10%; it stopped on the four pairs.
-     - Power grid stage of run R11; sign-off ir of run R11
+     - Power grid stage and sign-off ir of runs R11 and R12
    * - DR-18
      - The note's static drop figure came from run R8, with the old
        outline, bumps, M7 grid and abstract. The new outline has 30 VSS
        bumps, and VSS was the rail over its share in run R7.
      - moderate
      - The drop is judged again on the new layout, with the new bumps.
-     - Sign-off ir of run R11
+     - Sign-off ir of runs R11 and R12 (0.78% VDD, 1.03% VSS)
    * - DR-19
      - The note spread "the tile's pins" over both edges, but a column
        buffer beside the driving tile needs every result pin on the north
@@ -234,7 +234,7 @@ Coverage to land
      - Hold repair pads the driver net, as the note now says. The real
        skew is far under its budget, and hold is judged flat across the
        hierarchy.
-     - Sign-off hold at FF and the flat timing check, run R11
+     - Sign-off hold at FF and the flat timing check, runs R11 and R12
 
 Each finding closes with the case or run below, and its entry in the table
 then names it.
@@ -276,8 +276,8 @@ DR-15   The system check on a one-way feed and on a fed-back one, and the
 DR-16   The system check at distances 5 to 8, and the two-cluster bench at
         distances 5, 6 and 8
 DR-17   The power grid stage's count of M7 tracks over every tile, and the
-        sign-off ir check of run R11
-DR-18   The sign-off ir check of run R11
+        sign-off ir check of runs R11 and R12
+DR-18   The sign-off ir check of runs R11 and R12
 DR-19   The floorplan check of the tile, which holds every pin to its edge
-DR-20   Sign-off hold at FF and the flat timing check, run R11
+DR-20   Sign-off hold at FF and the flat timing check, runs R11 and R12
 ======= ===================================================================

@@ -238,7 +238,8 @@ VDD to a VSS bump row must be odd, so that every bump lands on a crossing of
 its own net, and seven steps of 3.571 um are the most that fit. With straps
 only under the bump rows, the SRAM strip's current ran along one M8 strap
 every 50 um to a single VSS bump column, and the static drop on VSS was
-2.59% (run R7). With the dense straps it is within the top's 1.5% (run R8).
+2.59% (run R7). With the dense straps it is within the top's 1.5%: 0.78% on
+VDD and 1.03% on VSS with the covered tiles and three M7 pairs (run R12).
 
 The via arrays between wide straps above M6 use a cut pitch of 0.078 um
 (M6 to M7 and M7 to M8) and 0.114 um (M8 to M9), because the default arrays

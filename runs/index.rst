@@ -21,6 +21,9 @@ R8b      cluster   detailed rte  n/a       n/a       n/a         0          4,40
 R8c      cluster   detailed rte  n/a       n/a       n/a         0          0     18 nm margin, 2,320 s
 R8       cluster   sign-off      +0.091    0.000     +0.012      0          0     10,276 top cells
 R9       tile      sign-off      +0.040    0.000     +0.008      0          0     1,895.6 um2, 73.4%
+R10      cluster   detailed rte  +0.071    0.000     +0.013      0          0     tiles covered, 24 um gap
+R11      both      sign-off      +0.096    0.000     +0.014      0          0     cluster FAIL: 776 slew
+R12      both      sign-off      +0.061    0.000     +0.014      0          0     343.5 x 282.2 um
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -36,3 +39,12 @@ Records
 - ``r08_cluster_reset_stop_grid.rst``: R8 and R8a to R8c, the cluster rebuilt
   for the stop and reset cases, the power grid and the corner rule; R9, the
   tile's sign-off repeated with the changed bench and abstract
+- ``r10_tile_layers.rst``: R10, the top kept out of the tiles' layers, with
+  its attempts at global and detailed route
+- ``r11_first_signoff_covered.rst``: R11, the first whole sign-off of the
+  covered floorplan and its slew misses
+- ``r12_signoff.rst``: R12, the whole sign-off of both levels on one commit,
+  the release runs and the hand-off views
+- ``r13_review_checks.rst``: the stalled power with the top's wires, the
+  stall latency's definition, coupling counted twice, further DRC draws and
+  the renamed include

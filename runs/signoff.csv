@@ -1,44 +1,48 @@
 name,figure,value
-epc_cluster,aspect_ratio,1.17455
+epc_cluster,aspect_ratio,1.21742
+epc_cluster,bench_hold_pin_to_frozen_edges,3
 epc_cluster,bench_ops_per_step,16
-epc_cluster,bench_resume_latency_edges,3
+epc_cluster,bench_release_pin_to_resumed_edges,3
 epc_cluster,bench_run_end_ns,48255.7
 epc_cluster,bench_run_start_ns,48113.5
 epc_cluster,bench_stall_end_ns,48599
-epc_cluster,bench_stall_latency_edges,3
+epc_cluster,bench_stall_q_clear_to_resumed_edges,2
+epc_cluster,bench_stall_q_to_frozen_edges,2
 epc_cluster,bench_stall_start_ns,48270.2
-epc_cluster,cell_area_um2,3239.36
-epc_cluster,core_area_um2,90872.1
-epc_cluster,die_area_um2,93503.9
+epc_cluster,cell_area_um2,3262.6
+epc_cluster,core_area_um2,94232.7
+epc_cluster,die_area_um2,96916.8
 epc_cluster,excepted_endpoints,940
 epc_cluster,exceptions,30
-epc_cluster,hold_slack_ns,0.012467
+epc_cluster,hold_slack_ns,0.013711
 epc_cluster,max_delays_ns,11.111
 epc_cluster,period_ns,1.111
-epc_cluster,power_mw,37.1218
-epc_cluster,setup_slack_ns,0.091216
-epc_cluster,synth_cells,10276
+epc_cluster,power_mw,36.9627
+epc_cluster,setup_slack_ns,0.060594
+epc_cluster,synth_cells,10274
 epc_cluster,throughput_gops,14.4014
 epc_cluster,timed_endpoints,36631
-epc_cluster,wire_length_um,1.08644e+06
+epc_cluster,wire_length_um,1.19408e+06
 epc_tile,aspect_ratio,1
+epc_tile,bench_hold_pin_to_frozen_edges,3
 epc_tile,bench_ops_per_step,16
-epc_tile,bench_resume_latency_edges,3
+epc_tile,bench_release_pin_to_resumed_edges,3
 epc_tile,bench_run_end_ns,48255.7
 epc_tile,bench_run_start_ns,48113.5
 epc_tile,bench_stall_end_ns,48599
-epc_tile,bench_stall_latency_edges,3
+epc_tile,bench_stall_q_clear_to_resumed_edges,2
+epc_tile,bench_stall_q_to_frozen_edges,2
 epc_tile,bench_stall_start_ns,48270.2
-epc_tile,cell_area_um2,1895.6
+epc_tile,cell_area_um2,1897.44
 epc_tile,core_area_um2,2604.06
 epc_tile,die_area_um2,2829.18
 epc_tile,excepted_endpoints,4
 epc_tile,exceptions,4
-epc_tile,hold_slack_ns,0.0084
+epc_tile,hold_slack_ns,0.009165
 epc_tile,max_delays_ns,1.111
 epc_tile,period_ns,1.111
-epc_tile,power_mw,0.240452
-epc_tile,setup_slack_ns,0.039584
+epc_tile,power_mw,0.235769
+epc_tile,setup_slack_ns,0.035336
 epc_tile,synth_cells,8438
 epc_tile,timed_endpoints,9638
-epc_tile,wire_length_um,84226.7
+epc_tile,wire_length_um,85841.5
