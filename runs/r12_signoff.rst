@@ -52,8 +52,27 @@ Layout figures                      no top wiring on M1 to M6 inside the
                                     top; channels 11.61 um; tile start 56.2%
 =================================== ==========================================
 
-The whole ``make signoff`` took 118 minutes of wall time, with the release
-bars and four DRC draws running beside its own checks.
+The whole ``make signoff`` took 118 minutes of wall time, with the tile's
+release bars and four DRC draws running beside its own checks.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on the same build for each level, each
+with its own ``--out`` (``build/signoff-release/epc_tile`` and
+``build/signoff-release/epc_cluster``). The record check compared each
+run's figures with ``runs/signoff.csv`` as recorded above::
+
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS epc_tile: 28 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 2138 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS epc_cluster: 30 passed; not applicable: frozen, antenna,
+  rebuilt, faults
+
+The cluster's mutants kept the one known survivor (the lost reset of
+``allowed_after_q``, run R8).
 
 Hand-off views
 --------------
