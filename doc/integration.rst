@@ -398,10 +398,14 @@ Known weaknesses and unchecked items
 - This repository has no chip top, and only our own router has tried the
   cluster's abstract. Sign-off does not judge a timing model against its
   layout, and we compared only the worst port of each group.
-- With every coupling capacitor counted twice, the layout of run R11 read
-  -135.1 ps at SS on the SRAMs' read outputs into ``stage1_q`` and
-  ``stall_q``, while the bus kept at least +44 ps (run R13). No limit asks
-  for this analysis.
+- With every coupling capacitor counted twice, the released layout (run
+  R12) reads -171.2 ps at SS, with 26 endpoints below zero (run R13). The
+  worst are the SRAMs' read outputs into ``stage1_q`` (nets of about
+  145 um with 57% coupling), and seven of the ten worst are ``bsel_q``
+  registers in tiles 8, 12 and 15 (down to -92.2 ps). No limit asks for
+  this analysis. A fix would buffer each read output beside its SRAM and
+  space the slow bus nets from their neighbours, at about 130 buffers and
+  a reroute of those nets.
 - The stalled-power check leaves out the top's wires driven by tile
   outputs (544 nets), which fall between the tile and top sessions, and
   does not check that a SPEF comes from its netlist's database (run R13).
