@@ -29,9 +29,10 @@ release rebuilds the hand-off after the whole sign-off::
   make signoff
   make views
 
-``SHA256SUMS`` gives every file's checksum and the commit, which reads
+``SHA256SUMS`` gives every file's checksum and the commit. It reads
+``v1.0`` in run R14, a clean clone of the tagged commit, and
 ``f0eabf4-dirty`` in run R12 only because the sign-off's record had changed
-``runs/signoff.csv``. The GDS files, the tile's abstract and models and the
+``runs/signoff.csv``; every file's checksum is the same in both. The GDS files, the tile's abstract and models and the
 constraints match the sign-off's inputs.
 
 ================================== ==========================================================

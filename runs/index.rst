@@ -24,6 +24,7 @@ R9       tile      sign-off      +0.040    0.000     +0.008      0          0   
 R10      cluster   detailed rte  +0.071    0.000     +0.013      0          0     tiles covered, 24 um gap
 R11      both      sign-off      +0.096    0.000     +0.014      0          0     cluster FAIL: 776 slew
 R12      both      sign-off      +0.061    0.000     +0.014      0          0     343.5 x 282.2 um
+R14      both      release       +0.061    0.000     +0.014      0          0     tagged commit, as R12
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -48,3 +49,5 @@ Records
 - ``r13_review_checks.rst``: the stalled power with the top's wires, the
   stall latency's definition, coupling counted twice, further DRC draws and
   the renamed include
+- ``r14_release_commit.rst``: R14, the sign-off, release bars and hand-off
+  repeated on the tagged commit in a clean clone
