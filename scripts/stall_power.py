@@ -256,6 +256,84 @@ def tile_views(text):
     return views
 
 
+# SPEF AGAINST ITS NETLIST
+# A SPEF from another build of the same design has the same design name but
+# other nets. Every net of the SPEF must be a net of the netlist, and every
+# netlist net with two or more connections (a port counts as one) must have
+# parasitics in the SPEF. A net with one connection, such as a cell's
+# unused output, has no wire to extract.
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;")
+CONNECTION = re.compile(r"\.[\w$]+\(\s*(\{[^}]*\}|(?:\\\S+\s|[^)\s])*)\s*\)")
+SIGNAL = re.compile(r"^(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)$")
+CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-FxXzZ_]+$")
+
+
+def netlist_connections(path):
+    connections = {}
+    with open(path) as handle:
+        text = handle.read()
+    for line in text.splitlines():
+        match = DECLARATION.match(line)
+        if not match:
+            continue
+        kind, high, low, name = match.groups()
+        name = name.lstrip("\\")
+        port = 1 if kind != "wire" else 0
+        if high is None:
+            connections[name] = connections.get(name, 0) + port
+        else:
+            for index in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                bit = f"{name}[{index}]"
+                connections[bit] = connections.get(bit, 0) + port
+    if re.search(r"^\s*assign\s", text, re.M):
+        fail(f"{path} has assign statements, which the SPEF comparison does not read")
+    for match in CONNECTION.finditer(text):
+        for item in match.group(1).strip().strip("{}").split(","):
+            item = item.strip()
+            if not item or CONSTANT.match(item):
+                continue
+            if not SIGNAL.match(item):
+                fail(f"{path}: unreadable connection {item}")
+            name = item.lstrip("\\")
+            if name not in connections:
+                fail(f"{path}: connection to {name}, which is not declared")
+            connections[name] += 1
+    return connections
+
+
+def spef_nets(path):
+    names = {}
+    nets = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                if len(fields) < 2:
+                    fail(f"{path}: unreadable line {line.strip()}")
+                nets.add(names.get(fields[1], fields[1]).replace("\\", ""))
+            elif line[:2] != "*D" and re.match(r"^\*\d+\s", line):
+                key, value = line.split(None, 1)
+                names[key] = value.strip()
+    return nets
+
+
+def compare_spef(design, netlist, spef):
+    connections = netlist_connections(netlist)
+    nets = spef_nets(spef)
+    if not connections or not nets:
+        fail(f"{design}: no nets read from {netlist if not connections else spef}")
+    unknown = sorted(nets - set(connections))
+    missing = sorted(name for name, count in connections.items() if count >= 2 and name not in nets)
+    single = sum(1 for name, count in connections.items() if count < 2 and name not in nets)
+    print(f"STALL-POWER {design}: {len(nets)} SPEF nets, {len(connections)} netlist nets, "
+          f"{len(unknown)} SPEF nets not in the netlist, {len(missing)} connected nets without parasitics, "
+          f"{single} nets of one connection without parasitics")
+    if unknown or missing:
+        fail(f"{design}: SPEF {spef} is not of netlist {netlist} "
+             f"(not in the netlist: {' '.join(unknown[:5]) or 'none'}; "
+             f"without parasitics: {' '.join(missing[:5]) or 'none'})")
+
+
 # INPUTS
 # Checked before the simulations, so that a missing extraction fails at once.
 def inputs(options):
@@ -275,6 +353,7 @@ def inputs(options):
         names = [line.split(None, 1)[1].strip().strip('"') for line in header if line.startswith("*DESIGN ")]
         if names != [design]:
             fail(f"{design}: SPEF {spef} is of {' '.join(names) or 'no design'}")
+        compare_spef(design, netlist, spef)
         print(f"STALL-POWER {design}: {stage(netlist)} netlist {netlist} with {spef}")
 
     views = tile_views(options.tile_views)
