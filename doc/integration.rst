@@ -408,10 +408,10 @@ Known weaknesses and unchecked items
   space the slow bus nets from their neighbours, at about 130 buffers and
   a reroute of those nets.
 - The stalled-power check leaves out the top's wires driven by tile
-  outputs (544 nets), which fall between the tile and top sessions, and
-  does not check that a SPEF comes from its netlist's database (run R13).
-  17.7% of the simulated signals stay unknown throughout, which moves only
-  the leakage.
+  outputs (544 nets, about 0.33 mW at SS while running), which fall between
+  the tile and top sessions. Since they switch only while running, the
+  ratio comes out higher, not lower. 17.7% of the simulated signals stay
+  unknown throughout, which moves only the leakage (runs R13 and R15).
 - DRC ran on 203 of the die's 1,015 windows with no judged marker, since
   sign-off checks a sample, and the 18 rules that the kit's stock blocks
   also break were not judged.

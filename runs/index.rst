@@ -51,3 +51,5 @@ Records
   the renamed include
 - ``r14_release_commit.rst``: R14, the sign-off, release bars and hand-off
   repeated on the tagged commit in a clean clone
+- ``r15_stall_power_spef.rst``: R15, the stalled-power check compares each
+  SPEF with its netlist
