@@ -9,7 +9,7 @@ LIBERTY_SS := $(shell echo 'source flow/common/platform.tcl; puts $$liberty_ss' 
 # SYNTHESIS
 define synth_command
 @mkdir -p $(@D)
-SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+SYNTH_TOP=$(or $($(1)_TOP),$(1)) SYNTH_OUT=$(@D) SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
   SYNTH_FILES="$($(1)_RTL)" SYNTH_PARAMETERS="$($(1)_PARAMETERS)" \
   SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
   SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS)" SYNTH_MACRO_LEFS="$($(1)_MACRO_LEFS)" \
@@ -28,7 +28,7 @@ epc_cluster_HOOKS := $(CLOCK_TREE_HOOK) $(REPAIR_HOOK)
 
 define layout_command
 @mkdir -p $(BUILD)/$(1)/$(2)
-DESIGN=$(1) DESIGN_SDC=$($(1)_SDC) STAGE_IN=$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK) \
+DESIGN=$(or $($(1)_TOP),$(1)) DESIGN_SDC=$($(1)_SDC) STAGE_IN=$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
   /usr/bin/time -f %e -o $(BUILD)/$(1)/$(2)/runtime.txt \
   laypnr -no_init -no_splash -threads $(THREADS) -exit flow/$($(1)_FLOW)/$(2).tcl \
