@@ -281,6 +281,25 @@ until the release, and they see edge r+3 again.
 ``sts_stalled`` is high while the running cluster is frozen by a hold or an
 empty lane.
 
+Counting empty-lane stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register ``STARVED`` counts the edges that an empty lane keeps from the
+gated registers of the running cluster. When the stall decision at edge s
+finds a scheduled input lane short while the cluster runs, the gated
+registers do not see edge s+2, and ``STARVED`` is one higher from edge s+2
+on. Each such decision counts once, whether or not a hold is sampled at the
+same time. A decision that finds no lane short adds nothing, even when a
+hold freezes the edge, and so does every edge of a stopped cluster.
+
+``sts_stalled`` is loaded at edge s by the same decision, with the hold
+sampled at edge s-1 added. Where ``ctl_hold`` was sampled low at edge s-1,
+edge s therefore adds one to ``STARVED`` at edge s+2 when ``sts_stalled`` is
+high after edge s, and nothing otherwise. A step-domain reset clears
+``STARVED`` and drops the decisions still in flight, so no decision taken
+before the reset is counted after it. ``STARVED`` wraps from 2^32-1 to 0.
+It exists from release 1.2 on.
+
 The stall decision is made three edges ahead of the pop and counts the words
 promised to the steps already in flight, so no step consumes a word that has
 not arrived. Once the missing word has arrived, the cluster resumes no later
@@ -401,13 +420,25 @@ Address           Name      Access  Meaning
 0x0001            LENGTH    rw      Bits 7:0: index of the last step (steps = value + 1)
 0x0002            STATUS    r, w1c  Bit 0: RUNNING; bit 1: STALLED; bits 7:4: OVERFLOW[3:0]
 0x0003            CYCLES    r       Emulated cycles completed since reset, modulo 2^32
+0x0004            STARVED   r       Edges frozen by an empty input lane since reset, modulo 2^32
 0x8000 to 0x93FF  SRAM      rw      Instruction SRAMs (see below)
 ================= ========= ======= ==============================================
 
 All registers reset to 0 on a step-domain reset. ``CTRL`` can be written at
 any time, and a cleared RUN only keeps a stopped cluster from starting.
 ``LENGTH`` and the SRAM window can be written only while the cluster is
-stopped, and return error 2 otherwise.
+stopped, and return error 2 otherwise. ``CYCLES`` and ``STARVED`` can be read
+at any time, running or not, and a write to either returns error 3 and
+changes nothing. A read returns the value that the register holds before the
+``step_clk`` edge at which the step side takes the request. A count that
+changes on that same edge shows only in a later read. A read while running
+therefore returns a value between two bounds: the value after the last
+``step_clk`` edge before the ring clock edge that samples the request at
+``ring_in``, and the value after the last ``step_clk`` edge before the ring
+clock edge that drives the response onto ``ring_out``.
+
+``STARVED`` is new in release 1.2. Release 1.1 returns error 3 for any access
+to 0x0004.
 
 An SRAM address is 0x8000 + 1024s + 4r + w, for SRAM s (0 to 4), row r (0 to
 255) and word w (0 to 3). A read returns bits 32w+31 to 32w of the row, and
@@ -436,7 +467,8 @@ Event                       Outcome
 =========================== ===================================================
 Step reset alone            The cluster stops; ``result_q`` of every tile, the
                             staging, FIFOs, overflow flags, ``CTRL``,
-                            ``LENGTH`` and ``CYCLES`` clear. The stacks and
+                            ``LENGTH``, ``CYCLES`` and ``STARVED`` clear,
+                            wherever the count stands. The stacks and
                             SRAMs keep their contents. Instructions in flight
                             are dropped and write neither the stack nor
                             ``result_q``. The ring keeps forwarding frames.
@@ -450,7 +482,8 @@ when step reset asserts
 reset                       edge after ``rst_step_n`` rises is the first kept.
 Ring reset alone            ``ring_out`` is idle (valid low); frames that
                             arrive are dropped. The step domain keeps
-                            running. An access in progress gets no response
+                            running, and ``CYCLES`` and ``STARVED`` keep
+                            counting. An access in progress gets no response
                             and is performed at most once.
 First ring frame after      A frame sampled at the fourth ring clock edge after
 ring reset                  ``rst_ring_n`` rises is the first handled.
@@ -471,7 +504,13 @@ Ring write to an SRAM while running      Error 2, nothing written
 Ring write to ``CTRL`` while running     Accepted; the run goes on to ``ctl_last_cycle``
 Ring request while one is served         Error 1 in the request's own slot
 Pop and arrival on a full FIFO           The arriving word is kept
-Hold and empty-lane stall together       Frozen until both have cleared
+Hold and empty-lane stall together       Frozen until both have cleared;
+                                         ``STARVED`` counts each edge whose
+                                         decision found the lane short
+Hold alone                               Frozen; ``STARVED`` unchanged
+Read of ``CYCLES`` or ``STARVED`` on an  The value before that edge
+edge that changes it
+Write to ``CYCLES`` or ``STARVED``       Error 3, nothing changes
 Access in the first cycle after a reset  As in the reset table
 ``ctl_last_cycle`` changes at the moment Order is free: the fetch uses the old
 the fetch reads step 0                   or the new number, and every cluster
