@@ -158,16 +158,19 @@ $(BUILD)/epc_cluster/views_fast/epc_cluster_ff.lib: export MACRO_LIBS_FAST := $(
 
 # HAND-OFF
 # Each file of the hand-off by its name there, then the product that it is
-# copied from. The cluster has one extraction for both corners. The tile's
-# views were each written with an extraction of their own session.
+# copied from. From release 1.2 the cluster's files come from the ECO's
+# database, which keeps 1.1's ports and outline. The cluster has one
+# extraction for both corners. The tile's views were each written with an
+# extraction of their own session.
 VIEWS := $(BUILD)/views
+HANDOFF_CLUSTER := $(BUILD)/epc_cluster_starved
 HANDOFF := \
-	epc_cluster.lef=$(BUILD)/epc_cluster/abstract/epc_cluster.lef \
-	epc_cluster_ss.lib=$(BUILD)/epc_cluster/views_slow/epc_cluster_ss.lib \
-	epc_cluster_ff.lib=$(BUILD)/epc_cluster/views_fast/epc_cluster_ff.lib \
-	epc_cluster.v=$(BUILD)/epc_cluster/final/final.v \
-	epc_cluster.spef=$(BUILD)/epc_cluster/spef/epc_cluster.spef \
-	epc_cluster.gds=$(BUILD)/epc_cluster/final/final.gds \
+	epc_cluster.lef=$(HANDOFF_CLUSTER)/abstract/epc_cluster.lef \
+	epc_cluster_ss.lib=$(HANDOFF_CLUSTER)/views_slow/epc_cluster_ss.lib \
+	epc_cluster_ff.lib=$(HANDOFF_CLUSTER)/views_fast/epc_cluster_ff.lib \
+	epc_cluster.v=$(HANDOFF_CLUSTER)/final/final.v \
+	epc_cluster.spef=$(HANDOFF_CLUSTER)/spef/epc_cluster.spef \
+	epc_cluster.gds=$(HANDOFF_CLUSTER)/final/final.gds \
 	epc_cluster.func.sdc=constraints/epc_cluster.func.sdc \
 	epc_cluster.shift.sdc=constraints/epc_cluster.shift.sdc \
 	epc_tile.lef=$(BUILD)/epc_tile/views_slow/epc_tile.lef \
@@ -272,7 +275,7 @@ final-cluster: $(BUILD)/epc_cluster/final/final.gds $(BUILD)/epc_cluster/final/f
 # the early sign-off of both levels on their placed designs. Each sign-off run has a folder of its own.
 SIGNOFF_CI := $(BUILD)/signoff-ci
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-eco
 ci-function:
 	python3 model/test_model.py
 	python3 model/test_system.py
@@ -284,11 +287,152 @@ ci-early: ci-tile check-cluster $(BUILD)/epc_tile/views_typical/epc_tile_tt.lib 
 	signoff run signoff/epc_tile.toml --early $(BUILD)/epc_tile/place/epc_tile.def --out $(SIGNOFF_CI)/tile-early
 	signoff run signoff/epc_cluster.toml --early $(BUILD)/epc_cluster/place/epc_cluster.def --out $(SIGNOFF_CI)/cluster-early
 
-ci: ci-function ci-early
+# The ECO's patched copy: its model tests, the proof of the count, and the
+# lock, design and bench checks of the ECO's configuration.
+ci-eco: eco-copy
+	python3 $(ECO_TREE)/model/test_model.py
+	$(MAKE) --no-print-directory eco-proof
+	signoff run signoff/epc_cluster_starved.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco-function
+
+ci: ci-function ci-early ci-eco
+
+# ECO: STARVED (RELEASE 1.2)
+# Release 1.2 changes the signed-off cluster by an ECO on its routed
+# database. The RTL, bench, cases and model of release 1.1 stay as they are,
+# and eco/starved holds the change as patches that are applied to a copy.
+ECO := starved
+ECO_DIR := eco/$(ECO)
+ECO_COPY := $(BUILD)/eco/$(ECO)
+ECO_TREE := $(ECO_COPY)/tree
+ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch bench.patch cases.patch)
+ECO_BASE_FILES := $(sort $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*') design.json)
+
+$(ECO_COPY)/inputs.sha: $(ECO_BASE_FILES) $(ECO_PATCHES) scripts/eco_design.py FORCE
+	@$(STAMP)
+
+$(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/tests
+	cp -r rtl tb model design.json $(ECO_TREE)/
+	cp -r tests/cases $(ECO_TREE)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_TREE) > $@
+
+.PHONY: eco-copy eco-proof
+eco-copy: $(ECO_COPY)/design.json
+
+# The count and its wrap at 2^32 are proved on the patched ring node.
+eco-proof: $(ECO_COPY)/design.json
+	sh $(ECO_TREE)/proof/starved_count.sh $(abspath $(ECO_COPY))/proof.log
+
+# The changed design is the cluster with the patched RTL, laid out by the
+# ECO's own stages on the signed-off database.
+epc_cluster_starved_TOP := epc_cluster
+epc_cluster_starved_RTL := $(addprefix $(ECO_TREE)/,$(epc_cluster_RTL))
+epc_cluster_starved_SDC := $(epc_cluster_SDC)
+epc_cluster_starved_FLOW := eco
+epc_cluster_starved_BLACKBOXES := $(epc_cluster_BLACKBOXES)
+epc_cluster_starved_MACRO_LIBS := $(epc_cluster_MACRO_LIBS)
+epc_cluster_starved_MACRO_LEFS := $(epc_cluster_MACRO_LEFS)
+epc_cluster_starved_HOOKS := $(epc_cluster_HOOKS)
+ECO_BUILD := $(BUILD)/epc_cluster_starved
+ECO_BASE_ODB := $(BUILD)/epc_cluster/eco/epc_cluster.odb
+
+$(epc_cluster_starved_RTL): $(ECO_COPY)/design.json ;
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO_BUILD)/synth/inputs.sha: $(epc_cluster_starved_RTL) $(epc_cluster_SDC) $(epc_cluster_MACRO_LIBS) \
+		$(SYNTH_SCRIPT) flow/common/platform.tcl scripts/cell_counts.py FORCE
+	@$(STAMP)
+
+$(ECO_BUILD)/synth/epc_cluster.v: $(ECO_BUILD)/synth/inputs.sha
+	$(call synth_command,epc_cluster_starved)
+	python3 scripts/cell_counts.py $@ --max-slvt-share 28 | tee $(@D)/counts.txt
+
+# CONES
+# The fan-in cones of the changed registers, cut where a proved net of the
+# routed database already carries the same function.
+ECO_LIBERTY = $(shell echo 'source flow/common/platform.tcl; puts $$liberty_ss' | tclsh) $(epc_cluster_MACRO_LIBS)
+
+$(ECO_BUILD)/cones/inputs.sha: $(ECO_BUILD)/synth/epc_cluster.v $(BUILD)/epc_cluster/final/final.v \
+		$(ECO_DIR)/registers.txt scripts/eco_cones.py $(epc_cluster_MACRO_LIBS) FORCE
+	@$(STAMP)
+
+$(ECO_BUILD)/cones/cones.tcl: $(ECO_BUILD)/cones/inputs.sha
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py $(ECO_BUILD)/synth/epc_cluster.v $(BUILD)/epc_cluster/final/final.v \
+	  $(ECO_DIR)/registers.txt $(addprefix --liberty ,$(ECO_LIBERTY)) -o $@ | tee $(@D)/cones.txt
+
+# LAYOUT
+# patch copies the cones into the routed database and routes what changed,
+# mend repairs limits and both crosstalk bounds on the change, and the
+# later stages write the layout and the views as the cluster's own do.
+$(eval $(call layout_stage,epc_cluster_starved,patch,$(ECO_BASE_ODB),epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster_starved,mend,$(ECO_BUILD)/patch/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,epc_cluster_starved,final,$(ECO_BUILD)/mend/epc_cluster.odb,routed.def))
+$(eval $(call layout_stage,epc_cluster_starved,spef,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster.spef))
+$(eval $(call layout_stage,epc_cluster_starved,abstract,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster.lef))
+$(eval $(call layout_stage,epc_cluster_starved,views_slow,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster_ss.lib))
+$(eval $(call layout_stage,epc_cluster_starved,views_fast,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster_ff.lib))
+
+ECO_STAGES := patch mend final spef abstract views_slow views_fast
+$(addprefix $(ECO_BUILD)/,$(addsuffix /inputs.sha,$(ECO_STAGES))): flow/eco/edit.tcl flow/cluster/settings.tcl \
+	$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib $(BUILD)/epc_tile/views_slow/epc_tile.lef \
+	$(BUILD)/epc_tile/views_fast/epc_tile_ff.lib
+$(ECO_BUILD)/patch/inputs.sha: $(ECO_BUILD)/cones/cones.tcl
+$(ECO_BUILD)/final/inputs.sha: flow/cluster/final.tcl
+$(ECO_BUILD)/spef/inputs.sha: flow/cluster/spef.tcl
+$(ECO_BUILD)/abstract/inputs.sha: flow/cluster/abstract.tcl
+$(ECO_BUILD)/views_slow/inputs.sha: flow/cluster/views_slow.tcl
+$(ECO_BUILD)/views_fast/inputs.sha: flow/cluster/views_fast.tcl
+$(ECO_BUILD)/patch/epc_cluster.odb: export ECO_CONES := $(ECO_BUILD)/cones/cones.tcl
+$(ECO_BUILD)/mend/epc_cluster.odb: export ECO_ADDED := $(ECO_BUILD)/patch/cells_added.txt
+$(ECO_BUILD)/mend/epc_cluster.odb: export ECO_NETS := $(ECO_BUILD)/patch/nets_routed.txt
+$(ECO_BUILD)/patch/epc_cluster.odb $(ECO_BUILD)/mend/epc_cluster.odb $(ECO_BUILD)/views_fast/epc_cluster_ff.lib: \
+	export MACRO_LIBS_FAST := $(epc_cluster_MACRO_LIBS_FAST)
+$(ECO_BUILD)/final/final.v: $(ECO_BUILD)/final/routed.def
+
+# The router rewrites the M1 pin-access patches of nets far from the
+# change. A net whose pins are unchanged and whose wiring differs on M1
+# alone gets its 1.1 wiring back, so the DEF changes only what was routed.
+$(ECO_BUILD)/final/final.def: $(ECO_BUILD)/final/routed.def $(BUILD)/epc_cluster/final/final.def scripts/eco_splice.py
+	python3 scripts/eco_splice.py $(BUILD)/epc_cluster/final/final.def $< \
+	  --touched $(ECO_BUILD)/patch/nets_routed.txt --touched $(ECO_BUILD)/mend/nets_routed.txt \
+	  -o $@ | tee $(@D)/splice.txt
+
+$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.def $(BUILD)/epc_tile/final/final.gds \
+		scripts/merge_gds.py flow/common/platform.tcl
+	python3 scripts/merge_gds.py $< $@ --top epc_cluster --technology $(word 1,$(TILE_LAYOUT_FILES)) \
+	  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES)) $(abspath $(epc_cluster_MACRO_LEFS))) \
+	  $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)) $(BUILD)/epc_tile/final/final.gds) \
+	  --black-box fakeram_256x128
+
+.PHONY: eco-final
+eco-final: eco-copy $(ECO_BUILD)/final/final.gds $(ECO_BUILD)/final/final.v $(ECO_BUILD)/spef/epc_cluster.spef
+
+# OWN CHECKS ON THE ECO
+# The project's own checks run on the ECO's netlists, with the patched RTL
+# for the reset check, each in folders of its own.
+ECO_OWNCHECKS := $(BUILD)/ownchecks_$(ECO)
+ECO_OWNCHECK_VARIABLES = OWNCHECKS=$(ECO_OWNCHECKS) LAYOUT_CHECKS=$(ECO_OWNCHECKS)/layout \
+	OWNCHECKS_TILE_NETLIST=$(BUILD)/epc_tile/final/final.v OWNCHECKS_CLUSTER_NETLIST=$(ECO_BUILD)/final/final.v \
+	LAYOUT_CLUSTER_NETLIST=$(ECO_BUILD)/final/final.v LAYOUT_CLUSTER_DEF=$(ECO_BUILD)/final/final.def \
+	LAYOUT_CLUSTER_SPEF=$(ECO_BUILD)/spef/epc_cluster.spef \
+	POWER_CLUSTER_NETLIST=$(ECO_BUILD)/final/final.v POWER_CLUSTER_SPEF=$(ECO_BUILD)/spef/epc_cluster.spef \
+	OWNCHECKS_RTL_FILES="$(epc_cluster_starved_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv"
+
+.PHONY: eco-checks
+eco-checks: eco-final
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_OWNCHECK_VARIABLES) || failed=1; \
+	done; \
+	exit $$failed
 
 # WHOLE SIGN-OFF
-# Both levels from a clean checkout to GDS, the whole sign-off of the tile
-# and then of the cluster, and the project's own checks on the routed
+# Both levels from a clean checkout to GDS, then the STARVED ECO on the
+# cluster's database. The whole sign-off of the tile, of release 1.1's
+# cluster and of the ECO, and the project's own checks on the ECO's
 # netlists. Every step runs even when one fails, and the target fails if
 # any did. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv, which later runs are compared with.
@@ -296,13 +440,10 @@ OWN_CHECKS := check-scan check-reset-x check-stall-power check-stall-latency \
 	check-flat-timing check-crosstalk check-clock-skew check-layout-figures
 
 .PHONY: signoff
-signoff: final-tile final-cluster
+signoff: final-tile final-cluster eco-final
 	@failed=0; \
 	signoff run signoff/epc_tile.toml --out $(BUILD)/signoff/epc_tile $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/epc_cluster.toml --out $(BUILD)/signoff/epc_cluster $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check \
-	    OWNCHECKS_TILE_NETLIST=$(BUILD)/epc_tile/final/final.v \
-	    OWNCHECKS_CLUSTER_NETLIST=$(BUILD)/epc_cluster/final/final.v || failed=1; \
-	done; \
+	signoff run signoff/epc_cluster_starved.toml --out $(BUILD)/signoff/epc_cluster_starved $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	exit $$failed

@@ -1,0 +1,1 @@
+source flow/cluster/spef.tcl

@@ -1,0 +1,1 @@
+source flow/cluster/views_slow.tcl
