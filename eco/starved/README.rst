@@ -31,8 +31,9 @@ Patch            Change
                  ``test=starved``, a read of ``STARVED`` in every run, and the
                  ring run's unused address moved from 0x0004 to 0x0005. It also
                  adds the proof of the count and its wrap.
-``cases.patch``  The case ``starved`` (three phases, the second cut by a step
-                 reset), written by the patched generator.
+``cases.patch``  The case ``starved`` (four phases, the second cut by a step
+                 reset and the fourth by a one-edge reset pulse), written by
+                 the patched generator.
 ================ =============================================================
 
 The 35 new registers and the changed ``rsp_data_q`` and ``rsp_error_q`` are
@@ -54,6 +55,7 @@ Hold and empty lane together, counted        ``hold_masks_count``         STARVE
 Read while running                           ``read_refused_running``     answered kind 3 data 00000002
 Write to 0x0004, error 3 and no change       ``write_accepted``           answered kind 2, expected error 3
 Step reset in mid-count, cleared             ``no_clear_on_step_reset``   STARVED read 507, expected 0
+One-edge reset in a stall, decisions dropped ``decisions_survive_reset``  STARVED read 2, expected 0
 First access after a step reset              ``after_reset_flag_lost``    answered kind 2, expected error 4
 First read after a ring reset, count kept    ``ring_reset_clears``        STARVED read 41, expected 374 to 419
 Wrap at 2^32 (proof)                         ``carry_lost``               SAT proof finished, model found: FAIL
@@ -69,6 +71,8 @@ solver, which covers the counter and its read path because both sit on
 
 Known limits of the tests:
 
+- ``carry_lost`` and ``read_next_value`` pass every bench run. Only the proof
+  catches them.
 - The two-edge delay from the decision to the count is not seen at the pins
   alone. Exact reads are taken only while the count stands still, and a read
   while running is checked against bounds about 45 step edges apart. Only

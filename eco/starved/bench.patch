@@ -155,7 +155,7 @@ index b50d2c9..4d9d28f 100644
  
  # CASES
 diff --git a/tb/epc_tb.sv b/tb/epc_tb.sv
-index 17aa612..612a7d1 100644
+index 17aa612..ad4c242 100644
 --- a/tb/epc_tb.sv
 +++ b/tb/epc_tb.sv
 @@ -23,6 +23,7 @@ module epc_tb;
@@ -377,7 +377,7 @@ index 17aa612..612a7d1 100644
  
      // registers
      ring_write(ADDR_LENGTH, 32'h0000_00a5);
-@@ -1552,6 +1648,166 @@ module epc_tb;
+@@ -1552,6 +1648,201 @@ module epc_tb;
        ring_read_expect(sram_addr(4, 200, word), row_value[32 * word +: 32], "row 200 after the run");
    endtask
  
@@ -539,12 +539,47 @@ index 17aa612..612a7d1 100644
 +    step_sync(5);
 +    starve[1] = 0;
 +    finish_phase(0);
++
++    // step reset pulse in mid-count
++    // The pin is low for 0.3 ns just after an edge, so the cluster is reset
++    // at one edge only, and the lane is still empty at that edge. The stall
++    // decisions taken up to it must not show in the count afterwards.
++    prepare_phase(3);
++    start_run(0);
++    wait_position(first_position + cycle_steps);
++    starve_until_stalled(3, "step reset pulse in mid-count");
++    step_sync(12);
++    check_starved("read before the step reset pulse", COUNT_MOVING, value);
++    step_sync(1);
++    rst_step_n = 1'b0;
++    reset_edge = edges + 3;
++    count_reset_edge = reset_edge;
++    granted_cycles = 0;
++    ctl_last_cycle = '0;
++    feed_on = 0;
++    starve = '{0, 0, 0, 0};
++    check_on = 0;
++    expect_quiet = 1;
++    #0.3;
++    rst_step_n = 1'b1;
++    $display("step reset pulse during the stall on lane 3, reset edge %0d", reset_edge);
++    fork
++      begin
++        repeat (2) @(posedge ring_clk);
++        ring_expect_error(KIND_READ, ADDR_STARVED, 32'h0, ERROR_AFTER_RESET,
++                          "first access after the step reset pulse, a read of STARVED");
++      end
++      step_sync(30);
++    join
++    if (!stalled_seen[(reset_edge - 1) % HISTORY])
++      fail("bench: sts_stalled was low just before the reset edge of the pulse");
++    check_starved("STARVED after the step reset pulse", COUNT_STABLE, value);
 +  endtask
 +
    // WATCHDOG
    initial begin
      #(2_000_000.0);
-@@ -1566,7 +1822,9 @@ module epc_tb;
+@@ -1566,7 +1857,9 @@ module epc_tb;
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -555,7 +590,7 @@ index 17aa612..612a7d1 100644
      junk_left = '{0, 0, 0, 0};
      $display("test %s, cases in %s, step period %0.3f ns", test_name, case_dir, period_ns);
      reset_both();
-@@ -1580,6 +1838,7 @@ module epc_tb;
+@@ -1580,6 +1873,7 @@ module epc_tb;
        "step_reset": test_step_reset();
        "ring_reset": test_ring_reset();
        "ring": test_ring();
