@@ -407,6 +407,11 @@ $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.def $(BUILD)/epc_tile/fin
 	  $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)) $(BUILD)/epc_tile/final/final.gds) \
 	  --black-box fakeram_256x128
 
+# The ECO's cells over 1.1's layout, for the run records.
+$(ECO_BUILD)/final/eco_cells.png: $(ECO_BUILD)/final/final.def $(BUILD)/epc_cluster/final/final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/epc_cluster/final/final.def $< \
+	  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES)) $(epc_cluster_MACRO_LEFS)) -o $@
+
 .PHONY: eco-final
 eco-final: eco-copy $(ECO_BUILD)/final/final.gds $(ECO_BUILD)/final/final.v $(ECO_BUILD)/spef/epc_cluster.spef
 

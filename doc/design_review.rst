@@ -27,6 +27,12 @@ clock wiring. A reviewer with no part in those changes read them against
 the requirements before the release's layout ran, and found DR-21 to
 DR-24.
 
+Release 1.2 adds the register ``STARVED`` as an ECO on the signed-off
+layout of 1.1. A reviewer with no part in the change read the interface
+text, the patches and the ECO method against the requirements before the
+release's layout ran, and found DR-25 to DR-33. The review of release 1.1
+itself gave R-11 to R-14, which wait for a power and area recovery release.
+
 Findings
 --------
 
@@ -309,6 +315,110 @@ Findings
      - The notes now describe the placement, the clock wiring and the
        bounds.
      - Reading of the notes before release 1.1
+   * - DR-25
+     - The ECO removes 323 cells of 1.1, the old read multiplexer and its
+       decode, and the frozen placement check counts every removed cell,
+       while the ECO's configuration excepted only the new registers.
+     - serious
+     - The configuration lists the removed cells by name under the
+       exception, with the reason. A name that matches no change fails the
+       check, so the list follows the ECO.
+     - Sign-off frozen check, run R21
+   * - DR-26
+     - The mend stage moved seven AND2 cells of 1.1 by one site each,
+       because the cells were locked only around legalization and the
+       repair shifted them to make room for buffers.
+     - serious
+     - Every repair of the ECO runs with the cells of 1.1 locked and
+       untouchable, and with the nets that the change left alone held.
+     - Sign-off cells_moved, run R21
+   * - DR-27
+     - 9,218 nets differed from 1.1's layout where the target allowed
+       3,000. The detailed router rewrote the M1 pin-access patches of 5,478
+       nets far from the change, and the routers took up about 2,000
+       neighbours of the nets that the ECO routed.
+     - serious
+     - The final DEF gives a net whose pins are unchanged and whose wiring
+       differs on M1 alone its 1.1 wiring back, and sign-off's routing and
+       DRC checks judge it. The ceiling is derived from the nets that the
+       ECO routes and one neighbour for each. Holding every other net as
+       fixed wiring was not tried.
+     - Sign-off nets_rerouted, routing and drc, run R21
+   * - DR-28
+     - The bound on added cells rests on the size of the copied cones (546
+       cells), not on the growth of the synthesized netlist (205 cells), and
+       a first mend with the cones placed by the mean of their connections
+       added 1,041 cells, over the bound.
+     - moderate
+     - The specification states that the bound follows the copied cones. New
+       cells now take the places of removed cells of the same kind, and the
+       change is repaired on global routes before the one detailed route.
+     - Sign-off cells_added, runs R20 and R21
+   * - DR-29
+     - The new flops hang on the nearest step-domain leaves, some of which
+       drive the top's pin registers. At SS the clock arrival at
+       ``sts_stalled_q`` rose by 10.8 ps, and at four other pin registers by
+       8 to 12 ps.
+     - moderate
+     - Not fixed. Sign-off's port skew reads 14.3 ps against 14.0 ps for
+       1.1, within the 30 ps limit. A leaf of their own for the new flops
+       would avoid it.
+     - Sign-off clocks, run R21
+   * - DR-30
+     - No test showed that a step reset drops the empty-lane decisions in
+       flight. A mutant without the reset of ``starved_q`` and
+       ``starved_part_q`` passed, because the only reset during a stall was
+       six edges long.
+     - moderate
+     - The run ``test=starved`` adds a one-edge reset pulse during an
+       empty-lane stall, which fails on that mutant.
+     - Bench run ``test=starved``, mutant ``decisions_survive_reset``
+   * - DR-31
+     - CI runs only the lock, design and bench checks of the ECO's
+       configuration, so the patched RTL gets no mutants or coverage on
+       landing.
+     - minor
+     - Not fixed. Mutants and coverage of the patched copy take about 15
+       minutes, which would take CI well past its 20 minutes. They run in
+       the ECO's whole sign-off.
+     - Sign-off mutants and coverage, run R21
+   * - DR-32
+     - The two edges from the empty-lane decision to the count are seen
+       neither at the pins, where reads while running have a window of about
+       45 edges, nor by the proof, which starts at the ring node's input.
+     - minor
+     - Not fixed, and listed in the ECO's note.
+     - None
+   * - DR-33
+     - A table of the specification's ECO section broke its column margin.
+     - minor
+     - The column was widened.
+     - Reading of the specification
+   * - R-11
+     - The hold-bound repair of 1.1 inserted 1,875 hold buffers (513
+       before). The cluster grew by 1,046 cells, and stalled power rose from
+       9.71% to 10.13%. The share on scan paths, and how much of the 15 ps
+       margin the tiles' wires need, are not measured.
+     - moderate
+     - Open, for the power and area recovery release.
+     - None yet
+   * - R-12
+     - Chain 8 runs about 32 mm of links.
+     - minor
+     - Open, for the power and area recovery release.
+     - None yet
+   * - R-13
+     - The ECO stage's limits loop stops after its third pass whether or not
+       misses remain, and the stage goes on.
+     - minor
+     - Open, for the power and area recovery release. The ECO's own mend
+       stage stops when a miss remains after its third pass.
+     - None yet
+   * - R-14
+     - 26% of the top's clock capacitance still couples to other nets.
+     - note
+     - Open, for the power and area recovery release.
+     - None yet
 
 Each finding closes with the case or run below, and its entry in the table
 then names it.
@@ -362,4 +472,17 @@ DR-21   Sign-off DRC of runs R18 and R19
 DR-22   ``make check-crosstalk`` on runs R17c and R19
 DR-23   Run R17g, and the scan shift check of run R19
 DR-24   A reading of the notes before release 1.1
+DR-25   The sign-off frozen check of run R21
+DR-26   Sign-off cells_moved, run R21
+DR-27   Sign-off nets_rerouted, routing and DRC, run R21
+DR-28   Sign-off cells_added, runs R20 and R21
+DR-29   Sign-off clocks, run R21
+DR-30   Bench run ``test=starved`` and its mutant
+DR-31   Sign-off mutants and coverage of run R21
+DR-32   None
+DR-33   A reading of the specification
+R-11    Open
+R-12    Open
+R-13    Open
+R-14    Open
 ======= ===================================================================

@@ -195,9 +195,10 @@ hang. The free-running flops are:
 - the ``ctl_*``, ``sts_*`` and ``ic_in_*`` pin registers and ``ic_out_valid``
 - the FIFO write side, with each entry behind its own write-enabled gate, and
   the overflow flags
-- the stall logic with its counters, and the partition stall flops
+- the stall logic with its counters, the empty-lane flops ``starved_q`` and
+  ``starved_part_q`` (release 1.2), and the partition stall flops
 - the step side of the ring node (handshake, run and length registers,
-  status, SRAM write control)
+  status, the ``CYCLES`` and ``STARVED`` counts, SRAM write control)
 - the reset and crossing synchronizers, and the whole ring domain
 
 Everything else is gated.
@@ -530,3 +531,120 @@ The project's check (``make check-crosstalk``) measures both bounds on the
 routed netlists, and ``make signoff`` fails when either is missed. It lists
 the worst endpoints by class (SRAM read, bus, tile-internal, other) with the
 longest net of each path, its routed length and its coupling share.
+
+ECO for release 1.2
+-------------------
+
+Release 1.2 adds the register ``STARVED`` (section Counting empty-lane
+stalls of "Camrose-EPC interface") as an ECO on the routed and signed-off
+cluster of release 1.1. The tile, its views and its sign-off are 1.1's. The
+RTL, bench, cases, constraints and flow of 1.1 stay as they are, so make
+still rebuilds 1.1's database, and the change lives in ``eco/starved`` as
+patches that make applies to a copy under ``build/``.
+
+The change in the logic is small:
+
+- two free-running flops in the top, ``starved_q`` and ``starved_part_q``,
+  which follow ``stall_q`` and ``stall_part_q`` for the empty-lane cause
+- a 33-flop count in the step side of the ring node, in two halves with a
+  carry flag as ``CYCLES`` has
+- the decode of address 0x0004 and one more input of the read multiplexer,
+  which change the next state of ``rsp_data_q`` and ``rsp_error_q``
+
+Method
+~~~~~~
+
+We synthesize the patched RTL with 1.1's script and constraints, and take
+from it only the fan-in cones of the changed and new registers. A cone is
+traced back to registers, macros and ports, which the routed database has
+under the same names. A net of the cone stops the trace where the routed
+database already carries the same function: the candidate is found by 1,024
+random patterns, with the inputs' chance of a one set differently in each
+eighth of them, and is then proved equal by SAT on the two cones. Random
+patterns alone matched ``rsp_data_q``'s new inputs to the old ones, because
+they rarely hit the one address that tells them apart.
+
+The ECO script then works on the routed database of 1.1 after its ECO stage:
+
+1. It creates the cone's cells and the new registers (as the scan twins of
+   their flops), gives each changed register its new data input, and
+   removes every logic cell whose outputs no longer reach anything (323
+   cells, the old read multiplexer among them).
+2. A new cell of the same kind as a removed one, on the same signals, takes
+   the removed cell's place (220 of 546). The others start at the mean of
+   the cells that they connect to. A new input on a buffered signal takes
+   the copy whose driver is nearest. The new cells are legalized with every
+   other cell locked.
+3. Each new register takes the clock leaf of the nearest scan flop that the
+   patched netlist clocks alike, and joins the chain of its clock after the
+   nearest member, taking the net that fed the next member's scan input.
+   All 35 are step-domain flops, so chain 8 grows from 3,184 to 3,219 flops.
+4. Only nets whose pins changed lose their wires, and the global router
+   takes them up incrementally. On those global routes the change is
+   repaired for limits and both crosstalk bounds, with the layers'
+   capacitance scaled by 1.5 for setup and 0.5 for hold as the cluster's
+   global route stage foretells the bounds. During every repair the cells
+   of 1.1 are locked and untouchable, and so is every net that the change
+   left alone, so repair sizes only new cells and buffers only changed
+   nets. Left free, the repair put 3,684 buffers into the whole design.
+   Fill goes back, and one detailed route joins the change to the rest.
+5. A mend stage extracts the routed layout and repairs what is still
+   missed, in the same way: limits, then both bounds, then limits again. A
+   net of 1.1 that misses a limit, or lies on a path that misses a bound,
+   is freed for buffering, since the router also moves the neighbours of
+   the change. The bounds are repaired where a path falls below the slack
+   that 1.1's own ECO stage left (+25 ps at SS with coupling counted twice,
+   +15 ps at FF without coupling), so the signed-off paths are left alone.
+   A limit miss that remains after three passes stops the stage.
+6. The detailed router rewrites the M1 pin-access patches of nets far from
+   the change. A net whose pins are unchanged and whose wiring differs on
+   M1 alone gets its 1.1 wiring back in the final DEF. Sign-off's routing
+   and DRC checks judge the result.
+
+M7 could not be kept. The top's clock leaves route on M6 and M7, so a leaf
+that gains a new register is routed again on M7, and the detailed router
+moves M7 wires of other nets while it clears the new ones (600 nets
+changed on M7 in the first patch). Holding every other net as fixed wiring
+in a session of its own would keep M7, and was not tried.
+
+Targets
+~~~~~~~
+
+The ECO has its own sign-off configuration (``signoff/epc_cluster_starved.toml``)
+with the same locked limits, the patched copy's RTL and bench, the ECO's
+netlist and layout, and these targets of its own:
+
+================= ============= ===========================================
+Target            Bound         Derivation
+================= ============= ===========================================
+Cells added       at most 1,092 Twice the patch's 546 synthesized cells
+Cells moved       0             No cell of 1.1 moves
+Nets routed again at most 4,700 The routed nets and their neighbours
+Frozen            as listed     Ports, pins, pin order, outline, placement
+                                and clock tree, and the wiring of M8 and M9
+================= ============= ===========================================
+
+The patch's synthesis gives 546 cells in the changed registers' cones that
+the routed 1.1 netlist does not already hold: 511 logic cells and the 35
+new registers. Its whole netlist is only 205 cells larger than 1.1's,
+because the 323 cells of the old read multiplexer and its decode fall away.
+Twice the cone leaves as many cells again for the buffers and sizes of the
+repair.
+
+A net counts as routed again when its wiring differs from 1.1's, and a
+net of a removed cell counts too (323). The ECO itself routes the nets
+whose pins change: the cone's own nets, the nets that it reads, the nets
+that the removed cells leave, the clock leaves and scan links of the new
+flops, and the nets of the repairs, 1,732 in run R20. The routers also
+take up neighbours of those nets. The incremental global route clears its
+overflow by rerouting the nets around it, and the detailed router rips up
+neighbours while it clears the violations of its first pass. In run R20
+that was 2,074 nets, 1.2 for each routed net. We allow 1.5, so the ceiling
+is 2.5 times the routed nets plus the removed cells' nets, 4,653, rounded
+to 4,700. The M1 pin-access patches that the router rewrites elsewhere are
+put back (step 6) and do not count.
+
+The placement exception lists the 323 removed cells by name, since their
+names come from 1.1's netlist, and the clock tree exception names the new
+registers. Every other target of 1.1 holds on the ECO'd cluster, with the
+same limits and own checks.

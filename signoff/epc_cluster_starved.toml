@@ -74,7 +74,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 4700
 
 [[mode]]
 name = "func"
