@@ -358,11 +358,15 @@ Findings
      - The new flops hang on the nearest step-domain leaves, some of which
        drive the top's pin registers. At SS the clock arrival at
        ``sts_stalled_q`` rose by 10.8 ps, and at four other pin registers by
-       8 to 12 ps.
+       8 to 12 ps. ``starved_q`` lies 48 um from the driver of its leaf,
+       and its clock slew reads 57.5 ps at TT against sign-off's limit of
+       60 ps (31.7 ps at worst in 1.1).
      - moderate
      - Not fixed. Sign-off's port skew reads 14.3 ps against 14.0 ps for
-       1.1, within the 30 ps limit. A leaf of their own for the new flops
-       would avoid it.
+       1.1, within the 30 ps limit, and the step-domain skew 43.1 ps
+       against 37.6 ps. Flat hold at FF fell from +6.2 to +3.9 ps, at
+       ``ic_in_data_q[96]``, whose leaf took new flops. A leaf of their own
+       for the new flops would avoid it.
      - Sign-off clocks, run R21
    * - DR-30
      - No test showed that a step reset drops the empty-lane decisions in

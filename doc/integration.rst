@@ -11,26 +11,49 @@ the south edge. Ports and registers are specified in "Camrose-EPC
 interface", the outline in "Camrose-EPC floorplan" and the constraints in
 "Camrose-EPC timing constraints".
 
-Figures come from the release 1.1 layout and its whole sign-off, run R19
-(SIGNOFF PASS at both levels, the cluster with setup +146.5 ps at SS and
-hold +15.1 ps at FF), or from our reading of its views and netlists. Other
-runs are named.
+Figures come from the release 1.2 layout and its whole sign-off, run R21,
+or from our reading of its views and netlists. Other runs are named.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds one read-only register, ``STARVED`` at ring address
+0x0004, which counts the step-clock edges that an empty input lane keeps
+from the running cluster ("Camrose-EPC interface", Counting empty-lane
+stalls). Software can tell the releases apart by a read of 0x0004, which
+release 1.1 answers with error 3.
+
+The change was made as an ECO on 1.1's routed layout. For the chip:
+
+- Ports, pins, pin order, outline and the supply wiring on M8 and M9 are
+  unchanged, and the abstract ``epc_cluster.lef`` is byte for byte 1.1's.
+  No cell of 1.1 moved.
+- The netlist, SPEF, timing models and GDS are new. 835 cells were added
+  and 323 removed (the old read multiplexer of the ring node), and 4,127
+  nets were routed again, about half of them neighbours that the router
+  moved.
+- The tile is untouched: its layout, views and sign-off are 1.1's.
+- The 35 new flops hang on existing step-domain clock leaves, some of
+  which also drive the top's pin registers, whose clock arrival moved by up
+  to 12 ps at SS. The port skew stays within the limit (run R21).
 
 Hand-off
 --------
 
 ``make views`` empties ``build/views`` and fills it with the files below.
 Stages of their own write the cluster's abstract and timing views from the
-database of the final DEF, ``build/epc_cluster/eco/epc_cluster.odb``, which
-the single ECO stage leaves, and the rest is copied from the flow's
-products. The views follow the routed databases, so a release rebuilds the
+database of the ECO of release 1.2, ``build/epc_cluster_starved/mend/epc_cluster.odb``,
+and the rest is copied from the flow's products. The final DEF differs from
+that database only in the M1 pin-access patches of nets that the ECO left
+alone, which keep 1.1's wiring there ("Camrose-EPC specification", ECO for
+release 1.2). The views follow the routed databases, so a release rebuilds the
 hand-off after the whole sign-off::
 
   make signoff
   make views
 
 ``SHA256SUMS`` gives every file's checksum and the commit. It reads
-``7f4d35c-dirty`` in run R19 only because the sign-off's record had changed
+``e9eabfa-dirty`` in run R21 only because the sign-off's record had changed
 ``runs/signoff.csv`` in the clone.
 
 ================================== ==========================================================
@@ -70,8 +93,8 @@ Each timing model comes from a session of its own corner, with the
 on ``step_clk`` would be counted into every arc. The session extracts the
 routed database with the same extractor as the flow, and its SPEF is
 identical to ``epc_cluster.spef`` apart from the date in the header
-(27,637 nets, 205.504 pF in all). A model's ``area`` sums its cells, tiles
-and SRAMs (40,597.5 um2), not the outline.
+(28,149 nets, 209.237 pF in all, run R21). A model's ``area`` sums its
+cells, tiles and SRAMs (40,656.0 um2), not the outline.
 
 Abstract
 --------
@@ -158,8 +181,8 @@ both run at 100 MHz with ``scan_en`` high, which opens every clock gate but
 the SRAMs'. ``scan_en`` must be low in ``func``.
 
 Every port budget counts from the mean clock arrival at the cluster's
-registers, 505.6 ps at SS and 307.2 ps at FF after the ``step_clk`` pin,
-and the port registers lie within 14.0 ps of it (run R19). The constraints take the
+registers, 506.0 ps at SS and 307.5 ps at FF after the ``step_clk`` pin,
+and the port registers lie within 14.3 ps of it (run R21). The constraints take the
 register nearest the mean as their reference. The chip tree should reach
 all 64 ``step_clk`` pins with equal delay, so that the clusters' register
 clocks line up.
@@ -212,14 +235,16 @@ The cluster has ten chains. Chain k (0 to 7) threads chain k mod 2 of the
 four tiles in column k/2 from north to south, chain 8 holds the top's
 step-domain flops and chain 9 its ring-domain flops. The lengths below were
 traced by ``scripts/scan_chains.py`` through the routed netlists of the
-release 1.1 layout (run R19), on which the shift test passed, and no chain
-inverts. They are the lengths of release 1.0.
+release 1.2 layout (run R21), on which the shift test passed. The ECO put
+its 35 new flops on chain 8, which therefore grew and now inverts: a bit
+shifted in at ``scan_in[8]`` leaves ``scan_out[8]`` inverted. No other
+chain inverts.
 
 ========== ====== =====================================
 Chains     Flops  Clock
 ========== ====== =====================================
 0 to 7     4,728  ``step_clk`` (4 tiles of 1,182)
-8          3,184  ``step_clk``
+8          3,219  ``step_clk``, inverting (3,184 in 1.1)
 9          202    ``ring_clk``
 ========== ====== =====================================
 
@@ -348,11 +373,11 @@ top.
 ======= ====== ========================= ====
 Level   Share  Static drop measured      Run
 ======= ====== ========================= ====
-tile    0.5%   0.13%                     R19
-cluster 1.5%   0.79% VDD, 1.04% VSS      R19
+tile    0.5%   0.13%                     R21
+cluster 1.5%   0.79% VDD, 1.04% VSS      R21
 ======= ====== ========================= ====
 
-The cluster draws 37.2 mW at SS with the testbench's workload, of which
+The cluster draws 37.3 mW at SS with the testbench's workload, of which
 30 mW are the five SRAMs at the specification's 6 mW each.
 
 Corners and derates
@@ -384,7 +409,7 @@ only, so these are estimates:
 - the SRAM power of 6 mW each, and with it the cluster's power and the
   static drop at the west strip, where the drop peaks
 - the stalled-to-running power ratio, whose check leaves the SRAMs out
-  (see run R19 for its figures)
+  (see run R21 for its figures)
 
 The merged GDS holds ``fakeram_256x128`` as an empty cell. The cluster
 places it mirrored (MY) at (35.296, 183.6), (35.296, 97.2) and (35.296,
@@ -399,12 +424,12 @@ Crosstalk bounds
 
 The cluster meets two crosstalk bounds of its own, set in "Camrose-EPC
 specification" (Crosstalk bounds), each timed flat with the top's SPEF and
-every tile's by ``make check-crosstalk`` (run R19):
+every tile's by ``make check-crosstalk`` (run R21):
 
 =================================== ======== ================ ============
 Bound                               Corner   Coupling counted Worst slack
 =================================== ======== ================ ============
-Setup in ``func``                   SS       twice            +19.0 ps
+Setup in ``func``                   SS       twice            +18.8 ps
 Hold in ``func``                    FF       not at all       +3.6 ps
 Hold in ``shift``                   FF       not at all       +15.1 ps
 =================================== ======== ================ ============
@@ -432,6 +457,18 @@ Known weaknesses and unchecked items
 - This repository has no chip top, and only our own router has tried the
   cluster's abstract. Sign-off does not judge a timing model against its
   layout, and we compared only the worst port of each group.
+- The ECO hung its 35 new flops on existing step-domain clock leaves. The
+  worst clock slew is now 57.5 ps at TT, at ``starved_q``, against
+  sign-off's limit of 60 ps (31.7 ps in 1.1), the step-domain skew rose
+  from 37.6 to 43.1 ps at SS, and flat hold at FF fell from +6.2 to +3.9 ps
+  at the pin register of ``ic_in_data[96]`` (run R21). A leaf of their own
+  for the new flops would give the margin back.
+- The ECO's routers took up 2,074 nets of 1.1 beyond the 1,732 that the
+  change itself routed, and M7 changed with them. The M1 pin-access patches
+  that the router rewrote on 5,478 other nets keep 1.1's wiring in the
+  final DEF, while the database that the views come from keeps the new
+  patches, so the two differ in those patches only.
+- Chain 8 inverts from release 1.2 on (see Scan).
 - The worst hold with no coupling, +3.6 ps at FF, is a scan path inside
   every tile (``e_carry_q[19]`` into the scan input of ``stall_q``), which
   the tile's own hold margin sets. The top cannot move it.

@@ -578,7 +578,9 @@ The ECO script then works on the routed database of 1.1 after its ECO stage:
 3. Each new register takes the clock leaf of the nearest scan flop that the
    patched netlist clocks alike, and joins the chain of its clock after the
    nearest member, taking the net that fed the next member's scan input.
-   All 35 are step-domain flops, so chain 8 grows from 3,184 to 3,219 flops.
+   All 35 are step-domain flops, so chain 8 grows from 3,184 to 3,219
+   flops. Each scan flop passes its scan data inverted, so an odd number
+   of new flops makes chain 8 invert from release 1.2 on.
 4. Only nets whose pins changed lose their wires, and the global router
    takes them up incrementally. On those global routes the change is
    repaired for limits and both crosstalk bounds, with the layers'

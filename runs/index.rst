@@ -36,6 +36,11 @@ R17f     cluster   bounds        +0.016 x2 0.000     +0.004 x0   0          0   
 R17g     cluster   global route  -0.110    -0.184    +0.004      1 edge     n/a   scan order, stopped
 R18      both      sign-off      +0.128    0.000     +0.015      0          0     cluster FAIL: 11 slew
 R19      both      sign-off      +0.146    0.000     +0.015      0          0     release 1.1
+R20a     ECO       mend          +0.130    0.000     +0.017      n/a        0     1,587 cells added
+R20b     ECO       sign-off part +0.146    0.000     +0.016      n/a        0     942 added, 7 moved
+R20c     ECO       global route  n/a       n/a       n/a         n/a        n/a   3,684 buffers, stopped
+R20d     ECO       sign-off      +0.146    0.000     +0.015      n/a        0     835 added, 4,127 nets
+R21      all       sign-off      +0.146    0.000     +0.015      n/a        0     release 1.2
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -71,3 +76,6 @@ Records
 - ``r18_release_attempt.rst``: R18, the first release run of 1.1 and its
   slew failure
 - ``r19_release_1_1.rst``: R19, release 1.1 signed off at both levels
+- ``r20_eco_starved.rst``: R20a to R20d, the STARVED ECO on 1.1's layout,
+  its cones, placement, repairs and what the routers changed
+- ``r21_release_1_2.rst``: R21, release 1.2 signed off with the ECO
