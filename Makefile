@@ -78,12 +78,14 @@ $(BUILD)/epc_tile/abstract/epc_tile.lef: $(BUILD)/epc_tile/abstract/epc_tile_ss.
 $(eval $(call layout_stage,epc_tile,cts,$(BUILD)/epc_tile/place/epc_tile.odb,epc_tile.odb))
 $(eval $(call layout_stage,epc_tile,groute,$(BUILD)/epc_tile/cts/epc_tile.odb,epc_tile.odb))
 $(eval $(call layout_stage,epc_tile,route,$(BUILD)/epc_tile/groute/epc_tile.odb,epc_tile.odb))
-$(eval $(call layout_stage,epc_tile,final,$(BUILD)/epc_tile/route/epc_tile.odb,final.def))
+$(eval $(call layout_stage,epc_tile,recover,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile.odb))
+$(BUILD)/epc_tile/recover/inputs.sha: flow/common/recover.tcl
+$(eval $(call layout_stage,epc_tile,final,$(BUILD)/epc_tile/recover/epc_tile.odb,final.def))
 
-$(eval $(call layout_stage,epc_tile,views_slow,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_ss.lib))
+$(eval $(call layout_stage,epc_tile,views_slow,$(BUILD)/epc_tile/recover/epc_tile.odb,epc_tile_ss.lib))
 $(BUILD)/epc_tile/views_slow/epc_tile.lef $(BUILD)/epc_tile/views_slow/epc_tile.spef: $(BUILD)/epc_tile/views_slow/epc_tile_ss.lib
-$(eval $(call layout_stage,epc_tile,views_fast,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_ff.lib))
-$(eval $(call layout_stage,epc_tile,views_typical,$(BUILD)/epc_tile/route/epc_tile.odb,epc_tile_tt.lib))
+$(eval $(call layout_stage,epc_tile,views_fast,$(BUILD)/epc_tile/recover/epc_tile.odb,epc_tile_ff.lib))
+$(eval $(call layout_stage,epc_tile,views_typical,$(BUILD)/epc_tile/recover/epc_tile.odb,epc_tile_tt.lib))
 
 $(BUILD)/epc_tile/final/final.v: $(BUILD)/epc_tile/final/final.def
 

@@ -4,7 +4,10 @@
 proc read_constraints {sdc} {
   with_output_to_variable messages { read_sdc $sdc }
   puts -nonewline $messages
-  set warnings [regexp -all -line {^\[WARNING} $messages]
+  # The kit's fast RVT views of XOR2 and XNOR2 lack an arc of their slow
+  # views, which the timer reports whenever it links both corners. Those
+  # cells are barred, so the warning is passed over.
+  set warnings [regexp -all -line {^\[WARNING (?!STA-1122\] \S+/X(N?)OR2x[12]_ASAP7_75t_R )} $messages]
   if {$warnings > 0} {
     error "$sdc: $warnings warnings while reading the constraints"
   }

@@ -5,22 +5,26 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 
 set cell_gds [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
 set layout_technology $platform_dir/KLayout/asap7.lyt
 
 set sram_lef $platform_dir/lef/fakeram_256x128.lef
 set sram_lib $lib_dir/fakeram_256x128.lib
 
-# LVT is the base flavour and comes first, so that it gives the flops and
-# clock buffers. SLVT is offered for late paths only.
+# Synthesis maps to LVT, which comes first so that it gives the flops and
+# clock buffers, with SLVT for late paths. The layout moves every cell with
+# slack to spare to RVT, which leaks about a sixth of LVT at SS, and keeps
+# LVT and SLVT where a path needs them.
 set liberty_ss {}
 set liberty_ff {}
 set liberty_tt {}
-foreach flavour {LVT SLVT} {
+foreach flavour {LVT SLVT RVT} {
   foreach corner {SS FF TT} {
     set files [list \
       $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
@@ -32,12 +36,6 @@ foreach flavour {LVT SLVT} {
   }
 }
 
-# The port budgets name an RVT buffer as the driver of every input, so the
-# RVT buffers are read too, but never placed.
-foreach corner {SS FF TT} {
-  lappend liberty_[string tolower $corner] $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-}
-
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -45,9 +43,9 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # CELL CHOICE
 # DFFHQx4 and the other flops without a scan twin are barred, so that every
 # register can later become an SDFH. SDF and ICG cells come only from the
-# scan swap and the RTL's own gate wrapper.
+# scan swap and the RTL's own gate wrapper. The RVT XOR2 and XNOR2 have
+# fast views that lack an arc of their slow views.
 set dont_use_cells {
-  *_ASAP7_75t_R
   *x1p*_ASAP7*
   *xp*_ASAP7*
   DFFHQx4_*
@@ -57,7 +55,12 @@ set dont_use_cells {
   DLL*
   SDF*
   ICG*
+  XOR2x1_ASAP7_75t_R
+  XOR2x2_ASAP7_75t_R
+  XNOR2x1_ASAP7_75t_R
+  XNOR2x2_ASAP7_75t_R
 }
+set synthesis_dont_use_cells [concat $dont_use_cells {*_ASAP7_75t_R}]
 
 # SITES AND SPECIAL CELLS
 set site asap7sc7p5t
@@ -70,7 +73,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # Each flavour has its own fillers, because a gap between two SLVT cells must
 # keep their implant.
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
@@ -80,7 +83,7 @@ foreach flavour {L SL} {
 # ASAP7 has SDFH only with QN, like the DFFHQN that synthesis maps to, so the
 # swap keeps the polarity of every register. Drive strengths map one to one.
 set scan_swap_map {}
-foreach flavour {L SL} {
+foreach flavour {R L SL} {
   foreach size {1 2 3} {
     dict set scan_swap_map DFFHQNx${size}_ASAP7_75t_$flavour SDFHx${size}_ASAP7_75t_$flavour
   }

@@ -67,6 +67,15 @@ set clock_cluster_size 24
 set setup_margin 10
 set hold_margin 10
 
+# FLAVOUR RECOVERY
+# After routing, every cell whose paths keep the margin at the slow corner,
+# with each coupling capacitor counted twice as the crosstalk setup bound
+# counts it, moves to the next slower flavour. The guards let the cells with
+# the most slack go first.
+set crosstalk_setup_factor 2.0
+set recovery_setup_margin 10
+set recovery_guards {60 30 10 0}
+
 # ROUTING
 # Signals and clocks route on M2 to M6, below the top's M7. A quarter of each
 # layer is held back in global routing for the detailed router's detours.

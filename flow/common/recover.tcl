@@ -1,0 +1,211 @@
+# THRESHOLD-VOLTAGE RECOVERY
+# A cell moves to a slower flavour of the same footprint when every pin of
+# it keeps more than the margin of setup slack. Cells that drive clocks,
+# clock gates, ties, taps, fillers and macros keep their flavour. A swap
+# needs no new placement or routing, because the flavours share their
+# layout apart from the threshold implant.
+
+proc flavour_of {master_name} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+proc with_flavour {master_name flavour} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name "_ASAP7_75t_$flavour" name
+  return $name
+}
+
+proc recovery_candidate {inst from} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    return 0
+  }
+  set name [$master getName]
+  if {[flavour_of $name] ne $from || [$inst isDoNotTouch]} {
+    return 0
+  }
+  if {[string match ICG* $name] || [string match TIE* $name] || [string match TAPCELL* $name]
+      || [string match FILLER* $name] || [string match DECAP* $name]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The timer names a cell as written, the database with its brackets
+# escaped, and the swaps are kept by the database's name.
+proc database_name {name} {
+  string map {"[" "\\[" "]" "\\]"} $name
+}
+
+proc barred {name} {
+  foreach pattern $::dont_use_cells {
+    if {$pattern ne "SDF*" && [string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc worst_pin_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Cells on paths under the margin, and the other loads of their nets, as
+# a dict of instance names. A load's input capacitance slows its driver, so
+# a swap off the path can make it late too.
+proc cells_on_late_paths {margin limit} {
+  set names [dict create]
+  set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count $limit \
+    -endpoint_path_count 1 -sort_by_slack]
+  set nets [dict create]
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set inst [get_property $pin instance]
+      if {$inst ne "" && $inst ne "NULL"} {
+        dict set names [database_name [get_full_name $inst]] 1
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  dict for {net_name net} $nets {
+    foreach load [get_pins -quiet -of_objects $net] {
+      set inst [get_property $load instance]
+      if {$inst ne "" && $inst ne "NULL"} {
+        dict set names [database_name [get_full_name $inst]] 1
+      }
+    }
+  }
+  return [list [llength $ends] $names]
+}
+
+# Drivers of nets over their slew or capacitance limit.
+proc cells_over_limits {} {
+  set names [dict create]
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      dict set names [database_name $inst_name] 1
+    }
+  }
+  return $names
+}
+
+# Each pass swaps the candidates with at least the margin and a guard of
+# slack, then takes back the swapped cells on every path that ends under
+# the margin, until none does. A swap taken back is never tried again.
+# Passes with a falling guard give the cells with the most slack first
+# choice.
+proc recover_flavour {from to margin guards report_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set report [open $report_file a]
+  set swapped [dict create]
+  set blocked [dict create]
+  # The scan flops are barred from repair, which must never add one, but
+  # they may change flavour here.
+  set scan_flops [get_lib_cells -quiet */SDFH*_ASAP7_75t_$to]
+  if {[llength $scan_flops] > 0} {
+    unset_dont_use $scan_flops
+  }
+  set start_late [lindex [cells_on_late_paths $margin 100000] 0]
+  set start_worst [worst_slack -max]
+  set start_over [dict size [cells_over_limits]]
+  puts $report "recovery $from to $to, margin $margin ps: $start_late ends under the margin and $start_over drivers over limits before"
+  set late_ends $start_late
+  set over {}
+
+  foreach guard $guards {
+    set new {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $blocked [$inst getName]] || ![recovery_candidate $inst $from]} {
+        continue
+      }
+      set target [with_flavour [[$inst getMaster] getName] $to]
+      if {[$db findMaster $target] eq "NULL" || [get_lib_cells -quiet */$target] eq ""
+          || [barred $target]} {
+        continue
+      }
+      if {[worst_pin_slack $inst] > $margin + $guard} {
+        lappend new [$inst getName] [list [[$inst getMaster] getName] $target]
+      }
+    }
+    foreach {name masters} $new {
+      replace_cell [get_cells $name] [lindex $masters 1]
+      dict set swapped $name $masters
+    }
+    puts $report "guard $guard ps: [expr {[llength $new] / 2}] cells swapped"
+
+    for {set round 1} {$round <= 30} {incr round} {
+      lassign [cells_on_late_paths $margin 100000] late_ends late_cells
+      set over [cells_over_limits]
+      set back {}
+      foreach name [concat [dict keys $late_cells] [dict keys $over]] {
+        if {[dict exists $swapped $name]} {
+          lappend back $name
+          dict set blocked $name 1
+        }
+      }
+      puts $report "  round $round: $late_ends ends under the margin, [dict size $over] drivers over limits, [llength $back] swaps taken back"
+      if {[llength $back] == 0} {
+        break
+      }
+      foreach name [lsort -unique $back] {
+        replace_cell [get_cells $name] [lindex [dict get $swapped $name] 0]
+        dict unset swapped $name
+      }
+    }
+  }
+  puts $report "kept [dict size $swapped] swaps, [dict size $blocked] taken back"
+  if {[llength $scan_flops] > 0} {
+    set_dont_use $scan_flops
+  }
+  # A swap can shift an end by a fraction of a picosecond through slews off
+  # its path, so the worst slack is held to within 1 ps of where it was.
+  set end_worst [worst_slack -max]
+  puts $report [format "worst setup slack %.1f ps before, %.1f ps after" $start_worst $end_worst]
+  close $report
+  if {$end_worst < min($start_worst, $margin) - 1.0 || [dict size $over] > $start_over} {
+    error "recovery $from to $to left the worst slack at $end_worst ps or more drivers over limits than it found"
+  }
+  return [dict size $swapped]
+}
+
+proc flavour_counts {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set flavour [flavour_of [[$inst getMaster] getName]]
+    set name [[$inst getMaster] getName]
+    if {$flavour ne "" && ![string match FILLER* $name] && ![string match DECAP* $name] && ![string match TAPCELL* $name]} {
+      dict incr counts $flavour
+    }
+  }
+  return $counts
+}
