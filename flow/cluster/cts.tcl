@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/load.tcl
+source flow/common/recover.tcl
 source flow/cluster/settings.tcl
 set_thread_count $::env(THREADS)
 set out $::env(STAGE_OUT)
@@ -380,6 +381,13 @@ report_clock_latency -clock ring_clk >> $out/latency.rpt
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
 
+# FLAVOUR RECOVERY
+# Cells with slack to spare move to slower flavours before hold is
+# repaired, so that their delay does the work of hold buffers.
+file delete $out/recovery.rpt
+recover_flavour SL L $recovery_placed_margin $recovery_guards $out/recovery.rpt
+recover_flavour L R $recovery_placed_margin $recovery_guards $out/recovery.rpt
+
 # SCAN INPUT HOLD
 # The scan inputs are bounded by a maximum delay alone in functional mode,
 # yet shift mode holds them from the mean clock arrival. That hold check is
@@ -400,6 +408,7 @@ foreach corner {slow fast} {
   puts $summary [format "%s hold_slack_ns %.3f" $corner [expr {[worst_slack -min -corner $corner] / 1000.0}]]
 }
 puts $summary [format "setup_tns_ns %.3f" [expr {[total_negative_slack -max] / 1000.0}]]
+puts $summary "flavours [flavour_counts]"
 close $summary
 report_clock_skew -clock step_clk -include_internal_latency >> $out/latency.rpt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup.rpt

@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/load.tcl
+source flow/common/recover.tcl
 source flow/cluster/settings.tcl
 set_thread_count $::env(THREADS)
 set out $::env(STAGE_OUT)
@@ -41,6 +42,7 @@ proc write_summary {file} {
   }
   puts $summary [format "setup_tns_ns %.3f" [expr {[total_negative_slack -max] / 1000.0}]]
   puts $summary [format "hold_tns_ns %.3f" [expr {[total_negative_slack -min] / 1000.0}]]
+  puts $summary "flavours [flavour_counts]"
   close $summary
 }
 
@@ -153,9 +155,14 @@ read_spef -corner slow -keep_capacitive_coupling -coupling_reduction_factor $cro
 read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/limits.spef
 write_summary $out/bounds_before.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup_bounds_before.rpt
+# The flavours are recovered between the two, on the same wires, so that
+# the slower cells take the place of hold buffers.
+file delete $out/recovery.rpt
 repair_round bounds {
   repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
   repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_pin_swap
+  recover_flavour SL L $crosstalk_setup_margin $recovery_guards $out/recovery.rpt
+  recover_flavour L R $crosstalk_setup_margin $recovery_guards $out/recovery.rpt
   repair_timing -hold -hold_margin $crosstalk_hold_margin
 }
 
@@ -164,15 +171,20 @@ repair_round bounds {
 # twice, and its new wires left 11 slews over the limit as sign-off reads
 # them (run R18). A repaired net can come back from the router longer than
 # its estimate, so the limits are judged on the new wires until none is
-# missed, at most three times.
+# missed, at most five times, and a miss left after that stops the stage.
 set pass 0
+set limit_passes 5
 while 1 {
   extract_routed $out/limits_$pass.spef
   read_spef $out/limits_$pass.spef
   set misses [limit_misses]
   puts "limit violations after the bounds, pass $pass: $misses pins"
-  if {$misses == 0 || $pass == 3} {
+  if {$misses == 0} {
     break
+  }
+  if {$pass == $limit_passes} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_left.rpt
+    error "$misses pins still miss their slew, load or fanout limit after the last pass"
   }
   incr pass
   repair_round limits_$pass { repair_design }

@@ -85,7 +85,7 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # scan multiplexer sits in front of a metastable stage. The reset
 # synchronizers clear asynchronously and have no scan twin.
 set scan_chain_clocks {8 step_clk 9 ring_clk}
-set scan_strip_width 10.0
+set scan_bin_width 10.0
 set scan_exempt_patterns {
   u_ring_node.u_request_sync.first_q*
   u_ring_node.u_ack_sync.first_q*
@@ -153,6 +153,14 @@ set crosstalk_setup_factor 2.0
 set crosstalk_hold_factor 0.0
 set crosstalk_setup_margin 40
 set crosstalk_hold_margin 15
+
+# FLAVOUR RECOVERY
+# After the clock tree, on placed wires, cells move to slower flavours while
+# every path keeps the crosstalk setup margin, since the routed wires and
+# their coupling are still to come. The ECO stage recovers again on routed
+# wires with coupling counted twice.
+set recovery_placed_margin 40
+set recovery_guards {60 30 10 0}
 
 # ROUTING
 # A tenth of each layer is held back in global routing for the detailed

@@ -72,19 +72,25 @@ proc worst_pin_slack {inst} {
   return $worst
 }
 
-# Cells on paths under the margin, and the other loads of their nets, as
-# a dict of instance names. A load's input capacitance slows its driver, so
-# a swap off the path can make it late too.
+# Cells on paths under the margin, and the other loads of their nets and of
+# the capture register's clock, as a dict of instance names. A load's input
+# capacitance slows its driver, so a swap off the path can make it late too.
 proc cells_on_late_paths {margin limit} {
   set names [dict create]
   set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count $limit \
     -endpoint_path_count 1 -sort_by_slack]
   set nets [dict create]
   foreach path_end $ends {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
+    # The capture register's clock net counts too, since its other loads
+    # set the capture clock's arrival.
+    set end_pins {}
+    set end_inst [get_property [get_property $path_end endpoint] instance]
+    if {$end_inst ne "" && $end_inst ne "NULL" && [get_full_name $end_inst] ne ""} {
+      set end_pins [get_pins -quiet -of_objects $end_inst -filter "direction==input"]
+    }
+    foreach pin [concat [lmap point [get_property $path_end points] {get_property $point pin}] $end_pins] {
       set inst [get_property $pin instance]
-      if {$inst ne "" && $inst ne "NULL"} {
+      if {$inst ne "" && $inst ne "NULL" && [get_full_name $inst] ne ""} {
         dict set names [database_name [get_full_name $inst]] 1
       }
       set net [get_nets -quiet -of_objects $pin]
@@ -104,18 +110,33 @@ proc cells_on_late_paths {margin limit} {
   return [list [llength $ends] $names]
 }
 
-# Drivers of nets over their slew or capacitance limit.
+# Pins over their slew or capacitance limit, and the cells that drive or
+# load their nets, as a count and a dict of instance names.
 proc cells_over_limits {} {
   set names [dict create]
+  set pins 0
   with_output_to_variable report {
     report_check_types -max_slew -max_capacitance -violators
   }
   foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
-      dict set names [database_name $inst_name] 1
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    incr pins
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set members [expr {$net eq "" ? [list $pin] : [get_pins -quiet -of_objects $net]}]
+    foreach member $members {
+      set inst [get_property $member instance]
+      if {$inst ne "" && $inst ne "NULL" && [get_full_name $inst] ne ""} {
+        dict set names [database_name [get_full_name $inst]] 1
+      }
     }
   }
-  return $names
+  return [list $pins $names]
 }
 
 # Each pass swaps the candidates with at least the margin and a guard of
@@ -137,10 +158,10 @@ proc recover_flavour {from to margin guards report_file} {
   }
   set start_late [lindex [cells_on_late_paths $margin 100000] 0]
   set start_worst [worst_slack -max]
-  set start_over [dict size [cells_over_limits]]
-  puts $report "recovery $from to $to, margin $margin ps: $start_late ends under the margin and $start_over drivers over limits before"
+  set start_over [lindex [cells_over_limits] 0]
+  puts $report "recovery $from to $to, margin $margin ps: $start_late ends under the margin and $start_over pins over limits before"
   set late_ends $start_late
-  set over {}
+  set over $start_over
 
   foreach guard $guards {
     set new {}
@@ -165,15 +186,15 @@ proc recover_flavour {from to margin guards report_file} {
 
     for {set round 1} {$round <= 30} {incr round} {
       lassign [cells_on_late_paths $margin 100000] late_ends late_cells
-      set over [cells_over_limits]
+      lassign [cells_over_limits] over over_cells
       set back {}
-      foreach name [concat [dict keys $late_cells] [dict keys $over]] {
+      foreach name [concat [dict keys $late_cells] [dict keys $over_cells]] {
         if {[dict exists $swapped $name]} {
           lappend back $name
           dict set blocked $name 1
         }
       }
-      puts $report "  round $round: $late_ends ends under the margin, [dict size $over] drivers over limits, [llength $back] swaps taken back"
+      puts $report "  round $round: $late_ends ends under the margin, $over pins over limits, [llength $back] swaps taken back"
       if {[llength $back] == 0} {
         break
       }
@@ -192,8 +213,8 @@ proc recover_flavour {from to margin guards report_file} {
   set end_worst [worst_slack -max]
   puts $report [format "worst setup slack %.1f ps before, %.1f ps after" $start_worst $end_worst]
   close $report
-  if {$end_worst < min($start_worst, $margin) - 1.0 || [dict size $over] > $start_over} {
-    error "recovery $from to $to left the worst slack at $end_worst ps or more drivers over limits than it found"
+  if {$end_worst < min($start_worst, $margin) - 1.0 || $over > $start_over} {
+    error "recovery $from to $to left the worst slack at $end_worst ps or more pins over limits than it found"
   }
   return [dict size $swapped]
 }
