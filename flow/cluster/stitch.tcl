@@ -65,13 +65,16 @@ foreach entry [staging_cells $block] {
 puts "staging registers moved beside their SRAM pins"
 
 # CHAINS
-# Each chain snakes through vertical strips that start at its scan input
-# pin on the south edge and move outwards.
-set strip [expr {int($scan_strip_width * $dbu)}]
+# Each chain starts at its scan input pin on the south edge and goes on to
+# the nearest flop not yet taken, so that a link seldom leaves its clock
+# leaf. Vertical strips around the pin gave chain 8 about 32 mm of links,
+# because each strip held flops on both sides of the pin.
+set bin [expr {int($scan_bin_width * $dbu)}]
 dict for {chain clock} $scan_chain_clocks {
   set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set order [order_chain [dict get $domain_flops $clock] $pin_x $strip]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set order [order_chain_nearest [dict get $domain_flops $clock] $pin_x $pin_y $bin]
   thread_chain $block $chain $order
   puts "scan chain $chain ($clock): [llength $order] flops"
 }

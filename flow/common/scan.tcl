@@ -88,6 +88,59 @@ proc order_chain {flops centre_x strip_width} {
   return $order
 }
 
+# Nearest neighbour order from a start point, for a chain whose flops are
+# scattered over the die. Flops are binned on a square grid, and the search
+# for the next flop widens ring by ring until a ring lies farther away than
+# the best flop found.
+proc order_chain_nearest {flops start_x start_y bin} {
+  set bins [dict create]
+  set places [dict create]
+  foreach flop $flops {
+    lassign [scan_flop_centre $flop] x y
+    dict set places $flop [list $x $y]
+    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $flop
+  }
+  set order {}
+  set x $start_x
+  set y $start_y
+  set left [llength $flops]
+  while {$left > 0} {
+    set bin_x [expr {$x / $bin}]
+    set bin_y [expr {$y / $bin}]
+    set best ""
+    set best_distance 0
+    for {set ring 0} {$best eq "" || ($ring - 1) * $bin <= $best_distance} {incr ring} {
+      for {set i [expr {$bin_x - $ring}]} {$i <= $bin_x + $ring} {incr i} {
+        for {set j [expr {$bin_y - $ring}]} {$j <= $bin_y + $ring} {incr j} {
+          if {max(abs($i - $bin_x), abs($j - $bin_y)) != $ring || ![dict exists $bins "$i $j"]} {
+            continue
+          }
+          foreach flop [dict get $bins "$i $j"] {
+            lassign [dict get $places $flop] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best $flop
+              set best_distance $distance
+              set best_bin "$i $j"
+            }
+          }
+        }
+      }
+    }
+    lappend order $best
+    set members [dict get $bins $best_bin]
+    set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
+    if {[llength $members] == 0} {
+      dict unset bins $best_bin
+    } else {
+      dict set bins $best_bin $members
+    }
+    lassign [dict get $places $best] x y
+    incr left -1
+  }
+  return $order
+}
+
 # Threads one chain from scan_in[chain] through SI and QN of each flop in
 # order to scan_out[chain].
 proc thread_chain {block chain order} {
