@@ -148,8 +148,10 @@ if {[catch {
     foreach pin [[$end path] pins] {
       set direction [get_property $pin direction]
       if {$direction eq "output" || ($direction eq "input" && [get_property $pin is_port])} {
-        if {[llength [get_nets -quiet -of_objects $pin]]} {
-          set net [[get_nets -of_objects $pin] highest_connected_net]
+        # An output that drives nothing has no net.
+        set pin_net [get_nets -quiet -of_objects $pin]
+        if {[llength $pin_net] == 1 && $pin_net ne "NULL"} {
+          set net [$pin_net highest_connected_net]
           set segments {}
           set iterator [$net connected_pin_iterator]
           while {[$iterator has_next]} {
@@ -329,6 +331,7 @@ if {[catch {
   puts "$tag $corner $mode PASS"
 } message]} {
   puts "$tag FAIL $message"
+  puts $::errorInfo
   exit 1
 }
 exit 0

@@ -47,7 +47,7 @@ done; \
 if [ $$status -eq 0 ]; then echo "$(4) PASS"; else echo "$(4) FAIL"; exit 1; fi
 endef
 
-.PHONY: check-flat-timing check-crosstalk check-clock-skew check-layout-figures
+.PHONY: check-flat-timing check-crosstalk check-clock-skew check-layout-figures measure-hold-margin
 
 # FLAT TIMING ACROSS THE HIERARCHY
 check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
@@ -78,6 +78,35 @@ check-crosstalk: $(FLAT_INPUTS) scripts/flat_timing.tcl $(LAYOUT_LENGTHS)/cluste
 	($(call flat_sessions,scripts/flat_timing.tcl,fast.func fast.shift,$(LAYOUT_CHECKS)/crosstalk_hold,CROSSTALK-HOLD,$(CROSSTALK_HOLD_FACTOR),FLAT_TAG=CROSSTALK-HOLD FLAT_CHECKS=hold FLAT_LIST=$(CROSSTALK_LIST) FLAT_LENGTHS="$(CROSSTALK_LENGTHS)")) > $(LAYOUT_CHECKS)/crosstalk_hold.txt 2>&1 & hold=$$!; \
 	wait $$setup || failed=1; wait $$hold || failed=1; cat $(LAYOUT_CHECKS)/crosstalk_hold.txt; \
 	if [ $$failed -eq 0 ]; then echo "CROSSTALK PASS"; else echo "CROSSTALK FAIL"; exit 1; fi
+
+# HOLD MARGIN FOR THE TILES' WIRES
+# The top repairs the hold bound with the tiles as views, whose wires count
+# their coupling once, while the bound counts none anywhere. The flat hold
+# listing at FF is made both ways, with the coupling capacitors taken out of
+# the SPEF copies that count none (the timer takes one coupling factor for
+# every SPEF), and the largest gain of a bus path from the tiles' coupling
+# is the margin that the repair needs.
+HOLD_MARGIN := $(LAYOUT_CHECKS)/hold_margin
+HOLD_MARGIN_LIST ?= 4000
+
+$(HOLD_MARGIN)/cluster_none.spef: $(LAYOUT_CLUSTER_SPEF) scripts/strip_coupling.py
+	@mkdir -p $(@D)
+	python3 scripts/strip_coupling.py $< $@
+
+$(HOLD_MARGIN)/tile_none.spef: $(call LAYOUT_TILE_SPEF,fast) scripts/strip_coupling.py
+	@mkdir -p $(@D)
+	python3 scripts/strip_coupling.py $< $@
+
+measure-hold-margin: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/hold_margin.py \
+		$(HOLD_MARGIN)/cluster_none.spef $(HOLD_MARGIN)/tile_none.spef $(LAYOUT_LENGTHS)/cluster.len $(LAYOUT_LENGTHS)/tile.len
+	@failed=0; \
+	($(call flat_sessions,scripts/flat_timing.tcl,fast.func fast.shift,$(HOLD_MARGIN)/once,CROSSTALK-HOLD,1.0,FLAT_TAG=CROSSTALK-HOLD FLAT_CHECKS=hold FLAT_LIST=$(HOLD_MARGIN_LIST) FLAT_CLUSTER_SPEF=$(HOLD_MARGIN)/cluster_none.spef FLAT_LENGTHS="$(CROSSTALK_LENGTHS)")) > $(HOLD_MARGIN)/once.txt 2>&1 & once=$$!; \
+	($(call flat_sessions,scripts/flat_timing.tcl,fast.func fast.shift,$(HOLD_MARGIN)/none,CROSSTALK-HOLD,1.0,FLAT_TAG=CROSSTALK-HOLD FLAT_CHECKS=hold FLAT_LIST=$(HOLD_MARGIN_LIST) FLAT_CLUSTER_SPEF=$(HOLD_MARGIN)/cluster_none.spef FLAT_TILE_SPEF=$(HOLD_MARGIN)/tile_none.spef FLAT_LENGTHS="$(CROSSTALK_LENGTHS)")) > $(HOLD_MARGIN)/none.txt 2>&1 & none=$$!; \
+	wait $$once || failed=1; wait $$none || failed=1; cat $(HOLD_MARGIN)/once.txt $(HOLD_MARGIN)/none.txt; \
+	python3 scripts/hold_margin.py --once $(HOLD_MARGIN)/once/fast.func.log $(HOLD_MARGIN)/once/fast.shift.log \
+	  --none $(HOLD_MARGIN)/none/fast.func.log $(HOLD_MARGIN)/none/fast.shift.log \
+	  | tee $(HOLD_MARGIN)/margin.txt || failed=1; \
+	exit $$failed
 
 # STEP CLOCK SKEW, TILE TO TOP TO TILE
 check-clock-skew: $(FLAT_INPUTS) scripts/clock_skew.tcl
