@@ -23,7 +23,7 @@ FLAT_INPUTS = $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_SPEF) $(LAYOUT_TILE_NET
 # Arguments: corner, mode, result folder, coupling factor.
 flat_environment = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(LAYOUT_SDC_DIR)/epc_cluster.$(2).sdc \
   FLAT_CLUSTER_NETLIST=$(LAYOUT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(LAYOUT_CLUSTER_SPEF) \
-  FLAT_TILE_NETLIST=$(LAYOUT_TILE_NETLIST) FLAT_TILE_SPEF=$(BUILD)/epc_tile/views_$(1)/epc_tile.spef \
+  FLAT_TILE_NETLIST=$(LAYOUT_TILE_NETLIST) FLAT_TILE_SPEF=$(call LAYOUT_TILE_SPEF,$(1)) \
   FLAT_COUPLING_FACTOR=$(4) FLAT_ARRIVALS=$(3)/$(1).$(2).arrivals
 
 # Arguments: script, sessions as corner.mode, result folder, verdict tag,
@@ -92,3 +92,4 @@ check-layout-figures: $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_SYN
 	  --pin-access-depth $(LAYOUT_PIN_ACCESS_DEPTH) \
 	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) > $(LAYOUT_CHECKS)/figures.log 2>&1; \
 	status=$$?; cat $(LAYOUT_CHECKS)/figures.log; exit $$status
+
