@@ -63,6 +63,7 @@ POWER_SIM_FILES = $(POWER)/asap7_cells.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/mode
 POWER_SCOPE := power_tb.bench.dut
 POWER_RUNNING_ACTIVITY ?= $(POWER)/running.saif
 POWER_STALLED_ACTIVITY ?= $(POWER)/stalled.saif
+POWER_WINDOWS ?= $(POWER)/windows.txt
 POWER_CORNERS ?= ss tt
 POWER_JOBS ?= 4
 POWER_SESSION_SECONDS ?= 2400
@@ -74,9 +75,9 @@ STALL_POWER_LIMIT_PCT := 15
 # still exists.
 .NOTINTERMEDIATE: $(POWER)/inputs.sha $(POWER)/asap7_cells.sv $(POWER)/windows.txt $(POWER)/running.saif $(POWER)/stalled.saif
 
-power_window = $$(awk '$$1 == "$(1)" {print $$2}' $(POWER)/windows.txt)
+power_window = $$(awk '$$1 == "$(1)" {print $$2}' $(POWER_WINDOWS))
 power_window_ps = $$(awk '$$1 == "$(1)_start_ns" {start = $$2} $$1 == "$(1)_end_ns" {end = $$2} \
-	END {printf "%d", (end - start) * 1000 + 0.5}' $(POWER)/windows.txt)
+	END {printf "%d", (end - start) * 1000 + 0.5}' $(POWER_WINDOWS))
 
 # The netlists are stamped by content rather than named as prerequisites, so
 # that the check measures the layout as it stands and never starts the flow.
@@ -136,7 +137,7 @@ timeout $(POWER_SESSION_SECONDS) sta -no_init -no_splash -exit scripts/stall_pow
 echo $$? > $(POWER)/reports/$$part.$$corner.status
 endef
 
-check-stall-power: power-parasitics $(POWER_RUNNING_ACTIVITY) $(POWER_STALLED_ACTIVITY) $(POWER)/windows.txt \
+check-stall-power: power-parasitics $(POWER_RUNNING_ACTIVITY) $(POWER_STALLED_ACTIVITY) $(POWER_WINDOWS) \
 	$(POWER)/inputs.sha scripts/stall_power.py scripts/stall_power.tcl
 	@rm -rf $(POWER)/running $(POWER)/stalled $(POWER)/reports
 	@mkdir -p $(POWER)/reports
@@ -153,6 +154,13 @@ check-stall-power: power-parasitics $(POWER_RUNNING_ACTIVITY) $(POWER_STALLED_AC
 	  > $(POWER)/summary.txt; \
 	status=$$?; grep -vE '^STALL-POWER (PASS|FAIL)' $(POWER)/summary.txt; (exit $$status); \
 	$(call ownchecks_verdict,STALL-POWER,$(POWER)/summary.txt)
+
+# POWER BY COMPONENT, PART AND FLAVOUR
+# Read from the reports of the stalled-power check, which runs first.
+.PHONY: power-split
+power-split: check-stall-power scripts/stall_power.py
+	@python3 scripts/stall_power.py breakdown --reports $(POWER)/reports --corners $(POWER_CORNERS) \
+	  --output $(POWER)/split.txt --json $(POWER)/split.json
 
 # STALL LATENCY
 # A trace from the end of the running window to just past the stalled one

@@ -1,4 +1,5 @@
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -449,6 +450,148 @@ def summary(options):
     sys.exit(1 if failures else 0)
 
 
+# POWER SPLIT
+# The same reports, split by component and by where the power goes. The top's
+# clock tree is its clock gates and the buffers and inverters from the clock
+# ports to them and to the sinks, each with the switching of the nets that it
+# drives. The flavour reports give the leakage of each threshold voltage.
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+COMPONENTS = ("leakage", "internal", "switching")
+
+
+def instance_totals(path, count):
+    totals = dict.fromkeys(COMPONENTS, 0.0)
+    rows = 0
+    for line in read_lines(path)[3:]:
+        match = INSTANCE_ROW.match(line)
+        if not match:
+            fail(f"{path}: cannot read {line!r}")
+        internal, switching, leakage = (number(word, path) for word in match.groups()[:3])
+        totals["internal"] += internal
+        totals["switching"] += switching
+        totals["leakage"] += leakage
+        rows += 1
+    if rows != count:
+        fail(f"{path}: {rows} instances, {count} expected")
+    return totals
+
+
+def group_components(path):
+    rows = {}
+    for line in read_lines(path):
+        match = GROUP_ROW.match(line.strip())
+        if match:
+            rows[match.group(1)] = [number(word, path) for word in match.groups()[1:4]]
+    for name in ("Total", "Macro"):
+        if name not in rows:
+            fail(f"{path}: no {name} row")
+    return {key: rows["Total"][index] - rows["Macro"][index]
+            for index, key in enumerate(("internal", "switching", "leakage"))}
+
+
+# Instance rows carry four digits each, so their sum may stray from the
+# group total by rounding alone, never by more than this share.
+ROUNDING = 0.005
+
+
+def agree(path, what, part_sum, whole):
+    if abs(part_sum - whole) > ROUNDING * abs(whole) + 1e-9:
+        fail(f"{path}: {what} sums to {part_sum * 1e3:.4f} mW, the report gives {whole * 1e3:.4f} mW")
+
+
+def breakdown(options):
+    directory = Path(options.reports)
+    windows = ["running", "stalled"]
+    tiles = [f"tile{index}" for index in range(options.tiles)]
+    table = {}
+    flavours = {}
+    for corner in options.corners:
+        for window in windows:
+            sums = {"components": dict.fromkeys(COMPONENTS, 0.0), "tiles": 0.0, "top_logic": 0.0,
+                    "top_clock_tree": 0.0}
+            for part in ["top"] + tiles:
+                facts, results = part_power(directory, part, corner, windows)
+                stem = directory / f"{part}.{corner}.{window}"
+                components = group_components(Path(f"{stem}.power"))
+                total = sum(components.values())
+                agree(f"{stem}.power", "the standard-cell power", total, results[window]["total"])
+                for key in COMPONENTS:
+                    sums["components"][key] += components[key]
+
+                level = "top" if part == "top" else "tile"
+                flavour_leakage = 0.0
+                for suffix, name in FLAVOURS.items():
+                    key = f"flavour_{suffix}"
+                    if key not in facts:
+                        fail(f"{directory / part}.{corner}.facts: no {key}, so the flavour reports are missing")
+                    count = int(facts[key])
+                    leakage = instance_totals(Path(f"{stem}.{key}"), count)["leakage"]
+                    flavour_leakage += leakage
+                    entry = flavours.setdefault(level, {}).setdefault(name, {"cells": count, "leakage_mw": {}})
+                    if entry["cells"] != count:
+                        fail(f"{stem}: {count} {name} cells, another copy has {entry['cells']}")
+                    label = f"{corner} {window}"
+                    entry["leakage_mw"][label] = entry["leakage_mw"].get(label, 0.0) + leakage * 1e3
+                agree(f"{stem}", "the leakage by flavour", flavour_leakage, components["leakage"])
+
+                if part == "top":
+                    clock = [instance_totals(Path(f"{stem}.gates"), int(facts["clock_gates"])),
+                             instance_totals(Path(f"{stem}.buffers"), int(facts["clock_buffers"]))]
+                    clock_tree = sum(cell[key] for cell in clock for key in COMPONENTS)
+                    if clock_tree > total:
+                        fail(f"{stem}: the clock tree takes {clock_tree * 1e3:.4f} of {total * 1e3:.4f} mW")
+                    sums["top_clock_tree"] += clock_tree
+                    sums["top_logic"] += total - clock_tree
+                else:
+                    sums["tiles"] += total
+            table[f"{corner} {window}"] = sums
+
+    # The tile figures are those of one copy, the mean of the sixteen.
+    for entry in flavours.get("tile", {}).values():
+        entry["leakage_mw"] = {label: value / options.tiles for label, value in entry["leakage_mw"].items()}
+
+    lines = [f"{'corner':<7}{'window':<9}" + "".join(f"{key + ' mW':>15}" for key in COMPONENTS + ("total",))]
+    for label, sums in table.items():
+        corner, window = label.split()
+        values = [sums["components"][key] for key in COMPONENTS]
+        lines.append(f"{corner.upper():<7}{window:<9}" + "".join(f"{value * 1e3:>15.3f}" for value in values)
+                     + f"{sum(values) * 1e3:>15.3f}")
+    lines.append("")
+    lines.append(f"{'corner':<7}{'window':<9}{'tiles mW':>15}{'top logic mW':>15}{'top clock mW':>15}{'total mW':>15}")
+    for label, sums in table.items():
+        corner, window = label.split()
+        values = [sums["tiles"], sums["top_logic"], sums["top_clock_tree"]]
+        lines.append(f"{corner.upper():<7}{window:<9}" + "".join(f"{value * 1e3:>15.3f}" for value in values)
+                     + f"{sum(values) * 1e3:>15.3f}")
+    lines.append("")
+    labels = list(table)
+    lines.append(f"{'level':<7}{'flavour':<9}{'cells':>9}" + "".join(f"{label.upper() + ' uW':>18}" for label in labels))
+    for level, entries in flavours.items():
+        for name in FLAVOURS.values():
+            entry = entries[name]
+            lines.append(f"{level:<7}{name:<9}{entry['cells']:>9}"
+                         + "".join(f"{entry['leakage_mw'][label] * 1e3:>18.3f}" for label in labels))
+    lines.append("leakage by flavour from the power reports; tile figures are one copy, the mean of "
+                 f"{options.tiles}")
+    text = "\n".join(lines) + "\n"
+    Path(options.output).write_text(text)
+    print(text, end="")
+
+    result = {
+        "unit": "mW",
+        "power": {label: {"leakage": sums["components"]["leakage"] * 1e3,
+                          "internal": sums["components"]["internal"] * 1e3,
+                          "switching": sums["components"]["switching"] * 1e3,
+                          "tiles": sums["tiles"] * 1e3,
+                          "top_logic": sums["top_logic"] * 1e3,
+                          "top_clock_tree": sums["top_clock_tree"] * 1e3,
+                          "total": sum(sums["components"].values()) * 1e3}
+                  for label, sums in table.items()},
+        "leakage_by_flavour": flavours,
+    }
+    Path(options.json).write_text(json.dumps(result, indent=2) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -481,6 +624,14 @@ def main():
     summary_command.add_argument("--top-spef", default="")
     summary_command.add_argument("--tile-views", default="", help="CORNER=LIBERTY, space-separated")
     summary_command.set_defaults(run=summary)
+
+    breakdown_command = commands.add_parser("breakdown")
+    breakdown_command.add_argument("--reports", required=True)
+    breakdown_command.add_argument("--tiles", type=int, default=16)
+    breakdown_command.add_argument("--corners", nargs="+", required=True)
+    breakdown_command.add_argument("--output", required=True)
+    breakdown_command.add_argument("--json", required=True)
+    breakdown_command.set_defaults(run=breakdown)
 
     options = parser.parse_args()
     options.run(options)

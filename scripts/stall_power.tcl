@@ -1,11 +1,12 @@
 source flow/common/platform.tcl
+source scripts/rvt_liberty.tcl
 
 set design $::env(POWER_DESIGN)
 set corner $::env(POWER_CORNER)
 set output $::env(POWER_OUTPUT)
 
 # LIBRARIES AND NETLIST
-foreach file [set liberty_$corner] {
+foreach file [with_rvt_liberty $corner [set liberty_$corner]] {
   read_liberty $file
 }
 set standard_libraries [lmap library [get_libs *] {get_name $library}]
@@ -52,6 +53,19 @@ foreach cell [get_cells *] {
   }
 }
 set standard_pins [get_pins -of_objects $standard_cells -filter "direction == input || direction == output"]
+
+# Standard cells by threshold-voltage flavour, from the name's suffix
+set flavours {R L SL}
+foreach flavour $flavours {
+  set flavour_cells($flavour) {}
+}
+foreach cell $standard_cells {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> flavour]} {
+    puts "Error: no flavour in the name of [get_full_name $cell] ([get_property $cell ref_name])"
+    exit 1
+  }
+  lappend flavour_cells($flavour) $cell
+}
 
 # PARASITICS
 # Each level has one extraction, which serves both corners because the kit
@@ -174,6 +188,9 @@ puts $facts "unloaded_drivers $unloaded_drivers"
 puts $facts "partial_drivers $partial_drivers"
 puts $facts "standard_pins [llength $standard_pins]"
 puts $facts "macro_outputs $macro_outputs"
+foreach flavour $flavours {
+  puts $facts "flavour_$flavour [llength $flavour_cells($flavour)]"
+}
 close $facts
 
 # A SPEF that leaves a loaded net out ends the session here.
@@ -204,6 +221,16 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
   report_power -digits 4 > $output.$window.power
   report_power -digits 4 -instances $clock_gates > $output.$window.gates
   report_power -digits 4 -instances $clock_buffers > $output.$window.buffers
+
+  # A flavour without cells gets an empty report, since an empty list would
+  # report the whole design.
+  foreach flavour $flavours {
+    if {[llength $flavour_cells($flavour)] > 0} {
+      report_power -digits 4 -instances $flavour_cells($flavour) > $output.$window.flavour_$flavour
+    } else {
+      close [open $output.$window.flavour_$flavour w]
+    }
+  }
 
   # Where the power took each pin's activity from
   set origins [dict create]
