@@ -93,3 +93,24 @@ check-layout-figures: $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_SYN
 	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) > $(LAYOUT_CHECKS)/figures.log 2>&1; \
 	status=$$?; cat $(LAYOUT_CHECKS)/figures.log; exit $$status
 
+# CELLS BY THRESHOLD-VOLTAGE FLAVOUR
+# The RVT files are read whether or not the platform lists them.
+LAYOUT_LIBERTY_SS = $(shell echo 'source flow/common/platform.tcl; source scripts/rvt_liberty.tcl; \
+	puts [with_rvt_liberty ss $$liberty_ss]' | tclsh)
+
+.PHONY: cell-flavours scan-lengths
+cell-flavours: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_TILE_NETLIST) scripts/cell_flavours.py scripts/rvt_liberty.tcl
+	@mkdir -p $(LAYOUT_CHECKS)
+	@python3 scripts/cell_flavours.py --level tile=$(LAYOUT_TILE_NETLIST):epc_tile \
+	  --level top=$(LAYOUT_CLUSTER_NETLIST):epc_cluster $(addprefix --liberty ,$(LAYOUT_LIBERTY_SS)) \
+	  --output $(LAYOUT_CHECKS)/flavours.txt --json $(LAYOUT_CHECKS)/flavours.json
+
+# SCAN LINK LENGTHS
+scan-lengths: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_NETLIST) $(LAYOUT_TILE_DEF) \
+		$(LAYOUT_TILE_LEF) scripts/scan_lengths.py scripts/scan_chains.py
+	@mkdir -p $(LAYOUT_CHECKS)
+	@python3 scripts/scan_lengths.py --level tile=$(LAYOUT_TILE_NETLIST):$(LAYOUT_TILE_DEF):epc_tile:2 \
+	  --level top=$(LAYOUT_CLUSTER_NETLIST):$(LAYOUT_CLUSTER_DEF):epc_cluster:10 \
+	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) \
+	  --output $(LAYOUT_CHECKS)/scan_lengths.txt --json $(LAYOUT_CHECKS)/scan_lengths.json
+
