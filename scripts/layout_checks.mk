@@ -98,7 +98,7 @@ check-layout-figures: $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_SYN
 LAYOUT_LIBERTY_SS = $(shell echo 'source flow/common/platform.tcl; source scripts/rvt_liberty.tcl; \
 	puts [with_rvt_liberty ss $$liberty_ss]' | tclsh)
 
-.PHONY: cell-flavours scan-lengths
+.PHONY: cell-flavours scan-lengths hold-buffers
 cell-flavours: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_TILE_NETLIST) scripts/cell_flavours.py scripts/rvt_liberty.tcl
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/cell_flavours.py --level tile=$(LAYOUT_TILE_NETLIST):epc_tile \
@@ -114,3 +114,30 @@ scan-lengths: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_NETL
 	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) \
 	  --output $(LAYOUT_CHECKS)/scan_lengths.txt --json $(LAYOUT_CHECKS)/scan_lengths.json
 
+# HOLD BUFFERS OF THE TOP
+# The stage databases are read in flow order to tell which repair added each
+# buffer. Hold is timed flat at FF in both modes, with coupling counted as
+# the crosstalk hold bound counts it.
+HOLD_BUFFERS := $(LAYOUT_CHECKS)/hold_buffers
+HOLD_COUPLING_FACTOR ?= $(CROSSTALK_HOLD_FACTOR)
+HOLD_STAGE_DATABASES ?= $(foreach stage,cts global route eco,$(stage)=$(BUILD)/epc_cluster/$(stage)/epc_cluster.odb)
+
+HOLD_STAGE_NAMES = $(foreach entry,$(HOLD_STAGE_DATABASES),\
+	--stage $(firstword $(subst =, ,$(entry)))=$(HOLD_BUFFERS)/stages/$(firstword $(subst =, ,$(entry))).names)
+
+hold-buffers: $(FLAT_INPUTS) scripts/hold_paths.tcl scripts/hold_names.tcl scripts/hold_buffers.py
+	@mkdir -p $(HOLD_BUFFERS)/stages
+	@for entry in $(HOLD_STAGE_DATABASES); do \
+	  stage=$${entry%%=*}; rm -f $(HOLD_BUFFERS)/stages/$$stage.names; \
+	  HOLD_DATABASE=$${entry#*=} HOLD_NAMES=$(HOLD_BUFFERS)/stages/$$stage.names \
+	  $(call layout_query,scripts/hold_names.tcl,$(HOLD_BUFFERS)/stages/$$stage.log); \
+	  [ -f $(HOLD_BUFFERS)/stages/$$stage.names ] || \
+	  { echo "HOLD-BUFFERS FAIL cannot read $${entry#*=}, see $(HOLD_BUFFERS)/stages/$$stage.log"; exit 1; }; \
+	  tail -n 1 $(HOLD_BUFFERS)/stages/$$stage.log; \
+	done
+	@python3 scripts/hold_buffers.py --netlist $(LAYOUT_CLUSTER_NETLIST) $(HOLD_STAGE_NAMES) --stages-only \
+	  --output $(HOLD_BUFFERS)/hold_buffers.txt --json $(HOLD_BUFFERS)/hold_buffers.json
+	@$(call flat_sessions,scripts/hold_paths.tcl,fast.func fast.shift,$(HOLD_BUFFERS),HOLD-PATHS,$(HOLD_COUPLING_FACTOR),HOLD_OUTPUT=$(HOLD_BUFFERS)/$$session)
+	@python3 scripts/hold_buffers.py --netlist $(LAYOUT_CLUSTER_NETLIST) $(HOLD_STAGE_NAMES) \
+	  --functional $(HOLD_BUFFERS)/fast.func --shift $(HOLD_BUFFERS)/fast.shift \
+	  --output $(HOLD_BUFFERS)/hold_buffers.txt --json $(HOLD_BUFFERS)/hold_buffers.json
