@@ -157,10 +157,21 @@ check-stall-power: power-parasitics $(POWER_RUNNING_ACTIVITY) $(POWER_STALLED_AC
 
 # POWER BY COMPONENT, PART AND FLAVOUR
 # Read from the reports of the stalled-power check, which runs first.
-.PHONY: power-split
+.PHONY: power-split power-baseline
 power-split: check-stall-power scripts/stall_power.py
 	@python3 scripts/stall_power.py breakdown --reports $(POWER)/reports --corners $(POWER_CORNERS) \
 	  --output $(POWER)/split.txt --json $(POWER)/split.json
+
+# FIGURES FOR LATER RELEASES
+# One file with the power split, the flavours, the hold buffers and the scan
+# links, which a later release compares with its own.
+BASELINE_JSON ?= $(OWNCHECKS)/baseline.json
+
+power-baseline: power-split cell-flavours hold-buffers scan-lengths scripts/baseline.py
+	@python3 scripts/baseline.py --power $(POWER)/split.json --flavours $(LAYOUT_CHECKS)/flavours.json \
+	  --hold $(HOLD_BUFFERS)/hold_buffers.json --scan $(LAYOUT_CHECKS)/scan_lengths.json \
+	  --netlist tile=$(LAYOUT_TILE_NETLIST) --netlist top=$(LAYOUT_CLUSTER_NETLIST) \
+	  --netlist power_tile=$(POWER_TILE_NETLIST) --netlist power_top=$(POWER_CLUSTER_NETLIST) --output $(BASELINE_JSON)
 
 # STALL LATENCY
 # A trace from the end of the running window to just past the stalled one
