@@ -5,7 +5,7 @@ set output $::env(HOLD_OUTPUT)
 # An endpoint is a scan endpoint when it is a scan input or scan enable of a
 # flop, or a scan output port. Every other endpoint is functional.
 proc endpoint_class {endpoint} {
-  if {[get_ports -quiet $endpoint] ne ""} {
+  if {[$endpoint is_top_level_port]} {
     return [expr {[string match scan_out* [get_full_name $endpoint]] ? "scan" : "functional"}]
   }
   return [expr {[get_property $endpoint lib_pin_name] in {SI SE} ? "scan" : "functional"}]
