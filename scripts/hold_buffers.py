@@ -114,51 +114,66 @@ def main():
     result["paths"] = {"scan_only": sorts["scan"], "functional_only": sorts["functional"], "both": sorts["both"]}
 
     # Each endpoint is judged in the mode whose paths it ends: scan inputs and
-    # enables in shift, all others in the functional mode.
+    # enables in shift, all others in the functional mode. Where the shift
+    # constraints give a scan endpoint no clock, as below the clock gates, its
+    # scan input is timed with the functional constraints instead, which give
+    # the same slack wherever both modes time it.
+    sessions = {}
+    for mode, path in (("func", options.functional), ("shift", options.shift)):
+        table = {}
+        for words in read_rows(f"{path}.endpoints", {3, 5}):
+            if words[1] not in ("scan", "functional") or (len(words) == 3 and words[2] != "none"):
+                fail(f"{path}.endpoints: cannot read {' '.join(words)}")
+            table[words[0]] = words[1:]
+        sessions[mode] = table
+    if sessions["func"].keys() != sessions["shift"].keys():
+        fail("the two modes list different endpoints")
+
     endpoints = []
     unmeasured = []
-    for mode, path, wanted in (("func", options.functional, "functional"), ("shift", options.shift, "scan")):
-        for words in read_rows(f"{path}.endpoints", {3, 5}):
-            if words[1] not in ("scan", "functional"):
-                fail(f"{path}.endpoints: class {words[1]} not known")
-            if words[1] != wanted:
-                continue
-            if len(words) == 3:
-                if words[2] != "none":
-                    fail(f"{path}.endpoints: cannot read {' '.join(words)}")
-                unmeasured.append((words[0], mode))
-                continue
-            slack, count, delay = float(words[2]), int(words[3]), float(words[4])
-            endpoints.append({"endpoint": words[0], "mode": mode, "slack_ps": slack, "buffers": count,
-                              "buffer_delay_ps": delay, "without_ps": slack - delay})
+    for name, words in sessions["func"].items():
+        order = ["shift", "func"] if words[0] == "scan" else ["func"]
+        for mode in order:
+            found = sessions[mode][name]
+            if len(found) == 4:
+                slack, count, delay = float(found[1]), int(found[2]), float(found[3])
+                label = "func" if words[0] == "functional" else ("shift" if mode == "shift" else "scan-func")
+                endpoints.append({"endpoint": name, "mode": label, "slack_ps": slack, "buffers": count,
+                                  "buffer_delay_ps": delay, "without_ps": slack - delay})
+                break
+        else:
+            unmeasured.append((name, words[0]))
     if buffers and not endpoints:
         fail("no hold-buffered path was measured")
 
-    lines.append(f"endpoints after hold buffers: {len(endpoints)} measured "
-                 f"({sum(1 for entry in endpoints if entry['mode'] == 'func')} func, "
-                 f"{sum(1 for entry in endpoints if entry['mode'] == 'shift')} shift), "
-                 f"{len(unmeasured)} without a constrained path in their mode")
+    modes = Counter(entry["mode"] for entry in endpoints)
+    lines.append(f"endpoints after hold buffers: {len(sessions['func'])}; measured {len(endpoints)} "
+                 f"({modes['func']} functional in func, {modes['shift']} scan in shift, "
+                 f"{modes['scan-func']} scan with the func constraints), "
+                 f"{len(unmeasured)} without a constrained path")
+    for name, kind in unmeasured:
+        lines.append(f"  not timed: {kind} {name}")
     result["endpoints"] = len(endpoints)
-    result["endpoints_without_path"] = len(unmeasured)
+    result["endpoints_by_mode"] = dict(modes)
+    result["endpoints_without_path"] = [name for name, _ in unmeasured]
 
     # Histogram
     histogram = Counter(int(entry["without_ps"] // BIN_PS) * BIN_PS for entry in endpoints)
     lines.append(f"hold slack at the endpoint without its hold buffers (slack minus their delay), {BIN_PS} ps bins")
-    lines.append(f"{'from ps':>8}{'to ps':>8}{'func':>8}{'shift':>8}")
+    lines.append(f"{'from ps':>8}{'to ps':>8}{'func':>8}{'shift':>8}{'scan-func':>11}")
     for low in sorted(histogram):
-        func = sum(1 for entry in endpoints if entry["mode"] == "func" and int(entry["without_ps"] // BIN_PS) * BIN_PS == low)
-        shift = histogram[low] - func
-        lines.append(f"{low:>8}{low + BIN_PS:>8}{func:>8}{shift:>8}")
+        counts = Counter(entry["mode"] for entry in endpoints if int(entry["without_ps"] // BIN_PS) * BIN_PS == low)
+        lines.append(f"{low:>8}{low + BIN_PS:>8}{counts['func']:>8}{counts['shift']:>8}{counts['scan-func']:>11}")
     result["histogram_ps"] = {str(low): histogram[low] for low in sorted(histogram)}
     positive = sum(1 for entry in endpoints if entry["without_ps"] >= 0)
     lines.append(f"endpoints that would meet hold without their buffers: {positive} of {len(endpoints)}")
     result["endpoints_meeting_without_buffers"] = positive
 
     worst = sorted(endpoints, key=lambda entry: entry["without_ps"])[:options.worst]
-    lines.append(f"{'without ps':>11}{'slack ps':>10}{'buffers':>9}{'delay ps':>10}  mode   endpoint")
+    lines.append(f"{'without ps':>11}{'slack ps':>10}{'buffers':>9}{'delay ps':>10}  {'mode':<10} endpoint")
     for entry in worst:
         lines.append(f"{entry['without_ps']:>11.1f}{entry['slack_ps']:>10.1f}{entry['buffers']:>9}"
-                     f"{entry['buffer_delay_ps']:>10.1f}  {entry['mode']:<6} {entry['endpoint']}")
+                     f"{entry['buffer_delay_ps']:>10.1f}  {entry['mode']:<10} {entry['endpoint']}")
     result["worst"] = worst
     if endpoints:
         result["worst_without_ps"] = worst[0]["without_ps"]
