@@ -106,12 +106,16 @@ cell-flavours: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_TILE_NETLIST) scripts/cell_fla
 	  --output $(LAYOUT_CHECKS)/flavours.txt --json $(LAYOUT_CHECKS)/flavours.json
 
 # SCAN LINK LENGTHS
+# The RVT cells' LEF is read whether or not the platform lists it.
+LAYOUT_RVT_LEF = $(filter-out $(LAYOUT_KIT_LEFS),$(shell echo 'source flow/common/platform.tcl; \
+	puts $$platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef' | tclsh))
+
 scan-lengths: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_NETLIST) $(LAYOUT_TILE_DEF) \
 		$(LAYOUT_TILE_LEF) scripts/scan_lengths.py scripts/scan_chains.py
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/scan_lengths.py --level tile=$(LAYOUT_TILE_NETLIST):$(LAYOUT_TILE_DEF):epc_tile:2 \
 	  --level top=$(LAYOUT_CLUSTER_NETLIST):$(LAYOUT_CLUSTER_DEF):epc_cluster:10 \
-	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) \
+	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_RVT_LEF) $(LAYOUT_TILE_LEF)) \
 	  --output $(LAYOUT_CHECKS)/scan_lengths.txt --json $(LAYOUT_CHECKS)/scan_lengths.json
 
 # HOLD BUFFERS OF THE TOP
