@@ -79,3 +79,5 @@ Records
 - ``r20_eco_starved.rst``: R20a to R20d, the STARVED ECO on 1.1's layout,
   its cones, placement, repairs and what the routers changed
 - ``r21_release_1_2.rst``: R21, release 1.2 signed off with the ECO
+- ``r23_power_baseline.rst``: R23, the power split, flavours, hold buffers
+  and scan links of release 1.2, the baseline for 1.3
