@@ -127,7 +127,8 @@ The clock-tree stage's repair added almost half of them (2,872 in one
 pass, after the tree), and the ECO stage's bound repair added 1,875.
 
 Paths were found in OpenSTA, flat, at FF with every SPEF and coupling at
-zero, as the crosstalk hold bound counts it, in both modes. The endpoints
+zero, as the crosstalk hold bound counts it, in both modes, with the
+constraints' derates and 8 ps hold uncertainty. The endpoints
 of each buffer are its timing fanout. An endpoint is a scan endpoint when
 it is a flop's ``SI`` or ``SE`` pin or a scan output port. 3,941 buffers
 reach scan endpoints only, 1,987 functional endpoints only and 96 both.
@@ -214,11 +215,15 @@ Each script was run once on a bad input and stopped:
 - ``hold-buffers`` without the ECO's stage databases:
   ``hold18827 is in the netlist but in none of the stage databases``,
   before any timing session starts.
+- ``hold-buffers`` with a stage database that does not exist: the query
+  stops on the missing file.
+- ``hold-buffers`` with release 1.1's cluster SPEF and the ECO's netlist:
+  both timing sessions ended with a segmentation fault of the timer while
+  loading the design, and the target gave ``HOLD-PATHS FAIL``.
 - ``baseline.py`` with a missing input file.
 
-A SPEF of another netlist is refused by the stalled-power check's own SPEF
-comparison (run R15), and by the flat sessions, which stop on any warning
-of the SPEF reader.
+For the power, a SPEF of another netlist is refused by the stalled-power
+check's own SPEF comparison (run R15) before any session starts.
 
 Not measured
 ------------
