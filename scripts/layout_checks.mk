@@ -23,7 +23,7 @@ FLAT_INPUTS = $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_SPEF) $(LAYOUT_TILE_NET
 # Arguments: corner, mode, result folder, coupling factor.
 flat_environment = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(LAYOUT_SDC_DIR)/epc_cluster.$(2).sdc \
   FLAT_CLUSTER_NETLIST=$(LAYOUT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(LAYOUT_CLUSTER_SPEF) \
-  FLAT_TILE_NETLIST=$(LAYOUT_TILE_NETLIST) FLAT_TILE_SPEF=$(BUILD)/epc_tile/views_$(1)/epc_tile.spef \
+  FLAT_TILE_NETLIST=$(LAYOUT_TILE_NETLIST) FLAT_TILE_SPEF=$(call LAYOUT_TILE_SPEF,$(1)) \
   FLAT_COUPLING_FACTOR=$(4) FLAT_ARRIVALS=$(3)/$(1).$(2).arrivals
 
 # Arguments: script, sessions as corner.mode, result folder, verdict tag,
@@ -121,3 +121,56 @@ check-layout-figures: $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_SYN
 	  --pin-access-depth $(LAYOUT_PIN_ACCESS_DEPTH) \
 	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) > $(LAYOUT_CHECKS)/figures.log 2>&1; \
 	status=$$?; cat $(LAYOUT_CHECKS)/figures.log; exit $$status
+
+# CELLS BY THRESHOLD-VOLTAGE FLAVOUR
+# The RVT files are read whether or not the platform lists them.
+LAYOUT_LIBERTY_SS = $(shell echo 'source flow/common/platform.tcl; source scripts/rvt_liberty.tcl; \
+	puts [with_rvt_liberty ss $$liberty_ss]' | tclsh)
+
+.PHONY: cell-flavours scan-lengths hold-buffers
+cell-flavours: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_TILE_NETLIST) scripts/cell_flavours.py scripts/rvt_liberty.tcl
+	@mkdir -p $(LAYOUT_CHECKS)
+	@python3 scripts/cell_flavours.py --level tile=$(LAYOUT_TILE_NETLIST):epc_tile \
+	  --level top=$(LAYOUT_CLUSTER_NETLIST):epc_cluster $(addprefix --liberty ,$(LAYOUT_LIBERTY_SS)) \
+	  --output $(LAYOUT_CHECKS)/flavours.txt --json $(LAYOUT_CHECKS)/flavours.json
+
+# SCAN LINK LENGTHS
+# The RVT cells' LEF is read whether or not the platform lists it.
+LAYOUT_RVT_LEF = $(filter-out $(LAYOUT_KIT_LEFS),$(shell echo 'source flow/common/platform.tcl; \
+	puts $$platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef' | tclsh))
+
+scan-lengths: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_NETLIST) $(LAYOUT_TILE_DEF) \
+		$(LAYOUT_TILE_LEF) scripts/scan_lengths.py scripts/scan_chains.py
+	@mkdir -p $(LAYOUT_CHECKS)
+	@python3 scripts/scan_lengths.py --level tile=$(LAYOUT_TILE_NETLIST):$(LAYOUT_TILE_DEF):epc_tile:2 \
+	  --level top=$(LAYOUT_CLUSTER_NETLIST):$(LAYOUT_CLUSTER_DEF):epc_cluster:10 \
+	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_RVT_LEF) $(LAYOUT_TILE_LEF)) \
+	  --output $(LAYOUT_CHECKS)/scan_lengths.txt --json $(LAYOUT_CHECKS)/scan_lengths.json
+
+# HOLD BUFFERS OF THE TOP
+# The stage databases are read in flow order to tell which repair added each
+# buffer. Hold is timed flat at FF in both modes, with coupling counted as
+# the crosstalk hold bound counts it.
+HOLD_BUFFERS := $(LAYOUT_CHECKS)/hold_buffers
+HOLD_COUPLING_FACTOR ?= $(CROSSTALK_HOLD_FACTOR)
+HOLD_STAGE_DATABASES ?= $(foreach stage,cts global route eco,$(stage)=$(BUILD)/epc_cluster/$(stage)/epc_cluster.odb)
+
+HOLD_STAGE_NAMES = $(foreach entry,$(HOLD_STAGE_DATABASES),\
+	--stage $(firstword $(subst =, ,$(entry)))=$(HOLD_BUFFERS)/stages/$(firstword $(subst =, ,$(entry))).names)
+
+hold-buffers: $(FLAT_INPUTS) scripts/hold_paths.tcl scripts/hold_names.tcl scripts/hold_buffers.py
+	@mkdir -p $(HOLD_BUFFERS)/stages
+	@for entry in $(HOLD_STAGE_DATABASES); do \
+	  stage=$${entry%%=*}; rm -f $(HOLD_BUFFERS)/stages/$$stage.names; \
+	  HOLD_DATABASE=$${entry#*=} HOLD_NAMES=$(HOLD_BUFFERS)/stages/$$stage.names \
+	  $(call layout_query,scripts/hold_names.tcl,$(HOLD_BUFFERS)/stages/$$stage.log); \
+	  [ -f $(HOLD_BUFFERS)/stages/$$stage.names ] || \
+	  { echo "HOLD-BUFFERS FAIL cannot read $${entry#*=}, see $(HOLD_BUFFERS)/stages/$$stage.log"; exit 1; }; \
+	  tail -n 1 $(HOLD_BUFFERS)/stages/$$stage.log; \
+	done
+	@python3 scripts/hold_buffers.py --netlist $(LAYOUT_CLUSTER_NETLIST) $(HOLD_STAGE_NAMES) --stages-only \
+	  --output $(HOLD_BUFFERS)/hold_buffers.txt --json $(HOLD_BUFFERS)/hold_buffers.json
+	@$(call flat_sessions,scripts/hold_paths.tcl,fast.func fast.shift,$(HOLD_BUFFERS),HOLD-PATHS,$(HOLD_COUPLING_FACTOR),HOLD_OUTPUT=$(HOLD_BUFFERS)/$$session)
+	@python3 scripts/hold_buffers.py --netlist $(LAYOUT_CLUSTER_NETLIST) $(HOLD_STAGE_NAMES) \
+	  --functional $(HOLD_BUFFERS)/fast.func --shift $(HOLD_BUFFERS)/fast.shift \
+	  --output $(HOLD_BUFFERS)/hold_buffers.txt --json $(HOLD_BUFFERS)/hold_buffers.json
