@@ -2,8 +2,7 @@ OWNCHECKS := $(BUILD)/ownchecks
 OWNCHECKS_TILE_NETLIST ?= $(BUILD)/epc_tile/place/epc_tile.v
 OWNCHECKS_CLUSTER_NETLIST ?= $(BUILD)/epc_cluster/place/epc_cluster.v
 OWNCHECKS_NETLISTS = $(OWNCHECKS_TILE_NETLIST) $(OWNCHECKS_CLUSTER_NETLIST)
-OWNCHECKS_CELL_LIBS = $(shell echo 'source flow/common/platform.tcl; source scripts/rvt_liberty.tcl; \
-	puts [with_rvt_liberty tt $$liberty_tt]' | tclsh)
+OWNCHECKS_CELL_LIBS = $(shell echo 'source flow/common/platform.tcl; puts $$liberty_tt' | tclsh)
 OWNCHECKS_GATE_FILES = $(OWNCHECKS)/asap7_cells.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
 	$(OWNCHECKS_NETLISTS)
 OWNCHECKS_RTL_FILES = $(filter-out tb/epc_tb.sv,$(BENCH_FILES))

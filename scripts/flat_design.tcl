@@ -1,5 +1,4 @@
 source flow/common/platform.tcl
-source scripts/rvt_liberty.tcl
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -28,8 +27,8 @@ proc captured {script} {
 
 # LIBRARIES
 switch $corner {
-  slow { set libraries [with_rvt_liberty ss $liberty_ss] }
-  fast { set libraries [with_rvt_liberty ff $liberty_ff] }
+  slow { set libraries $liberty_ss }
+  fast { set libraries $liberty_ff }
   default { error "unknown corner $corner" }
 }
 foreach lib [concat $libraries [list $sram_lib]] {

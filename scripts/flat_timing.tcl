@@ -306,8 +306,14 @@ if {[catch {
         [path_class $end] [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]] $net_name $length $share]
     }
   }
-  if {$listed_ends > 0 && $compared == 0} {
+  # A SPEF copy without coupling, as the hold margin's measurement reads,
+  # is declared by FLAT_COUPLING_EXPECTED=0.
+  set coupling_expected [expr {[info exists ::env(FLAT_COUPLING_EXPECTED)] ? $::env(FLAT_COUPLING_EXPECTED) : 1}]
+  if {$listed_ends > 0 && $coupling_expected && $compared == 0} {
     lappend faults "no net of the listed paths found with coupling in the SPEF"
+  }
+  if {!$coupling_expected && $compared > 0} {
+    lappend faults "$compared nets of the listed paths have coupling in a SPEF declared without it"
   }
 
   # VERDICT

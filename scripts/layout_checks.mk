@@ -101,7 +101,7 @@ measure-hold-margin: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/hold_margin.
 		$(HOLD_MARGIN)/cluster_none.spef $(HOLD_MARGIN)/tile_none.spef $(LAYOUT_LENGTHS)/cluster.len $(LAYOUT_LENGTHS)/tile.len
 	@failed=0; \
 	($(call flat_sessions,scripts/flat_timing.tcl,fast.func fast.shift,$(HOLD_MARGIN)/once,CROSSTALK-HOLD,1.0,FLAT_TAG=CROSSTALK-HOLD FLAT_CHECKS=hold FLAT_LIST=$(HOLD_MARGIN_LIST) FLAT_CLUSTER_SPEF=$(HOLD_MARGIN)/cluster_none.spef FLAT_LENGTHS="$(CROSSTALK_LENGTHS)")) > $(HOLD_MARGIN)/once.txt 2>&1 & once=$$!; \
-	($(call flat_sessions,scripts/flat_timing.tcl,fast.func fast.shift,$(HOLD_MARGIN)/none,CROSSTALK-HOLD,1.0,FLAT_TAG=CROSSTALK-HOLD FLAT_CHECKS=hold FLAT_LIST=$(HOLD_MARGIN_LIST) FLAT_CLUSTER_SPEF=$(HOLD_MARGIN)/cluster_none.spef FLAT_TILE_SPEF=$(HOLD_MARGIN)/tile_none.spef FLAT_LENGTHS="$(CROSSTALK_LENGTHS)")) > $(HOLD_MARGIN)/none.txt 2>&1 & none=$$!; \
+	($(call flat_sessions,scripts/flat_timing.tcl,fast.func fast.shift,$(HOLD_MARGIN)/none,CROSSTALK-HOLD,1.0,FLAT_TAG=CROSSTALK-HOLD FLAT_CHECKS=hold FLAT_LIST=$(HOLD_MARGIN_LIST) FLAT_CLUSTER_SPEF=$(HOLD_MARGIN)/cluster_none.spef FLAT_TILE_SPEF=$(HOLD_MARGIN)/tile_none.spef FLAT_COUPLING_EXPECTED=0 FLAT_LENGTHS="$(CROSSTALK_LENGTHS)")) > $(HOLD_MARGIN)/none.txt 2>&1 & none=$$!; \
 	wait $$once || failed=1; wait $$none || failed=1; cat $(HOLD_MARGIN)/once.txt $(HOLD_MARGIN)/none.txt; \
 	python3 scripts/hold_margin.py --once $(HOLD_MARGIN)/once/fast.func.log $(HOLD_MARGIN)/once/fast.shift.log \
 	  --none $(HOLD_MARGIN)/none/fast.func.log $(HOLD_MARGIN)/none/fast.shift.log \
@@ -123,28 +123,22 @@ check-layout-figures: $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_SYN
 	status=$$?; cat $(LAYOUT_CHECKS)/figures.log; exit $$status
 
 # CELLS BY THRESHOLD-VOLTAGE FLAVOUR
-# The RVT files are read whether or not the platform lists them.
-LAYOUT_LIBERTY_SS = $(shell echo 'source flow/common/platform.tcl; source scripts/rvt_liberty.tcl; \
-	puts [with_rvt_liberty ss $$liberty_ss]' | tclsh)
+LAYOUT_LIBERTY_SS = $(shell echo 'source flow/common/platform.tcl; puts $$liberty_ss' | tclsh)
 
 .PHONY: cell-flavours scan-lengths hold-buffers
-cell-flavours: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_TILE_NETLIST) scripts/cell_flavours.py scripts/rvt_liberty.tcl
+cell-flavours: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_TILE_NETLIST) scripts/cell_flavours.py
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/cell_flavours.py --level tile=$(LAYOUT_TILE_NETLIST):epc_tile \
 	  --level top=$(LAYOUT_CLUSTER_NETLIST):epc_cluster $(addprefix --liberty ,$(LAYOUT_LIBERTY_SS)) \
 	  --output $(LAYOUT_CHECKS)/flavours.txt --json $(LAYOUT_CHECKS)/flavours.json
 
 # SCAN LINK LENGTHS
-# The RVT cells' LEF is read whether or not the platform lists it.
-LAYOUT_RVT_LEF = $(filter-out $(LAYOUT_KIT_LEFS),$(shell echo 'source flow/common/platform.tcl; \
-	puts $$platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef' | tclsh))
-
 scan-lengths: $(LAYOUT_CLUSTER_NETLIST) $(LAYOUT_CLUSTER_DEF) $(LAYOUT_TILE_NETLIST) $(LAYOUT_TILE_DEF) \
 		$(LAYOUT_TILE_LEF) scripts/scan_lengths.py scripts/scan_chains.py
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/scan_lengths.py --level tile=$(LAYOUT_TILE_NETLIST):$(LAYOUT_TILE_DEF):epc_tile:2 \
 	  --level top=$(LAYOUT_CLUSTER_NETLIST):$(LAYOUT_CLUSTER_DEF):epc_cluster:10 \
-	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_RVT_LEF) $(LAYOUT_TILE_LEF)) \
+	  $(addprefix --lef ,$(LAYOUT_KIT_LEFS) $(LAYOUT_TILE_LEF)) \
 	  --output $(LAYOUT_CHECKS)/scan_lengths.txt --json $(LAYOUT_CHECKS)/scan_lengths.json
 
 # HOLD BUFFERS OF THE TOP

@@ -1,12 +1,11 @@
 source flow/common/platform.tcl
-source scripts/rvt_liberty.tcl
 
 set design $::env(POWER_DESIGN)
 set corner $::env(POWER_CORNER)
 set output $::env(POWER_OUTPUT)
 
 # LIBRARIES AND NETLIST
-foreach file [with_rvt_liberty $corner [set liberty_$corner]] {
+foreach file [set liberty_$corner] {
   read_liberty $file
 }
 set standard_libraries [lmap library [get_libs *] {get_name $library}]
