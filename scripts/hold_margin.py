@@ -32,7 +32,7 @@ def read_listing(path):
                 continue
             if line.strip().startswith("slack ps"):
                 continue
-            if not line.strip():
+            if not line.strip() or not line[0].isspace():
                 if ends:
                     listing = False
                 continue

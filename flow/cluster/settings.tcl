@@ -148,11 +148,14 @@ set hold_margin 10
 # capacitor for setup at the slow corner and for hold at the fast corner.
 # The flow sees the tiles by their views, whose own wires count once, so
 # the bounds are repaired with margins that cover the tiles' share of a
-# hop (27 ps of setup and 8 ps of hold in run R17b).
+# hop. Setup keeps the 27 ps of run R17b and some room. For hold, removing
+# the tiles' coupling moved no bus path by more than 0.7 ps, and the flat
+# check read the top's own paths up to 3.5 ps below the repair's aim (run
+# R24), so 5 ps is kept.
 set crosstalk_setup_factor 2.0
 set crosstalk_hold_factor 0.0
 set crosstalk_setup_margin 40
-set crosstalk_hold_margin 15
+set crosstalk_hold_margin 5
 
 # FLAVOUR RECOVERY
 # After the clock tree, on placed wires, cells move to slower flavours while
