@@ -361,11 +361,12 @@ running windows of the testbench workload, at SS and at the typical corner.
 Threshold voltage
 -----------------
 
-LVT is the base library. SLVT is used only where a path needs it and must
-stay at or below 28% of the cells of each partition (2,380 of 8,500 in a
-tile, estimate). At SS and 100 C an SLVT cell leaks about six times an LVT
-one. With SLVT at its cap, leakage would be about 0.72 + 0.28 x 6, or 2.4
-times that of an all-LVT design, and much of the 15% stalled budget.
+Synthesis maps to LVT, with SLVT where a path needs it. From release 1.3 on,
+the layout moves every cell with slack to spare to RVT, which leaks about a
+seventh of LVT at SS, and LVT and SLVT stay only on the paths that need them
+(section Power recovery for release 1.3). SLVT must stay at or below 28% of
+the cells of each partition. At SS and 100 C an SLVT cell leaks about six
+times an LVT one, so SLVT is the costliest flavour to leave in place.
 
 Sizes and margins
 -----------------
@@ -650,3 +651,102 @@ The placement exception lists the 323 removed cells by name, since their
 names come from 1.1's netlist, and the clock tree exception names the new
 registers. Every other target of 1.1 holds on the ECO'd cluster, with the
 same limits and own checks.
+
+Power recovery for release 1.3
+------------------------------
+
+Release 1.3 rebuilds both levels with ``STARVED`` in the base and recovers
+leakage and hold-buffer power. The outline, pins and abstract of the
+cluster and the tile's outline stay as they are.
+
+Baseline
+~~~~~~~~
+
+Run R23 measured release 1.2's netlists with the workload's windows and
+every SPEF. Stalled at SS, the standard cells draw 6.475 mW, of which 4.156
+mW is leakage, and 85% of that leakage is in the tiles. Every tile cell and
+91% of the top's are LVT. The top's 2,337 SLVT cells (8.7%) leak 191 uW of
+its 638 uW. The top holds 6,024 hold buffers: 2,895 from the repair after
+the clock tree, 1,153 from the repair on global routes and 1,875 from the
+bound repair of the ECO stage, which is the figure that review finding
+R-11 names. 3,941 of them lie on scan paths only.
+
+In the SS Liberty, an RVT cell leaks about a seventh of its LVT twin (for
+the average over states, ``INVx1`` 707 pW against 4,832 pW and
+``DFFHQNx1`` 3,148 pW against 21,519 pW). An RVT stage is slower, by about
+a quarter at the same load.
+
+Method
+~~~~~~
+
+The flavour is chosen by slack in the layout, not in synthesis. Synthesis
+keeps LVT and SLVT only, because the one-step loop is mapped best with
+fast cells and the timer then knows the real clock arrivals and wires. In
+the layout, RVT cells are offered to every repair, and a recovery step
+(``flow/common/recover.tcl``) swaps each cell whose pins all keep a margin
+of setup slack to the next slower flavour, SLVT to LVT and then LVT to RVT.
+It swaps in passes, the cells with the most slack first, and takes a swap
+back when a path through the cell, through another load of one of its
+nets, or to a register on its clock leaf ends under the margin, or when a
+pin of its nets misses its slew or load limit. A swap changes no placement
+or wire, since the flavours share their layouts.
+
+The recovery runs at three places:
+
+- in the tile, after detailed routing, on the extracted wires with every
+  coupling capacitor counted twice at SS, with a margin of 10 ps
+- in the top, after the clock tree and its setup repair, before hold is
+  repaired, on placed wires with a margin of 40 ps
+- in the top's ECO stage, between the bound repair's setup and hold steps,
+  on the extracted wires with coupling counted twice, with a margin of 40 ps
+
+The tile's recovery keeps the crosstalk setup bound on its own paths,
+because it counts coupling as the bound does, and the 10 ps is the tile's
+own setup margin. The top's 40 ps is the crosstalk setup margin of the
+bound repair, which covers the tiles' share of a bus hop (27 ps in run
+R17b). Each recovery in the top comes ahead of a hold repair, so that the
+slower cells do the work of hold buffers.
+
+Clock buffers, clock gates and the H-tree keep LVT. The step-domain skew
+and the worst clock slew (57.5 ps against 60 ps in release 1.2) leave no
+room for slower clock cells without a new tree.
+
+The hold bound's margin in the ECO stage falls from 15 to 5 ps. On release
+1.2's layout, removing the tiles' coupling capacitors changed no bus path's
+hold slack at FF by more than 0.7 ps, and the flat check read the top's
+own paths at most 3.5 ps below the repair's aim (run R24).
+
+The top's scan chains take the nearest scan flop from the scan input on
+(R-12). The strips of 1.2 mixed flops from both sides of the south scan
+pins, which gave chain 8 25.6 mm of links.
+
+The ECO stage's limits loop now stops the stage with an error when a pin
+still misses its limit after the fifth pass (R-13). R-14 stays a note: the
+top's clock tree, wires included, is 9% of the stalled power at SS (0.588
+of 6.475 mW in run R23).
+
+Targets
+~~~~~~~
+
+=============================== ============== ==========================
+Target                          Bound          Release 1.2 (run R23)
+=============================== ============== ==========================
+Stalled standard-cell power, SS at most 4.856 mW 6.475 mW
+Running standard-cell power, SS at most 61.30 mW 63.20 mW
+Hold buffers of the bound       at most 900    1,875 (6,024 in all)
+repair in the top
+Placed cells of the top         at most 26,718 26,718
+Cell area of the tile, the top  at most 1.2's  1,897.4 um2, 3,417.3 um2
+Cluster outline, pins, abstract unchanged      as in release 1.2
+Tile outline                    unchanged      53.19 um, 56% at start
+=============================== ============== ==========================
+
+The power bounds are 25% and 3% below the baseline. Leakage is 64% of the
+stalled power at SS, so the stalled target asks for 1.62 mW, or 39%, less
+leakage. The tiles hold 3.53 mW of it, and a cell moved to RVT saves about
+six sevenths of its leakage, so moving the cells that carry 54% of the
+tiles' leakage would meet the target alone. That leaves room for the clock
+tree and the top's bus buffers, which stay fast. The running power
+falls with the same leakage and with the lower internal power of RVT
+cells. Every target of release 1.2 holds at both levels as well.
+
