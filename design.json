@@ -62,7 +62,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=starved"
     ]
   },
   "spec": "doc/spec.rst",

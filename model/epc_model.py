@@ -428,3 +428,76 @@ def run_program(steps, inputs, cycles, depth=STACK_DEPTH):
     for lane, words in enumerate(inputs):
         cluster.feed(lane, words)
     return outputs(cluster.run(program, cycles))
+
+
+# STARVED REGISTER
+
+ERROR_ADDRESS = 3                    # unused address, or a write to a read-only register
+COUNT_DELAY = 2                      # a decision at edge s shows in STARVED from edge s+2
+
+
+class StarvedCounter:
+    """STARVED and sts_stalled edge by edge, from the stall decision's inputs at each edge.
+
+    trace[e] is the value after edge e, counted from the last step reset
+    (trace[0] before the first edge), so that a read can be judged against
+    the edges that it spanned.
+    """
+
+    def __init__(self):
+        self.step_reset()
+
+    def step_reset(self):
+        self.value = 0
+        self.hold_q = False
+        self.stalled = False
+        self.decisions = deque([False] * COUNT_DELAY)
+        self.trace = [0]
+
+    def ring_reset(self):
+        """A ring reset alone leaves the step domain, and so the count, as it is."""
+
+    def edge(self, running, short, hold):
+        """One step-clock edge; returns sts_stalled after it.
+
+        running and short are the stall decision's view at this edge (the
+        cluster runs, and a scheduled input lane is short), and hold is the
+        ctl_hold pin that this edge samples. The decision uses the hold
+        sampled one edge earlier, and only the empty lane counts.
+        """
+        if self.decisions.popleft():
+            self.value = (self.value + 1) & MASK32
+        self.decisions.append(running and short)
+        self.stalled = running and (short or self.hold_q)
+        self.hold_q = hold
+        self.trace.append(self.value)
+        return self.stalled
+
+    def read(self):
+        """The value before the edge at which the step side takes the read."""
+        return ("response", self.value)
+
+    def write(self, data):
+        return ("error", ERROR_ADDRESS)
+
+    def read_allowed(self, value, first_edge, last_edge):
+        """A read that spans edges first_edge to last_edge may return any value held between them."""
+        return value in self.trace[first_edge:last_edge + 1]
+
+
+def starved_from_pins(stalled, hold):
+    """STARVED after each edge by the pin rule, which leaves out every stalled edge under a hold.
+
+    stalled[s] is sts_stalled after edge s and hold[s] is ctl_hold as
+    sampled at edge s. An edge s with sts_stalled high and the hold sampled
+    low at edge s-1 adds one from edge s+2 on. A held edge with a short lane
+    also counts in the register, and the pins cannot show it.
+    """
+    values = []
+    count = 0
+    for edge in range(len(stalled)):
+        source = edge - COUNT_DELAY
+        if source >= 0 and stalled[source] and not (source > 0 and hold[source - 1]):
+            count = (count + 1) & MASK32
+        values.append(count)
+    return values

@@ -977,6 +977,19 @@ def main():
         randoms.append(program)
         write_case(f"random_{seed}", [(program, cycles, 0x1F, False)], seed)
 
+    # empty-lane stalls: a short program on tiles 0 to 5, so that most SRAM
+    # words repeat the row above and the load stays short, with every lane
+    # popped twice in each cycle; the second phase is cut by a step reset,
+    # and the fourth by a step reset pulse
+    for seed in range(61, 61 + COVERAGE_SEEDS):
+        starved = random_program(random.Random(seed), 8, 0.3, one_lane, tiles=range(6))
+        if all(sum(lane in starved.pops(step) for step in range(8)) == 2 for lane in range(LANES)):
+            break
+    else:
+        raise SystemExit("no starved program pops every lane twice a cycle")
+    write_case("starved", [(starved, 64, 0x1F, False), (starved, 6, 0x00, False),
+                           (starved, 3, 0x00, True), (starved, 6, 0x00, False)], seed)
+
     # every tile reads every source through every port, each bit as 0 and as 1
     # Some draws leave a few bits unread, so the first seed from 21 whose
     # reads toggle every bit is kept.

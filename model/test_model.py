@@ -5,8 +5,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from epc_model import (Cluster, EncodingError, InputExhausted, Instr, LANES, Program,  # noqa: E402
-                       ScheduleError, TILES, nop, op, outputs, run_program)
+from epc_model import (Cluster, EncodingError, ERROR_ADDRESS, InputExhausted, Instr, LANES,  # noqa: E402
+                       MASK32, Program, ScheduleError, StarvedCounter, TILES, nop, op, outputs,
+                       run_program, starved_from_pins)
 from gen_cases import random_program  # noqa: E402
 
 started = time.monotonic()
@@ -262,6 +263,84 @@ expect_error("product read by its own step in a one-step schedule", ScheduleErro
              lambda: Program([row(t0=op("mulu", 5, 5, 96, imm=3))]))
 Program([row(t0=op("inc", OUT0, 5)), row(t0=op("mulu", 5, 96, 96, imm=2)), row()])
 Program([row(t0=const(6, 1)), row(t0=op("inc", OUT0, 6)), row(t0=op("mulu", 6, 96, 96, imm=2))])
+
+# STARVED
+
+def drive(counter, edges):
+    """Run (running, short, hold) edges and return sts_stalled after each."""
+    return [counter.edge(*edge) for edge in edges]
+
+
+RUN, SHORT, HOLD = (True, False, False), (True, True, False), (True, False, True)
+
+# a decision at edge s shows from edge s+2
+counter = StarvedCounter()
+check("empty-lane stall", drive(counter, [RUN, SHORT, SHORT, RUN, RUN, RUN]),
+      [False, True, True, False, False, False])
+check("count two edges after the decision", counter.trace, [0, 0, 0, 0, 1, 2, 2])
+
+# a hold freezes one edge later and never counts alone
+counter = StarvedCounter()
+check("hold alone", drive(counter, [HOLD, HOLD, RUN, RUN, RUN]), [False, True, True, False, False])
+check("hold alone does not count", counter.value, 0)
+
+# hold and empty lane together count once per edge
+counter = StarvedCounter()
+drive(counter, [HOLD, (True, True, True), (True, True, True), SHORT, RUN, RUN, RUN])
+check("hold with an empty lane", counter.value, 3)
+
+# a stopped cluster counts nothing
+counter = StarvedCounter()
+check("stopped", drive(counter, [(False, True, False)] * 3 + [RUN] * 2), [False] * 5)
+check("stopped does not count", counter.value, 0)
+
+# the read gives the value before its edge, a read while running one that the span held
+counter = StarvedCounter()
+drive(counter, [SHORT] * 6 + [RUN] * 3)
+check("read after the stall", counter.read(), ("response", 6))
+check("read inside its span", counter.read_allowed(3, 2, 6), True)
+check("read before its span", counter.read_allowed(0, 3, 6), False)
+check("read after its span", counter.read_allowed(5, 2, 6), False)
+
+# a write is refused and changes nothing
+check("write of STARVED", counter.write(0), ("error", ERROR_ADDRESS))
+check("count after the write", counter.value, 6)
+
+# a step reset clears the count and the decisions in flight, a ring reset keeps both
+counter = StarvedCounter()
+drive(counter, [SHORT] * 5)
+counter.ring_reset()
+drive(counter, [RUN] * 2)
+check("ring reset keeps the count", counter.value, 5)
+drive(counter, [SHORT] * 2)
+counter.step_reset()
+drive(counter, [RUN] * 3)
+check("step reset clears the count and the decisions in flight", counter.value, 0)
+
+# wrap modulo 2^32
+counter = StarvedCounter()
+counter.value = MASK32 - 1
+drive(counter, [SHORT] * 2 + [RUN] * 2)
+check("wrap to 0", counter.value, 0)
+drive(counter, [SHORT] + [RUN] * 2)
+check("count after the wrap", counter.value, 1)
+
+# the count is the pin rule's, plus the held edges with a short lane, which the pins cannot show
+rng = random.Random(7)
+for trial in range(200):
+    counter = StarvedCounter()
+    edges = []
+    for _ in range(rng.randrange(1, 80)):
+        edges.append((rng.random() < 0.9, rng.random() < 0.3, rng.random() < 0.2))
+    stalled = drive(counter, edges)
+    held_short = [0] * len(edges)
+    for edge in range(1, len(edges)):
+        running, short, _ = edges[edge]
+        held_short[edge] = int(running and short and edges[edge - 1][2])
+    expected = [pins + sum(held_short[:max(0, edge - 1)])
+                for edge, pins in enumerate(starved_from_pins(stalled, [hold for _, _, hold in edges]))]
+    check(f"pin rule, random edges {trial}", counter.trace[1:], expected)
+print("STARVED: counting, holds, reads, writes, resets and wrap checked")
 
 for failure in failures:
     print("FAIL", failure)

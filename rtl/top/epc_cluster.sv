@@ -335,6 +335,22 @@ module epc_cluster
     end
   end
 
+  // EMPTY-LANE STALLS
+  // starved_q is stall_q's empty-lane cause alone, and starved_part_q is high
+  // ahead of each edge that an empty lane keeps from the gated registers.
+  logic starved_q;
+  logic starved_part_q;
+
+  always_ff @(posedge step_clk) begin
+    if (!step_rst_n) begin
+      starved_q <= 1'b0;
+      starved_part_q <= 1'b0;
+    end else begin
+      starved_q <= running_next & short;
+      starved_part_q <= starved_q;
+    end
+  end
+
   // STAGING
   // step_last_q marks the last step of an emulated cycle from stage1 (bit 0)
   // through the tile stages I to W (bits 2 to 6).
@@ -533,6 +549,7 @@ module epc_cluster
     .cluster_idle(cluster_idle),
     .running(sts_running_q),
     .stalled(sts_stalled_q),
+    .starved(starved_part_q),
     .overflow(lane_overflow),
     .cycle_done(sts_cycle_done_q),
     .step_word(step_word),
