@@ -158,19 +158,16 @@ $(BUILD)/epc_cluster/views_fast/epc_cluster_ff.lib: export MACRO_LIBS_FAST := $(
 
 # HAND-OFF
 # Each file of the hand-off by its name there, then the product that it is
-# copied from. From release 1.2 the cluster's files come from the ECO's
-# database, which keeps 1.1's ports and outline. The cluster has one
-# extraction for both corners. The tile's views were each written with an
-# extraction of their own session.
+# copied from. The cluster has one extraction for both corners. The tile's
+# views were each written with an extraction of their own session.
 VIEWS := $(BUILD)/views
-HANDOFF_CLUSTER := $(BUILD)/epc_cluster_starved
 HANDOFF := \
-	epc_cluster.lef=$(HANDOFF_CLUSTER)/abstract/epc_cluster.lef \
-	epc_cluster_ss.lib=$(HANDOFF_CLUSTER)/views_slow/epc_cluster_ss.lib \
-	epc_cluster_ff.lib=$(HANDOFF_CLUSTER)/views_fast/epc_cluster_ff.lib \
-	epc_cluster.v=$(HANDOFF_CLUSTER)/final/final.v \
-	epc_cluster.spef=$(HANDOFF_CLUSTER)/spef/epc_cluster.spef \
-	epc_cluster.gds=$(HANDOFF_CLUSTER)/final/final.gds \
+	epc_cluster.lef=$(BUILD)/epc_cluster/abstract/epc_cluster.lef \
+	epc_cluster_ss.lib=$(BUILD)/epc_cluster/views_slow/epc_cluster_ss.lib \
+	epc_cluster_ff.lib=$(BUILD)/epc_cluster/views_fast/epc_cluster_ff.lib \
+	epc_cluster.v=$(BUILD)/epc_cluster/final/final.v \
+	epc_cluster.spef=$(BUILD)/epc_cluster/spef/epc_cluster.spef \
+	epc_cluster.gds=$(BUILD)/epc_cluster/final/final.gds \
 	epc_cluster.func.sdc=constraints/epc_cluster.func.sdc \
 	epc_cluster.shift.sdc=constraints/epc_cluster.shift.sdc \
 	epc_tile.lef=$(BUILD)/epc_tile/views_slow/epc_tile.lef \
@@ -270,12 +267,13 @@ final-cluster: $(BUILD)/epc_cluster/final/final.gds $(BUILD)/epc_cluster/final/f
 	$(BUILD)/epc_cluster/spef/epc_cluster.spef
 
 # SIGN-OFF IN CI
-# The function checks of the cluster bench, the flow of both levels through
-# placement with the tile's equivalence check and the floorplan checks, and
-# the early sign-off of both levels on their placed designs. Each sign-off run has a folder of its own.
+# The function checks of the cluster bench, the proofs, the flow of both
+# levels through placement with the tile's equivalence check and the
+# floorplan checks, and the early sign-off of both levels on their placed
+# designs. Each sign-off run has a folder of its own.
 SIGNOFF_CI := $(BUILD)/signoff-ci
 
-.PHONY: ci ci-function ci-early ci-eco
+.PHONY: ci ci-function ci-early
 ci-function:
 	python3 model/test_model.py
 	python3 model/test_system.py
@@ -287,25 +285,39 @@ ci-early: ci-tile check-cluster $(BUILD)/epc_tile/views_typical/epc_tile_tt.lib 
 	signoff run signoff/epc_tile.toml --early $(BUILD)/epc_tile/place/epc_tile.def --out $(SIGNOFF_CI)/tile-early
 	signoff run signoff/epc_cluster.toml --early $(BUILD)/epc_cluster/place/epc_cluster.def --out $(SIGNOFF_CI)/cluster-early
 
-# The ECO's patched copy: its model tests, the proof of the count, and the
-# lock, design and bench checks of the ECO's configuration.
-ci-eco: eco-copy
-	python3 $(ECO_TREE)/model/test_model.py
-	$(MAKE) --no-print-directory eco-proof
-	signoff run signoff/epc_cluster_starved.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco-function
+ci: ci-function ci-early proof $(if $(ECO),ci-eco)
 
-ci: ci-function ci-early ci-eco
+# PROOFS
+# Each script under proof/ proves a property of the RTL with the solver and
+# writes its log next to the build's other products.
+PROOFS := $(sort $(wildcard proof/*.sh))
 
-# ECO: STARVED (RELEASE 1.2)
-# Release 1.2 changes the signed-off cluster by an ECO on its routed
-# database. The RTL, bench, cases and model of release 1.1 stay as they are,
-# and eco/starved holds the change as patches that are applied to a copy.
-ECO := starved
+.PHONY: proof
+proof:
+	@mkdir -p $(BUILD)/proof
+	@failed=0; \
+	for script in $(PROOFS); do \
+	  sh $$script $(abspath $(BUILD))/proof/$$(basename $$script .sh).log || failed=1; \
+	done; \
+	exit $$failed
+
+# ECO
+# An ECO on a signed-off release is named by ECO=NAME. eco/NAME holds the
+# patches rtl.patch, model.patch, bench.patch and cases.patch, which are
+# applied to a copy of the base, and registers.txt, the changed registers
+# that the cone planner reads. signoff/epc_cluster_NAME.toml signs it off
+# with a [frozen] table and the ECO's own targets. The base defines no ECO,
+# so none of this is part of make signoff or make ci unless ECO is set.
+ECO ?=
+
+ifneq ($(ECO),)
 ECO_DIR := eco/$(ECO)
 ECO_COPY := $(BUILD)/eco/$(ECO)
 ECO_TREE := $(ECO_COPY)/tree
 ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch bench.patch cases.patch)
-ECO_BASE_FILES := $(sort $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*') design.json)
+ECO_BASE_FILES := $(sort $(shell find rtl tb model proof tests/cases -type f -not -path '*/__pycache__/*') design.json)
+ECO_DESIGN := epc_cluster_$(ECO)
+ECO_SIGNOFF := signoff/$(ECO_DESIGN).toml
 
 $(ECO_COPY)/inputs.sha: $(ECO_BASE_FILES) $(ECO_PATCHES) scripts/eco_design.py FORCE
 	@$(STAMP)
@@ -313,40 +325,51 @@ $(ECO_COPY)/inputs.sha: $(ECO_BASE_FILES) $(ECO_PATCHES) scripts/eco_design.py F
 $(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)/tests
-	cp -r rtl tb model design.json $(ECO_TREE)/
+	cp -r rtl tb model proof design.json $(ECO_TREE)/
 	cp -r tests/cases $(ECO_TREE)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_TREE) > $@
 
-.PHONY: eco-copy eco-proof
+.PHONY: eco-copy eco-proof ci-eco
 eco-copy: $(ECO_COPY)/design.json
 
-# The count and its wrap at 2^32 are proved on the patched ring node.
 eco-proof: $(ECO_COPY)/design.json
-	sh $(ECO_TREE)/proof/starved_count.sh $(abspath $(ECO_COPY))/proof.log
+	@failed=0; \
+	for script in $(ECO_TREE)/proof/*.sh; do \
+	  [ -f $$script ] || continue; \
+	  sh $$script $(abspath $(ECO_COPY))/$$(basename $$script .sh).log || failed=1; \
+	done; \
+	exit $$failed
+
+# The patched copy's model tests and proofs, and the lock, design and bench
+# checks of the ECO's configuration.
+ci-eco: eco-copy
+	python3 $(ECO_TREE)/model/test_model.py
+	$(MAKE) --no-print-directory eco-proof
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_CI)/eco-function
 
 # The changed design is the cluster with the patched RTL, laid out by the
 # ECO's own stages on the signed-off database.
-epc_cluster_starved_TOP := epc_cluster
-epc_cluster_starved_RTL := $(addprefix $(ECO_TREE)/,$(epc_cluster_RTL))
-epc_cluster_starved_SDC := $(epc_cluster_SDC)
-epc_cluster_starved_FLOW := eco
-epc_cluster_starved_BLACKBOXES := $(epc_cluster_BLACKBOXES)
-epc_cluster_starved_MACRO_LIBS := $(epc_cluster_MACRO_LIBS)
-epc_cluster_starved_MACRO_LEFS := $(epc_cluster_MACRO_LEFS)
-epc_cluster_starved_HOOKS := $(epc_cluster_HOOKS)
-ECO_BUILD := $(BUILD)/epc_cluster_starved
+$(ECO_DESIGN)_TOP := epc_cluster
+$(ECO_DESIGN)_RTL := $(addprefix $(ECO_TREE)/,$(epc_cluster_RTL))
+$(ECO_DESIGN)_SDC := $(epc_cluster_SDC)
+$(ECO_DESIGN)_FLOW := eco
+$(ECO_DESIGN)_BLACKBOXES := $(epc_cluster_BLACKBOXES)
+$(ECO_DESIGN)_MACRO_LIBS := $(epc_cluster_MACRO_LIBS)
+$(ECO_DESIGN)_MACRO_LEFS := $(epc_cluster_MACRO_LEFS)
+$(ECO_DESIGN)_HOOKS := $(epc_cluster_HOOKS)
+ECO_BUILD := $(BUILD)/$(ECO_DESIGN)
 ECO_BASE_ODB := $(BUILD)/epc_cluster/eco/epc_cluster.odb
 
-$(epc_cluster_starved_RTL): $(ECO_COPY)/design.json ;
+$($(ECO_DESIGN)_RTL): $(ECO_COPY)/design.json ;
 
 # SYNTHESIS OF THE PATCHED RTL
-$(ECO_BUILD)/synth/inputs.sha: $(epc_cluster_starved_RTL) $(epc_cluster_SDC) $(epc_cluster_MACRO_LIBS) \
+$(ECO_BUILD)/synth/inputs.sha: $($(ECO_DESIGN)_RTL) $(epc_cluster_SDC) $(epc_cluster_MACRO_LIBS) \
 		$(SYNTH_SCRIPT) flow/common/platform.tcl scripts/cell_counts.py FORCE
 	@$(STAMP)
 
 $(ECO_BUILD)/synth/epc_cluster.v: $(ECO_BUILD)/synth/inputs.sha
-	$(call synth_command,epc_cluster_starved)
+	$(call synth_command,$(ECO_DESIGN))
 	python3 scripts/cell_counts.py $@ --max-slvt-share 28 | tee $(@D)/counts.txt
 
 # CONES
@@ -367,13 +390,13 @@ $(ECO_BUILD)/cones/cones.tcl: $(ECO_BUILD)/cones/inputs.sha
 # patch copies the cones into the routed database and routes what changed,
 # mend repairs limits and both crosstalk bounds on the change, and the
 # later stages write the layout and the views as the cluster's own do.
-$(eval $(call layout_stage,epc_cluster_starved,patch,$(ECO_BASE_ODB),epc_cluster.odb))
-$(eval $(call layout_stage,epc_cluster_starved,mend,$(ECO_BUILD)/patch/epc_cluster.odb,epc_cluster.odb))
-$(eval $(call layout_stage,epc_cluster_starved,final,$(ECO_BUILD)/mend/epc_cluster.odb,routed.def))
-$(eval $(call layout_stage,epc_cluster_starved,spef,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster.spef))
-$(eval $(call layout_stage,epc_cluster_starved,abstract,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster.lef))
-$(eval $(call layout_stage,epc_cluster_starved,views_slow,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster_ss.lib))
-$(eval $(call layout_stage,epc_cluster_starved,views_fast,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster_ff.lib))
+$(eval $(call layout_stage,$(ECO_DESIGN),patch,$(ECO_BASE_ODB),epc_cluster.odb))
+$(eval $(call layout_stage,$(ECO_DESIGN),mend,$(ECO_BUILD)/patch/epc_cluster.odb,epc_cluster.odb))
+$(eval $(call layout_stage,$(ECO_DESIGN),final,$(ECO_BUILD)/mend/epc_cluster.odb,routed.def))
+$(eval $(call layout_stage,$(ECO_DESIGN),spef,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster.spef))
+$(eval $(call layout_stage,$(ECO_DESIGN),abstract,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster.lef))
+$(eval $(call layout_stage,$(ECO_DESIGN),views_slow,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster_ss.lib))
+$(eval $(call layout_stage,$(ECO_DESIGN),views_fast,$(ECO_BUILD)/mend/epc_cluster.odb,epc_cluster_ff.lib))
 
 ECO_STAGES := patch mend final spef abstract views_slow views_fast
 $(addprefix $(ECO_BUILD)/,$(addsuffix /inputs.sha,$(ECO_STAGES))): flow/eco/edit.tcl flow/cluster/settings.tcl \
@@ -394,7 +417,8 @@ $(ECO_BUILD)/final/final.v: $(ECO_BUILD)/final/routed.def
 
 # The router rewrites the M1 pin-access patches of nets far from the
 # change. A net whose pins are unchanged and whose wiring differs on M1
-# alone gets its 1.1 wiring back, so the DEF changes only what was routed.
+# alone gets its signed-off wiring back, so the DEF changes only what was
+# routed.
 $(ECO_BUILD)/final/final.def: $(ECO_BUILD)/final/routed.def $(BUILD)/epc_cluster/final/final.def scripts/eco_splice.py
 	python3 scripts/eco_splice.py $(BUILD)/epc_cluster/final/final.def $< \
 	  --touched $(ECO_BUILD)/patch/nets_routed.txt --touched $(ECO_BUILD)/mend/nets_routed.txt \
@@ -407,7 +431,7 @@ $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.def $(BUILD)/epc_tile/fin
 	  $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)) $(BUILD)/epc_tile/final/final.gds) \
 	  --black-box fakeram_256x128
 
-# The ECO's cells over 1.1's layout, for the run records.
+# The ECO's cells over the signed-off layout, for the run records.
 $(ECO_BUILD)/final/eco_cells.png: $(ECO_BUILD)/final/final.def $(BUILD)/epc_cluster/final/final.def scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/epc_cluster/final/final.def $< \
 	  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES)) $(epc_cluster_MACRO_LEFS)) -o $@
@@ -424,9 +448,9 @@ ECO_OWNCHECK_VARIABLES = OWNCHECKS=$(ECO_OWNCHECKS) LAYOUT_CHECKS=$(ECO_OWNCHECK
 	LAYOUT_CLUSTER_NETLIST=$(ECO_BUILD)/final/final.v LAYOUT_CLUSTER_DEF=$(ECO_BUILD)/final/final.def \
 	LAYOUT_CLUSTER_SPEF=$(ECO_BUILD)/spef/epc_cluster.spef \
 	POWER_CLUSTER_NETLIST=$(ECO_BUILD)/final/final.v POWER_CLUSTER_SPEF=$(ECO_BUILD)/spef/epc_cluster.spef \
-	OWNCHECKS_RTL_FILES="$(epc_cluster_starved_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv"
+	OWNCHECKS_RTL_FILES="$($(ECO_DESIGN)_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv"
 
-.PHONY: eco-checks
+.PHONY: eco-checks eco-signoff
 eco-checks: eco-final
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -434,21 +458,32 @@ eco-checks: eco-final
 	done; \
 	exit $$failed
 
+eco-signoff: eco-final
+	@failed=0; \
+	signoff run $(ECO_SIGNOFF) --out $(BUILD)/signoff/$(ECO_DESIGN) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	exit $$failed
+endif
+
 # WHOLE SIGN-OFF
-# Both levels from a clean checkout to GDS, then the STARVED ECO on the
-# cluster's database. The whole sign-off of the tile, of release 1.1's
-# cluster and of the ECO, and the project's own checks on the ECO's
-# netlists. Every step runs even when one fails, and the target fails if
-# any did. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv, which later runs are compared with.
+# Both levels from a clean checkout to GDS, the whole sign-off of the tile
+# and then of the cluster, and the project's own checks on the routed
+# netlists. With ECO set, the ECO's layout, sign-off and own checks follow.
+# Every step runs even when one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv,
+# which later runs are compared with.
 OWN_CHECKS := check-scan check-reset-x check-stall-power check-stall-latency \
 	check-flat-timing check-crosstalk check-clock-skew check-layout-figures
 
 .PHONY: signoff
-signoff: final-tile final-cluster eco-final
+signoff: final-tile final-cluster
 	@failed=0; \
 	signoff run signoff/epc_tile.toml --out $(BUILD)/signoff/epc_tile $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/epc_cluster.toml --out $(BUILD)/signoff/epc_cluster $(SIGNOFF_FLAGS) || failed=1; \
-	signoff run signoff/epc_cluster_starved.toml --out $(BUILD)/signoff/epc_cluster_starved $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check \
+	    OWNCHECKS_TILE_NETLIST=$(BUILD)/epc_tile/final/final.v \
+	    OWNCHECKS_CLUSTER_NETLIST=$(BUILD)/epc_cluster/final/final.v || failed=1; \
+	done; \
+	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff || failed=1;) \
 	exit $$failed
