@@ -301,6 +301,49 @@ proof:
 	done; \
 	exit $$failed
 
+# MUTANTS OF THE BASE
+# make mutant MUTANT=NAME applies tests/mutants/starved/NAME.patch to a
+# scratch copy of the sources and runs there the test that tests.txt names
+# for it: a bench run, or proof for the proof scripts. The target passes
+# when that test fails, and fails when the mutant survives it or the copy
+# does not build. MUTANT_TEST=RUN picks another test. make mutants runs
+# every listed mutant.
+MUTANT_DIR := tests/mutants/starved
+MUTANT_NAMES := $(shell awk '!/^#/ && NF {print $$1}' $(MUTANT_DIR)/tests.txt)
+MUTANT_TEST ?= $(word 2,$(shell awk '$$1 == "$(MUTANT)"' $(MUTANT_DIR)/tests.txt))
+MUTANT_COPY = $(BUILD)/mutants/$(MUTANT)
+MUTANT_JOBS := 4
+
+.PHONY: mutant mutants
+mutant:
+	@[ -f $(MUTANT_DIR)/$(MUTANT).patch ] || { echo "no mutant '$(MUTANT)' in $(MUTANT_DIR)"; exit 1; }
+	@[ -n "$(MUTANT_TEST)" ] || { echo "no test for $(MUTANT) in $(MUTANT_DIR)/tests.txt"; exit 1; }
+	@rm -rf $(MUTANT_COPY)
+	@mkdir -p $(MUTANT_COPY)/tests
+	@cp -r rtl tb model proof design.json $(MUTANT_COPY)/
+	@cp -r tests/cases $(MUTANT_COPY)/tests/
+	@patch -s -p1 -d $(MUTANT_COPY) < $(MUTANT_DIR)/$(MUTANT).patch
+	@cd $(MUTANT_COPY) && if [ "$(MUTANT_TEST)" = proof ]; then \
+	  ( for script in proof/*.sh; do sh $$script $$PWD/$$(basename $$script .sh).log || exit 1; done ) > test.log 2>&1; \
+	  status=$$?; \
+	else \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(MUTANT_JOBS) --top-module epc_tb \
+	    -Mdir verilator -o epc_tb -f tb/bench.f > build.log 2>&1 \
+	    || { tail -20 build.log; echo "MUTANT $(MUTANT): the copy does not build"; exit 1; }; \
+	  verilator/epc_tb $$(echo "+$(MUTANT_TEST)" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > test.log 2>&1; \
+	  [ "$$(grep -v "^- " test.log | tail -n 1)" = "BENCH PASS" ]; \
+	  status=$$?; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "MUTANT $(MUTANT) SURVIVED $(MUTANT_TEST)"; exit 1; fi; \
+	echo "MUTANT $(MUTANT) CAUGHT by $(MUTANT_TEST): $$(grep -m 1 -e 'BENCH FAIL' -e 'PROOF FAIL' -e 'failed' test.log)"
+
+mutants:
+	@failed=0; \
+	for name in $(MUTANT_NAMES); do \
+	  $(MAKE) --no-print-directory mutant MUTANT=$$name || failed=1; \
+	done; \
+	exit $$failed
+
 # ECO
 # An ECO on a signed-off release is named by ECO=NAME. eco/NAME holds the
 # patches rtl.patch, model.patch, bench.patch and cases.patch, which are
