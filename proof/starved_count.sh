@@ -7,9 +7,10 @@ sources="$root/rtl/epc_pkg.sv $root/rtl/common/*.sv $root/rtl/tile/*.sv $root/rt
 blackboxes="--blackboxed-module epc_tile --blackboxed-module fakeram_256x128 --blackboxed-module ICGx1_ASAP7_75t_L"
 
 # The tiles, the SRAMs and the clock gates are cut out, so their outputs
-# are free. The solver steps every flop on every edge, gated or not, which
-# leaves the decision free as well. The count, its two delay stages and the
-# read multiplexer sit on step_clk alone, so the proof still covers them.
+# are free, and the solver steps every flop on every edge, gated or not.
+# The properties hold for any sequence of decisions. The count, its two
+# delay stages and the read multiplexer sit on step_clk alone, so the proof
+# still covers them as built.
 
 # The first run takes the count through the wrap, from 2^32-2 with an
 # empty-lane decision in each of the two stages and a read of 0x0004 held
