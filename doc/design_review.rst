@@ -382,17 +382,22 @@ Findings
        configuration, so the patched RTL gets no mutants or coverage on
        landing.
      - minor
-     - Not fixed. Mutants and coverage of the patched copy take about 15
-       minutes, which would take CI well past its 20 minutes. They run in
-       the ECO's whole sign-off.
-     - Sign-off mutants and coverage, run R21
+     - Fixed in release 1.3, which holds ``STARVED`` in the base RTL. The
+       mutant and coverage checks that CI runs on the cluster now cover
+       it.
+     - Sign-off mutants and coverage in CI, run R22
    * - DR-32
      - The two edges from the empty-lane decision to the count are seen
        neither at the pins, where reads while running have a window of about
        45 edges, nor by the proof, which starts at the ring node's input.
      - minor
-     - Not fixed, and listed in the ECO's note.
-     - None
+     - Fixed in release 1.3. The proof now reads the top, with its tiles,
+       SRAMs and clock gates cut out, and proves by induction from reset
+       that ``starved_q`` and ``starved_part_q`` carry the empty-lane
+       decision one and two edges on, and that the count equals the
+       decisions of two edges before. It fails on a mutant that counts one
+       edge after the decision.
+     - ``make proof`` and the mutant ``one_edge_delay``, run R22
    * - DR-33
      - A table of the specification's ECO section broke its column margin.
      - minor
@@ -482,8 +487,8 @@ DR-27   Sign-off nets_rerouted, routing and DRC, run R21
 DR-28   Sign-off cells_added, runs R20 and R21
 DR-29   Sign-off clocks, run R21
 DR-30   Bench run ``test=starved`` and its mutant
-DR-31   Sign-off mutants and coverage of run R21
-DR-32   None
+DR-31   Sign-off mutants and coverage in CI, run R22
+DR-32   ``make proof`` and the mutant ``one_edge_delay``, run R22
 DR-33   A reading of the specification
 R-11    Open
 R-12    Open

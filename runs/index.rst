@@ -41,6 +41,7 @@ R20b     ECO       sign-off part +0.146    0.000     +0.016      n/a        0   
 R20c     ECO       global route  n/a       n/a       n/a         n/a        n/a   3,684 buffers, stopped
 R20d     ECO       sign-off      +0.146    0.000     +0.015      n/a        0     835 added, 4,127 nets
 R21      all       sign-off      +0.146    0.000     +0.015      n/a        0     release 1.2
+R22      cluster   function      n/a       n/a       n/a         n/a        n/a   STARVED in the base RTL
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -79,3 +80,5 @@ Records
 - ``r20_eco_starved.rst``: R20a to R20d, the STARVED ECO on 1.1's layout,
   its cones, placement, repairs and what the routers changed
 - ``r21_release_1_2.rst``: R21, release 1.2 signed off with the ECO
+- ``r22_starved_base.rst``: R22, STARVED folded into the base RTL, its
+  proof from the empty-lane decision and its mutants
