@@ -7,7 +7,7 @@ file mkdir $out
 # LIBRARIES
 # Macro views come last because the first Liberty file sets the units.
 set_thread_count $::env(THREADS)
-read_liberty -dont_use $synthesis_dont_use_cells {*}$liberty_ss {*}$::env(SYNTH_MACRO_LIBS)
+read_liberty -dont_use $dont_use_cells {*}$liberty_ss {*}$::env(SYNTH_MACRO_LIBS)
 read_lef $tech_lef {*}$cell_lefs {*}$::env(SYNTH_MACRO_LEFS)
 
 # REGISTERS
