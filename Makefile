@@ -456,6 +456,7 @@ $(ECO_BUILD)/views_fast/inputs.sha: flow/cluster/views_fast.tcl
 $(ECO_BUILD)/patch/epc_cluster.odb: export ECO_CONES := $(ECO_BUILD)/cones/cones.tcl
 $(ECO_BUILD)/mend/epc_cluster.odb: export ECO_ADDED := $(ECO_BUILD)/patch/cells_added.txt
 $(ECO_BUILD)/mend/epc_cluster.odb: export ECO_NETS := $(ECO_BUILD)/patch/nets_routed.txt
+$(ECO_BUILD)/patch/epc_cluster.odb $(ECO_BUILD)/mend/epc_cluster.odb: export ECO_BASE_BOUNDS := $(dir $(ECO_BASE_ODB))bounds.txt
 $(ECO_BUILD)/patch/epc_cluster.odb $(ECO_BUILD)/mend/epc_cluster.odb $(ECO_BUILD)/views_fast/epc_cluster_ff.lib: \
 	export MACRO_LIBS_FAST := $(epc_cluster_MACRO_LIBS_FAST)
 $(ECO_BUILD)/final/final.v: $(ECO_BUILD)/final/routed.def

@@ -192,6 +192,11 @@ foreach iterm $sram_pins {
 }
 lappend imem_cells [insert_buffer -buffer_cell $imem_clock_buffer -net [$imem_net getName] \
   -location [list [expr {$sram_x + 1.0}] $sram_y] -buffer_name imem_clock -net_name imem_clock]
+# The tree builder never saw these buffers, so their nets carry no clock
+# mark. They are held like the H-tree, which also keeps their flavour.
+foreach cell $imem_cells {
+  set_dont_touch $cell
+}
 estimate_parasitics -placement
 # TILE INSERTION
 # The tile's clock latency from its pin to its registers is read from its
@@ -384,9 +389,12 @@ repair_timing -setup -setup_margin $setup_margin
 # FLAVOUR RECOVERY
 # Cells with slack to spare move to slower flavours before hold is
 # repaired, so that their delay does the work of hold buffers.
+# The cones at the tiles' and SRAMs' pins wait for the routed wires of the
+# ECO stage, since their coupling is still to come.
 file delete $out/recovery.rpt
-recover_flavour SL L $recovery_placed_margin $recovery_guards $out/recovery.rpt
-recover_flavour L R $recovery_placed_margin $recovery_guards $out/recovery.rpt
+set macro_cones [macro_cone_cells]
+recover_flavour SL L $recovery_placed_margin $recovery_guards $out/recovery.rpt $macro_cones
+recover_flavour L R $recovery_placed_margin $recovery_guards $out/recovery.rpt $macro_cones
 
 # SCAN INPUT HOLD
 # The scan inputs are bounded by a maximum delay alone in functional mode,
@@ -394,7 +402,7 @@ recover_flavour L R $recovery_placed_margin $recovery_guards $out/recovery.rpt
 # added here, so one repair serves both modes.
 set_input_delay {*}[at_mean_arrival step_clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[9]}]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 # LEGALIZATION
 detailed_placement

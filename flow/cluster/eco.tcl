@@ -163,7 +163,7 @@ repair_round bounds {
   repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_pin_swap
   recover_flavour SL L $crosstalk_setup_margin $recovery_guards $out/recovery.rpt
   recover_flavour L R $crosstalk_setup_margin $recovery_guards $out/recovery.rpt
-  repair_timing -hold -hold_margin $crosstalk_hold_margin
+  repair_hold -hold_margin $crosstalk_hold_margin
 }
 
 # LIMITS AGAIN
@@ -188,6 +188,36 @@ while 1 {
   }
   incr pass
   repair_round limits_$pass { repair_design }
+}
+
+# BOUNDS AFTER THE LIMITS
+# The hold repair and the limits passes reroute nets after the bound's
+# setup repair, and in run R25 they left the bound at -27 ps with no step
+# that saw it. The bounds are read again on the last wires, and a miss is
+# mended by sizing alone, which keeps the limits, and stops the stage if it
+# remains.
+repair_constraints
+read_spef -corner slow -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_setup_factor $out/limits_$pass.spef
+read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/limits_$pass.spef
+set bound_setup [worst_slack -max -corner slow]
+set bound_hold [worst_slack -min -corner fast]
+puts [format "bounds after the limits: setup %.1f ps, hold %.1f ps" $bound_setup $bound_hold]
+if {$bound_setup < $crosstalk_setup_floor || $bound_hold < 0} {
+  repair_round bounds_again {
+    repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+    repair_hold -hold_margin $crosstalk_hold_margin
+  }
+  extract_routed $out/bounds_again.spef
+  read_spef -corner slow -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_setup_factor $out/bounds_again.spef
+  read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/bounds_again.spef
+  set bound_setup [worst_slack -max -corner slow]
+  set bound_hold [worst_slack -min -corner fast]
+  puts [format "bounds after their second repair: setup %.1f ps, hold %.1f ps" $bound_setup $bound_hold]
+  read_spef $out/bounds_again.spef
+  set misses [limit_misses]
+  if {$bound_setup < $crosstalk_setup_floor || $bound_hold < 0 || $misses > 0} {
+    error "the bounds or limits are missed after their second repair: setup $bound_setup ps, hold $bound_hold ps, $misses limit misses"
+  }
 }
 check_placement -verbose -report_file_name $out/check_placement.rpt
 check_antennas -report_file $out/antenna.rpt

@@ -156,6 +156,10 @@ set crosstalk_setup_factor 2.0
 set crosstalk_hold_factor 0.0
 set crosstalk_setup_margin 40
 set crosstalk_hold_margin 5
+# The least setup slack of the bound that the ECO stage may end with. The
+# flat check adds the tiles' ends of a hop, which took 9 ps of release
+# 1.2's final 28 ps (run R21).
+set crosstalk_setup_floor 10
 
 # FLAVOUR RECOVERY
 # After the clock tree, on placed wires, cells move to slower flavours while

@@ -59,3 +59,13 @@ proc extract_routed {spef} {
     error "no parasitics written to $spef"
   }
 }
+
+# HOLD REPAIR
+# The delay cells are offered to the hold repair alone. Left free, the other
+# repairs took them as port buffers and on late paths (run R26).
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}

@@ -19,8 +19,8 @@ set sram_lib $lib_dir/fakeram_256x128.lib
 
 # Synthesis maps to LVT, which comes first so that it gives the flops and
 # clock buffers, with SLVT for late paths. The layout moves every cell with
-# slack to spare to RVT, which leaks about a sixth of LVT at SS, and keeps
-# LVT and SLVT where a path needs them.
+# slack to spare to RVT, which leaks a sixth to a seventh of LVT at SS, and
+# keeps LVT and SLVT where a path needs them.
 set liberty_ss {}
 set liberty_ff {}
 set liberty_tt {}
@@ -43,9 +43,9 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # CELL CHOICE
 # DFFHQx4 and the other flops without a scan twin are barred, so that every
 # register can later become an SDFH. SDF and ICG cells come only from the
-# scan swap and the RTL's own gate wrapper. The RVT XOR2 and XNOR2 have
-# fast views that lack an arc of their slow views.
+# scan swap and the RTL's own gate wrapper.
 set dont_use_cells {
+  *_ASAP7_75t_R
   *x1p*_ASAP7*
   *xp*_ASAP7*
   DFFHQx4_*
@@ -55,12 +55,18 @@ set dont_use_cells {
   DLL*
   SDF*
   ICG*
-  XOR2x1_ASAP7_75t_R
-  XOR2x2_ASAP7_75t_R
-  XNOR2x1_ASAP7_75t_R
-  XNOR2x2_ASAP7_75t_R
 }
-set synthesis_dont_use_cells [concat $dont_use_cells {*_ASAP7_75t_R}]
+
+# RVT cells come only from the flavour recovery, which places each one by
+# its slack, since the repairs would give RVT away on the broadcast hops
+# and at the tile's ports (run R25). The RVT XOR2 and XNOR2 have fast views
+# that lack an arc of their slow views and are never used.
+set recovery_barred_cells {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
+
+# The RVT delay cells fall under the bar on fractional drives, and the
+# layout frees them for hold repair: one of them takes the place of up to
+# five buffers on a short path (run R25).
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SITES AND SPECIAL CELLS
 set site asap7sc7p5t

@@ -46,12 +46,7 @@ proc database_name {name} {
 }
 
 proc barred {name} {
-  foreach pattern $::dont_use_cells {
-    if {$pattern ne "SDF*" && [string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
+  expr {$name in $::recovery_barred_cells}
 }
 
 proc worst_pin_slack {inst} {
@@ -127,12 +122,26 @@ proc cells_over_limits {} {
     if {$pin eq "" || $pin eq "NULL"} {
       continue
     }
+    # The driver's own input slew counts too, so the drivers one stage
+    # further back are taken as well.
     set net [get_nets -quiet -of_objects $pin]
     set members [expr {$net eq "" ? [list $pin] : [get_pins -quiet -of_objects $net]}]
     foreach member $members {
       set inst [get_property $member instance]
-      if {$inst ne "" && $inst ne "NULL" && [get_full_name $inst] ne ""} {
-        dict set names [database_name [get_full_name $inst]] 1
+      if {$inst eq "" || $inst eq "NULL" || [get_full_name $inst] eq ""} {
+        continue
+      }
+      dict set names [database_name [get_full_name $inst]] 1
+      if {[get_property $member direction] ne "output"} {
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction==output"] {
+          set driver_inst [get_property $driver instance]
+          if {$driver_inst ne "" && $driver_inst ne "NULL" && [get_full_name $driver_inst] ne ""} {
+            dict set names [database_name [get_full_name $driver_inst]] 1
+          }
+        }
       }
     }
   }
@@ -144,18 +153,54 @@ proc cells_over_limits {} {
 # the margin, until none does. A swap taken back is never tried again.
 # Passes with a falling guard give the cells with the most slack first
 # choice.
-proc recover_flavour {from to margin guards report_file} {
+# Cells of the combinational cones between the ports and the registers, with
+# the registers that launch to an output, as a dict of database names.
+# Scan and clock ports are left out, since they reach every register.
+proc port_cone_cells {} {
+  set inputs [get_ports -quiet [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^scan_}]]
+  set cells [concat [get_fanin -to [all_outputs] -flat -only_cells] [get_fanout -from $inputs -flat -only_cells]]
+  set names [dict create]
+  foreach cell $cells {
+    dict set names [database_name [get_full_name $cell]] 1
+  }
+  return $names
+}
+
+# Cells of the cones from and to the pins of the macros, the tiles' and the
+# SRAMs' buses, as a dict of database names. Clock pins are left out.
+proc macro_cone_cells {} {
+  set outputs {}
+  set inputs {}
+  foreach macro [get_cells -quiet -filter "is_macro"] {
+    foreach pin [get_pins -quiet -of_objects $macro] {
+      if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+        continue
+      }
+      switch -- [get_property $pin direction] {
+        output { lappend outputs $pin }
+        input { lappend inputs $pin }
+      }
+    }
+  }
+  set names [dict create]
+  foreach cell [concat [get_fanout -from $outputs -flat -only_cells] [get_fanin -to $inputs -flat -only_cells]] {
+    if {![get_property $cell is_macro]} {
+      dict set names [database_name [get_full_name $cell]] 1
+    }
+  }
+  return $names
+}
+
+proc recover_flavour {from to margin guards report_file {protected {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set report [open $report_file a]
   set swapped [dict create]
   set blocked [dict create]
-  # The scan flops are barred from repair, which must never add one, but
-  # they may change flavour here.
-  set scan_flops [get_lib_cells -quiet */SDFH*_ASAP7_75t_$to]
-  if {[llength $scan_flops] > 0} {
-    unset_dont_use $scan_flops
-  }
+  # RVT cells and the scan flops are barred from repair, but a cell may
+  # change flavour here and back.
+  unset_dont_use [get_lib_cells [list */*_ASAP7_75t_$to */*_ASAP7_75t_$from]]
+  puts $report "[dict size $protected] cells kept out"
   set start_late [lindex [cells_on_late_paths $margin 100000] 0]
   set start_worst [worst_slack -max]
   set start_over [lindex [cells_over_limits] 0]
@@ -166,7 +211,8 @@ proc recover_flavour {from to margin guards report_file} {
   foreach guard $guards {
     set new {}
     foreach inst [$block getInsts] {
-      if {[dict exists $blocked [$inst getName]] || ![recovery_candidate $inst $from]} {
+      if {[dict exists $blocked [$inst getName]] || [dict exists $protected [$inst getName]]
+          || ![recovery_candidate $inst $from]} {
         continue
       }
       set target [with_flavour [[$inst getMaster] getName] $to]
@@ -205,9 +251,7 @@ proc recover_flavour {from to margin guards report_file} {
     }
   }
   puts $report "kept [dict size $swapped] swaps, [dict size $blocked] taken back"
-  if {[llength $scan_flops] > 0} {
-    set_dont_use $scan_flops
-  }
+  set_dont_use $::dont_use_cells
   # A swap can shift an end by a fraction of a picosecond through slews off
   # its path, so the worst slack is held to within 1 ps of where it was.
   set end_worst [worst_slack -max]

@@ -56,7 +56,7 @@ repair_timing -setup -setup_margin $setup_margin
 # yet shift mode holds them from the mean clock arrival. That hold check is
 # added here, so one repair serves both modes.
 set_input_delay {*}[at_mean_arrival step_clk] -min 0 [get_ports scan_in*]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 # REPORTS
 report_worst_slack -max

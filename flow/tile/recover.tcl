@@ -32,9 +32,13 @@ proc write_summary {file} {
 write_summary $out/before.txt
 
 # FLAVOUR RECOVERY
+# The cones at the ports keep their flavour, so that the tile's views and
+# the top's share of every hop stay as they were. Recovered, they made the
+# result 26 ps later and the broadcast setup 36 ps longer (run R25).
 file delete $out/recovery.rpt
-recover_flavour SL L $recovery_setup_margin $recovery_guards $out/recovery.rpt
-recover_flavour L R $recovery_setup_margin $recovery_guards $out/recovery.rpt
+set port_cones [port_cone_cells]
+recover_flavour SL L $recovery_setup_margin $recovery_guards $out/recovery.rpt $port_cones
+recover_flavour L R $recovery_setup_margin $recovery_guards $out/recovery.rpt $port_cones
 write_summary $out/summary.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
