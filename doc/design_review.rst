@@ -33,6 +33,12 @@ text, the patches and the ECO method against the requirements before the
 release's layout ran, and found DR-25 to DR-33. The review of release 1.1
 itself gave R-11 to R-14, which wait for a power and area recovery release.
 
+Release 1.3 recovers power in a full build, with ``STARVED`` folded into
+the base. A reviewer with no part in the plan read its section of the
+specification and the baseline of run R23 against the requirements before
+the release's layout ran, and found DR-34 to DR-42. The review of release
+1.2 gave R-15 and R-16.
+
 Findings
 --------
 
@@ -409,25 +415,123 @@ Findings
        9.71% to 10.13%. The share on scan paths, and how much of the 15 ps
        margin the tiles' wires need, are not measured.
      - moderate
-     - Open, for the power and area recovery release.
-     - None yet
+     - Run R23 counted 6,024 hold buffers in the top, 3,941 of them on scan
+       paths only. Release 1.3 moves cells to RVT before each hold repair,
+       offers the RVT delay cells to the hold repair alone, and repairs the
+       hold bound to 5 ps, measured against the tiles' wires (run R24).
+     - Hold buffers of runs R24 to R27
    * - R-12
      - Chain 8 runs about 32 mm of links.
      - minor
-     - Open, for the power and area recovery release.
-     - None yet
+     - The top's chains take the nearest flop from their scan input on.
+     - Scan links and scan shift check, run R27
    * - R-13
      - The ECO stage's limits loop stops after its third pass whether or not
        misses remain, and the stage goes on.
      - minor
-     - Open, for the power and area recovery release. The ECO's own mend
-       stage stops when a miss remains after its third pass.
-     - None yet
+     - The loop runs at most five passes and stops the stage when a pin
+       still misses its limit.
+     - ECO stage of runs R24b to R27
    * - R-14
      - 26% of the top's clock capacitance still couples to other nets.
      - note
-     - Open, for the power and area recovery release.
-     - None yet
+     - None. The top's clock tree, wires included, is 9% of the stalled
+       power at SS (run R23), too little to pay for a new clock rule.
+     - Power split of run R23
+   * - R-15
+     - The released GDS of 1.2 was drawn from a DEF in which a script put
+       1.1's M1 wiring back on 5,478 nets after detailed routing, while the
+       SPEF, Liberty and netlist of the hand-off came from the database
+       before that splice. DRC judges 203 of 1,015 windows, where a
+       restored patch could meet a new one. The ``nets_rerouted`` ceiling
+       was set from the same run's neighbour rate after a first ceiling was
+       missed.
+     - moderate
+     - Release 1.3 is a full build, so its layout and views come from one
+       database with no splice. The next ECO routes its change with every
+       untouched net held as fixed wiring and sets its ceiling before the
+       run. That method is not yet written.
+     - Open for the next ECO
+   * - R-16
+     - The 35 new flops of 1.2 hang on existing leaves: clock slew 57.5 ps at
+       ``starved_q`` against 60 ps, flat hold at FF down from +6.2 to +3.9
+       ps, skew up from 37.6 to 43.1 ps.
+     - moderate
+     - The full build of 1.3 places and clocks them with the rest of the
+       tree.
+     - Sign-off clock slew and the flat timing check, run R27
+   * - DR-34
+     - The specification's targets for 1.3 (25% and 3% less stalled and
+       running power, 900 hold buffers of the bound repair) were looser
+       than the plan's: 30% (4.533 mW), 5% (60.04 mW) and 900 hold buffers
+       in the whole top, which held 6,024.
+     - serious
+     - The specification takes the plan's targets.
+     - Power split and hold buffers, run R27
+   * - DR-35
+     - The ECO stage's hold repair and limits passes rerouted nets after the
+       bound's setup repair with no step that saw the bound again. The top's
+       own bound ended at 0 ps, against +28 ps in 1.2, and the recovery on
+       placed wires had put RVT slew buffers on broadcast hops.
+     - serious
+     - The repairs no longer choose RVT, the recovery before routing keeps
+       the cones at the tiles' and SRAMs' pins, and the tile's keeps its
+       port cones. The ECO stage reads the bounds again after the limits,
+       mends a miss by sizing and stops below 10 ps of setup or 0 ps of
+       hold.
+     - ``make check-crosstalk``, runs R26 and R27
+   * - DR-36
+     - The SRAM clock buffers, inserted after the tree without a clock
+       mark, became RVT.
+     - moderate
+     - They are held like the H-tree, which keeps their flavour.
+     - Cell flavours of the clock cells, run R27
+   * - DR-37
+     - The 5 ps hold margin rested on a run without a record, differed from
+       run R17b's 8 ps, was measured on 1.2's tiles only, and no hold check
+       followed the last limits pass.
+     - moderate
+     - Run R24's record gives the measurement and why it differs from R17b.
+       It is repeated on 1.3's tiles, and the ECO stage reads the hold
+       bound again after the limits.
+     - ``make measure-hold-margin``, runs R24 and R27
+   * - DR-38
+     - The ECO method kept 1.1's floors of +25 ps and +15 ps, so on 1.3's
+       base it would free untouched paths for repair.
+     - moderate
+     - The ECO's patch and mend stages read the floors from the base's own
+       bounds summary.
+     - Not run, since 1.3 has no ECO
+   * - DR-39
+     - The plan's layout ran before ``STARVED`` was folded into the base,
+       so chain 8 held 3,184 flops and the hand-off still named the ECO's
+       build.
+     - moderate
+     - The fold was merged before the runs that decide the release, and the
+       hand-off is the base's.
+     - Runs R25 to R27, scan shift check
+   * - DR-40
+     - The tiles' stalled leakage is 3.514 mW, not 3.53 mW, and RVT leaks
+       between a sixth and a seventh of LVT depending on the state, which
+       the documents gave differently.
+     - minor
+     - The figures are corrected and given as a range.
+     - Reading of the specification
+   * - DR-41
+     - The recovery in the ECO stage judges limits with coupling counted
+       twice, and taking back a scan flop's swap put in a barred cell.
+     - minor
+     - Both flavours are freed while the recovery runs. The limits stay at
+       twice the coupling, which only takes back more swaps than sign-off's
+       extraction would.
+     - Recovery reports of run R27
+   * - DR-42
+     - With ``scan_en`` held at 1, the timer gives no clock to the flops
+       behind a clock gate, so the project's flat hold check does not time
+       their scan links in shift mode.
+     - note
+     - None in this release. Sign-off times those registers in shift mode.
+     - Sign-off hold, run R27
 
 Each finding closes with the case or run below, and its entry in the table
 then names it.
@@ -490,8 +594,19 @@ DR-30   Bench run ``test=starved`` and its mutant
 DR-31   Sign-off mutants and coverage in CI, run R22
 DR-32   ``make proof`` and the mutant ``one_edge_delay``, run R22
 DR-33   A reading of the specification
-R-11    Open
-R-12    Open
-R-13    Open
-R-14    Open
+R-11    Hold buffers of runs R24 to R27
+R-12    Scan links and scan shift check, run R27
+R-13    ECO stage of runs R24b to R27
+R-14    Power split of run R23
+R-15    Open for the next ECO
+R-16    Sign-off clock slew and the flat timing check, run R27
+DR-34   Power split and hold buffers, run R27
+DR-35   ``make check-crosstalk``, runs R26 and R27
+DR-36   Cell flavours of the clock cells, run R27
+DR-37   ``make measure-hold-margin``, runs R24 and R27
+DR-38   Not run, since 1.3 has no ECO
+DR-39   Runs R25 to R27, scan shift check
+DR-40   A reading of the specification
+DR-41   Recovery reports of run R27
+DR-42   Sign-off hold, run R27
 ======= ===================================================================

@@ -669,22 +669,24 @@ mW is leakage, and 85% of that leakage is in the tiles. Every tile cell and
 its 638 uW. The top holds 6,024 hold buffers: 2,895 from the repair after
 the clock tree, 1,153 from the repair on global routes and 1,875 from the
 bound repair of the ECO stage, which is the figure that review finding
-R-11 names. 3,941 of them lie on scan paths only.
+R-11 names. The hold-buffer target counts all of them. 3,941 of them lie on scan paths only.
 
-In the SS Liberty, an RVT cell leaks about a seventh of its LVT twin (for
-the average over states, ``INVx1`` 707 pW against 4,832 pW and
-``DFFHQNx1`` 3,148 pW against 21,519 pW). An RVT stage is slower, by about
-a quarter at the same load.
+In the SS Liberty, an RVT cell leaks a sixth to a seventh of its LVT twin,
+depending on its state (``INVx1`` 961 pW against 6,158 pW with its input
+high, 707 pW against 4,832 pW averaged over states). An RVT stage is
+slower, by about a quarter at the same load.
 
 Method
 ~~~~~~
 
 The flavour is chosen by slack in the layout, not in synthesis. Synthesis
 keeps LVT and SLVT only, because the one-step loop is mapped best with
-fast cells and the timer then knows the real clock arrivals and wires. In
-the layout, RVT cells are offered to every repair, and a recovery step
-(``flow/common/recover.tcl``) swaps each cell whose pins all keep a margin
-of setup slack to the next slower flavour, SLVT to LVT and then LVT to RVT.
+fast cells, and the layout's timer knows the real clock arrivals and
+wires. The repairs do not choose RVT either: given RVT, they gave the slack
+of the broadcast hops and of the tile's ports away (run R25). A recovery
+step (``flow/common/recover.tcl``) swaps each cell whose pins all keep a
+margin of setup slack to the next slower flavour, SLVT to LVT and then LVT
+to RVT.
 It swaps in passes, the cells with the most slack first, and takes a swap
 back when a path through the cell, through another load of one of its
 nets, or to a register on its clock leaf ends under the margin, or when a
@@ -694,11 +696,21 @@ or wire, since the flavours share their layouts.
 The recovery runs at three places:
 
 - in the tile, after detailed routing, on the extracted wires with every
-  coupling capacitor counted twice at SS, with a margin of 10 ps
+  coupling capacitor counted twice at SS, with a margin of 10 ps, leaving
+  out the cones between the ports and the registers
 - in the top, after the clock tree and its setup repair, before hold is
-  repaired, on placed wires with a margin of 40 ps
+  repaired, on placed wires with a margin of 40 ps, leaving out the cones
+  at the pins of the tiles and the SRAMs
 - in the top's ECO stage, between the bound repair's setup and hold steps,
-  on the extracted wires with coupling counted twice, with a margin of 40 ps
+  on the extracted wires with coupling counted twice, with a margin of 40
+  ps, on every cell
+
+The tile's port cones keep their flavour, so the tile's views keep 1.2's
+arrivals and setup times, and the top's share of each hop is unchanged.
+Recovered, they made a result output 26 ps later and a broadcast input's
+setup 36 ps longer, which the top's bound could not absorb (run R25). The
+top's cones at the macro pins wait for the routed wires of the ECO stage,
+since their coupling decides the bound.
 
 The tile's recovery keeps the crosstalk setup bound on its own paths,
 because it counts coupling as the bound does, and the 10 ps is the tile's
@@ -707,9 +719,14 @@ bound repair, which covers the tiles' share of a bus hop (27 ps in run
 R17b). Each recovery in the top comes ahead of a hold repair, so that the
 slower cells do the work of hold buffers.
 
-Clock buffers, clock gates and the H-tree keep LVT. The step-domain skew
+Clock buffers, clock gates, the H-tree and the SRAM clock buffers keep
+LVT. The step-domain skew
 and the worst clock slew (57.5 ps against 60 ps in release 1.2) leave no
 room for slower clock cells without a new tree.
+
+Hold is repaired with the RVT delay cells (``HB1xp67`` to ``HB4xp67``),
+which the other repairs may not use. At the top's first hold repair they
+took 670 cells where buffers took 1,703 (run R25).
 
 The hold bound's margin in the ECO stage falls from 15 to 5 ps. On release
 1.2's layout, removing the tiles' coupling capacitors changed no bus path's
@@ -721,7 +738,10 @@ The top's scan chains take the nearest scan flop from the scan input on
 pins, which gave chain 8 25.6 mm of links.
 
 The ECO stage's limits loop now stops the stage with an error when a pin
-still misses its limit after the fifth pass (R-13). R-14 stays a note: the
+still misses its limit after the fifth pass (R-13). The stage then reads
+both bounds again on the last wires, mends a miss by sizing, and stops when
+the setup bound is under 10 ps or the hold bound under 0. The flat check
+adds the tiles' ends of a hop to the top's view, 9 ps in release 1.2. R-14 stays a note: the
 top's clock tree, wires included, is 9% of the stalled power at SS (0.588
 of 6.475 mW in run R23).
 
@@ -731,21 +751,20 @@ Targets
 =============================== ============== ==========================
 Target                          Bound          Release 1.2 (run R23)
 =============================== ============== ==========================
-Stalled standard-cell power, SS at most 4.856 mW 6.475 mW
-Running standard-cell power, SS at most 61.30 mW 63.20 mW
-Hold buffers of the bound       at most 900    1,875 (6,024 in all)
-repair in the top
+Stalled standard-cell power, SS at most 4.533 mW 6.475 mW
+Running standard-cell power, SS at most 60.04 mW 63.20 mW
+Hold buffers of the top         at most 900    6,024
 Placed cells of the top         at most 26,718 26,718
 Cell area of the tile, the top  at most 1.2's  1,897.4 um2, 3,417.3 um2
 Cluster outline, pins, abstract unchanged      as in release 1.2
 Tile outline                    unchanged      53.19 um, 56% at start
 =============================== ============== ==========================
 
-The power bounds are 25% and 3% below the baseline. Leakage is 64% of the
-stalled power at SS, so the stalled target asks for 1.62 mW, or 39%, less
-leakage. The tiles hold 3.53 mW of it, and a cell moved to RVT saves about
-six sevenths of its leakage, so moving the cells that carry 54% of the
-tiles' leakage would meet the target alone. That leaves room for the clock
+The power bounds are 30% and 5% below the baseline. Leakage is 64% of the
+stalled power at SS, so the stalled target asks for 1.94 mW, or 47%, less
+leakage. The tiles hold 3.514 mW of it, and a cell moved to RVT saves 84%
+to 86% of its leakage, so moving the cells that carry 66% of the tiles'
+leakage would meet the target alone. That leaves room for the clock
 tree and the top's bus buffers, which stay fast. The running power
 falls with the same leakage and with the lower internal power of RVT
 cells. Every target of release 1.2 holds at both levels as well.
