@@ -389,8 +389,8 @@ repair_timing -setup -setup_margin $setup_margin
 # FLAVOUR RECOVERY
 # Cells with slack to spare move to slower flavours before hold is
 # repaired, so that their delay does the work of hold buffers.
-# The cones at the tiles' and SRAMs' pins wait for the routed wires of the
-# ECO stage, since their coupling is still to come.
+# The cones at the tiles' and SRAMs' pins keep their flavour, since their
+# coupling decides the crosstalk setup bound of every hop.
 file delete $out/recovery.rpt
 set macro_cones [macro_cone_cells]
 recover_flavour SL L $recovery_placed_margin $recovery_guards $out/recovery.rpt $macro_cones

@@ -34,6 +34,30 @@ proc limit_misses {} {
   return [regexp -all -line {\(VIOLATED\)} $limits]
 }
 
+# The nets of the pins that miss a limit. A net whose own wire causes the
+# miss keeps its pins through a repair, so it is routed again by name: in
+# run R26 a two-pin net behind a BUFx24 read 845 ps of slew after its
+# detour, pass after pass.
+proc limit_miss_nets {} {
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  set nets {}
+  foreach line [split $limits "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+      lappend nets [string map {"[" "\\[" "]" "\\]"} [get_full_name $net]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 proc write_summary {file} {
   set summary [open $file w]
   foreach corner {slow fast} {
@@ -73,6 +97,7 @@ proc cell_states {} {
 # repair, unchanged cells are locked, so that only new, resized and moved
 # cells move, and a net is routed again if its pins changed or one of its
 # cells was resized or moved.
+set reroute_nets {}
 proc repair_round {name repair} {
   set block [ord::get_db_block]
   remove_fillers
@@ -116,6 +141,12 @@ proc repair_round {name repair} {
       }
     }
   }
+  foreach net_name $::reroute_nets {
+    if {[$block findNet $net_name] ne "NULL"} {
+      dict set changed $net_name 1
+    }
+  }
+  set ::reroute_nets {}
   foreach net_name [dict keys $changed] {
     set wire [[$block findNet $net_name] getWire]
     if {$wire ne "NULL"} {
@@ -156,13 +187,17 @@ read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $cro
 write_summary $out/bounds_before.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup_bounds_before.rpt
 # The flavours are recovered between the two, on the same wires, so that
-# the slower cells take the place of hold buffers.
+# the slower cells take the place of hold buffers. The cones at the tiles'
+# and SRAMs' pins keep their flavour: recovered here, they left slews over
+# the limit on the broadcast taps that five limits passes did not clear
+# (run R26).
 file delete $out/recovery.rpt
+set macro_cones [macro_cone_cells]
 repair_round bounds {
   repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
   repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_pin_swap
-  recover_flavour SL L $crosstalk_setup_margin $recovery_guards $out/recovery.rpt
-  recover_flavour L R $crosstalk_setup_margin $recovery_guards $out/recovery.rpt
+  recover_flavour SL L $crosstalk_setup_margin $recovery_guards $out/recovery.rpt $::macro_cones
+  recover_flavour L R $crosstalk_setup_margin $recovery_guards $out/recovery.rpt $::macro_cones
   repair_hold -hold_margin $crosstalk_hold_margin
 }
 
@@ -187,6 +222,7 @@ while 1 {
     error "$misses pins still miss their slew, load or fanout limit after the last pass"
   }
   incr pass
+  set ::reroute_nets [limit_miss_nets]
   repair_round limits_$pass { repair_design }
 }
 
