@@ -158,9 +158,39 @@ proc repair_round {name repair} {
   global_route -end_incremental
   filler_placement $::fill_cells
   source flow/common/supply.tcl
-  detailed_route -output_drc $::out/route_drc_$name.rpt -bottom_routing_layer $::route_bottom_layer \
-    -top_routing_layer $::route_top_layer
+  route_clean $name
   return $changed_cells
+}
+
+# The number of violations in a report of the detailed route.
+proc route_violations {report} {
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -line {^violation type:} $text]
+}
+
+# The detailed route of a round, run again on its own wires while
+# violations are left. In the release run R27 the router's first start of
+# the third limits pass gave up at 1,492 violations, mostly M1 spacing at
+# clock pins, after it had reached 30; a second call on those wires went
+# on from them. A violation left after the last call stops the stage.
+proc route_clean {name} {
+  set report $::out/route_drc_$name.rpt
+  set tries 3
+  for {set try 1} {1} {incr try} {
+    detailed_route -output_drc $report -bottom_routing_layer $::route_bottom_layer \
+      -top_routing_layer $::route_top_layer
+    set left [route_violations $report]
+    puts "eco $name: route call $try left $left violations"
+    if {$left == 0} {
+      return
+    }
+    if {$try == $tries} {
+      error "eco $name: $left routing violations are left after $tries calls of the detailed route"
+    }
+    file copy -force $report $::out/route_drc_${name}_call$try.rpt
+  }
 }
 
 # EXTRACTED TIMING
