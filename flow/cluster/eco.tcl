@@ -236,9 +236,15 @@ repair_round bounds {
 # twice, and its new wires left 11 slews over the limit as sign-off reads
 # them (run R18). A repaired net can come back from the router longer than
 # its estimate, so the limits are judged on the new wires until none is
-# missed, at most five times, and a miss left after that stops the stage.
+# missed, and a miss left after the last pass stops the stage. In the
+# release run R27 five passes left 82, 12, 9, 6, 5 and 2 pins: each pass
+# cleared its misses, and the nets that it routed again brought a few new
+# ones. So up to ten passes are made, and from the sixth on the repair keeps
+# 5% of each limit in hand, so that a net it mends has room for the
+# router's detour. Each pass writes its misses.
 set pass 0
-set limit_passes 5
+set limit_passes 10
+set limit_margin_from 6
 while 1 {
   extract_routed $out/limits_$pass.spef
   read_spef $out/limits_$pass.spef
@@ -247,13 +253,18 @@ while 1 {
   if {$misses == 0} {
     break
   }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_pass_$pass.rpt
   if {$pass == $limit_passes} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_left.rpt
+    file copy -force $out/limits_pass_$pass.rpt $out/limits_left.rpt
     error "$misses pins still miss their slew, load or fanout limit after the last pass"
   }
   incr pass
   set ::reroute_nets [limit_miss_nets]
-  repair_round limits_$pass { repair_design }
+  if {$pass >= $limit_margin_from} {
+    repair_round limits_$pass { repair_design -slew_margin 5 -cap_margin 5 }
+  } else {
+    repair_round limits_$pass { repair_design }
+  }
 }
 
 # BOUNDS AFTER THE LIMITS
