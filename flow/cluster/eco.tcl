@@ -239,12 +239,14 @@ repair_round bounds {
 # missed, and a miss left after the last pass stops the stage. In the
 # release run R27 five passes left 82, 12, 9, 6, 5 and 2 pins: each pass
 # cleared its misses, and the nets that it routed again brought a few new
-# ones. So up to ten passes are made, and from the sixth on the repair keeps
-# 5% of each limit in hand, so that a net it mends has room for the
-# router's detour. Each pass writes its misses.
+# ones, mostly bus taps beside the nets that it had mended. Ten passes
+# then cleared them, but moved the setup bound from +17.8 to -6.8 ps. So
+# every pass after the first keeps 5% of each limit in hand, so that a net
+# it mends has room for the router's detour, with up to ten passes. Each
+# pass writes its misses.
 set pass 0
 set limit_passes 10
-set limit_margin_from 6
+set limit_margin_from 1
 while 1 {
   extract_routed $out/limits_$pass.spef
   read_spef $out/limits_$pass.spef
@@ -279,11 +281,18 @@ read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $cro
 set bound_setup [worst_slack -max -corner slow]
 set bound_hold [worst_slack -min -corner fast]
 puts [format "bounds after the limits: setup %.1f ps, hold %.1f ps" $bound_setup $bound_hold]
+# Only the bound that is missed is repaired: in run R27 the hold repair
+# padded 23 ends that met hold, and the route of their buffers took the
+# setup bound from -6.8 to -49.1 ps.
 if {$bound_setup < $crosstalk_setup_floor || $bound_hold < 0} {
-  repair_round bounds_again {
-    repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
-    repair_hold -hold_margin $crosstalk_hold_margin
+  set again {}
+  if {$bound_setup < $crosstalk_setup_floor} {
+    append again {repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap} "\n"
   }
+  if {$bound_hold < 0} {
+    append again {repair_hold -hold_margin $crosstalk_hold_margin} "\n"
+  }
+  repair_round bounds_again $again
   extract_routed $out/bounds_again.spef
   read_spef -corner slow -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_setup_factor $out/bounds_again.spef
   read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/bounds_again.spef
