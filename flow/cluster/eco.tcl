@@ -84,10 +84,21 @@ proc net_pins {} {
   return $pins
 }
 
+# A cell's state is its master, place and orientation. The flavours of a
+# cell share their pins and metal and differ only in the threshold-voltage
+# implant, so a swap of flavour leaves its wires as they are: the master is
+# named without its flavour. In the release run R27 the bound round's
+# recovery swapped most of its 1,373 changed cells, and their 2,667 nets
+# were all routed again.
+proc cell_state {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {_ASAP7_75t} master
+  return [list $master [$inst getLocation] [$inst getOrient]]
+}
+
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set states [$inst getName] [cell_state $inst]
   }
   return $states
 }
@@ -109,7 +120,7 @@ proc repair_round {name repair} {
   set locked {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set state [cell_state $inst]
     if {[dict exists $cells_before $inst_name] && [dict get $cells_before $inst_name] eq $state
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -231,78 +242,62 @@ repair_round bounds {
   repair_hold -hold_margin $crosstalk_hold_margin
 }
 
-# LIMITS AGAIN
+# LIMITS AND BOUNDS AGAIN
 # The bound repair sizes and buffers against wires that count coupling
 # twice, and its new wires left 11 slews over the limit as sign-off reads
 # them (run R18). A repaired net can come back from the router longer than
-# its estimate, so the limits are judged on the new wires until none is
-# missed, and a miss left after the last pass stops the stage. In the
-# release run R27 five passes left 82, 12, 9, 6, 5 and 2 pins: each pass
-# cleared its misses, and the nets that it routed again brought a few new
-# ones, mostly bus taps beside the nets that it had mended. Ten passes
-# then cleared them, but moved the setup bound from +17.8 to -6.8 ps. So
-# every pass after the first keeps 5% of each limit in hand, so that a net
-# it mends has room for the router's detour, with up to ten passes. Each
-# pass writes its misses.
+# its estimate, and the nets that a pass routes again move their
+# neighbours: in the release run R27 each limits pass cleared its misses
+# and brought a few new ones, mostly bus taps beside the mended nets, and
+# the passes moved the setup bound from +17.8 to -6.8 ps, after which a
+# second bound repair left new limit misses. So each pass judges the
+# limits and both bounds on the last wires, and mends what is missed: the
+# limits first, keeping 5% of each limit in hand so that a mended net has
+# room for the router's detour, and otherwise the bound that is missed,
+# setup by sizing alone, hold by the hold repair. The stage ends when
+# nothing is missed, and stops with an error if anything still is after
+# the last pass. Each pass writes its misses.
 set pass 0
-set limit_passes 10
-set limit_margin_from 1
+set passes 10
 while 1 {
   extract_routed $out/limits_$pass.spef
   read_spef $out/limits_$pass.spef
   set misses [limit_misses]
-  puts "limit violations after the bounds, pass $pass: $misses pins"
-  if {$misses == 0} {
-    break
+  if {$misses > 0} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_pass_$pass.rpt
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_pass_$pass.rpt
-  if {$pass == $limit_passes} {
-    file copy -force $out/limits_pass_$pass.rpt $out/limits_left.rpt
-    error "$misses pins still miss their slew, load or fanout limit after the last pass"
-  }
-  incr pass
-  set ::reroute_nets [limit_miss_nets]
-  if {$pass >= $limit_margin_from} {
-    repair_round limits_$pass { repair_design -slew_margin 5 -cap_margin 5 }
-  } else {
-    repair_round limits_$pass { repair_design }
-  }
-}
-
-# BOUNDS AFTER THE LIMITS
-# The hold repair and the limits passes reroute nets after the bound's
-# setup repair, and in run R25 they left the bound at -27 ps with no step
-# that saw it. The bounds are read again on the last wires, and a miss is
-# mended by sizing alone, which keeps the limits, and stops the stage if it
-# remains.
-repair_constraints
-read_spef -corner slow -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_setup_factor $out/limits_$pass.spef
-read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/limits_$pass.spef
-set bound_setup [worst_slack -max -corner slow]
-set bound_hold [worst_slack -min -corner fast]
-puts [format "bounds after the limits: setup %.1f ps, hold %.1f ps" $bound_setup $bound_hold]
-# Only the bound that is missed is repaired: in run R27 the hold repair
-# padded 23 ends that met hold, and the route of their buffers took the
-# setup bound from -6.8 to -49.1 ps.
-if {$bound_setup < $crosstalk_setup_floor || $bound_hold < 0} {
-  set again {}
-  if {$bound_setup < $crosstalk_setup_floor} {
-    append again {repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap} "\n"
-  }
-  if {$bound_hold < 0} {
-    append again {repair_hold -hold_margin $crosstalk_hold_margin} "\n"
-  }
-  repair_round bounds_again $again
-  extract_routed $out/bounds_again.spef
-  read_spef -corner slow -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_setup_factor $out/bounds_again.spef
-  read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/bounds_again.spef
+  repair_constraints
+  read_spef -corner slow -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_setup_factor $out/limits_$pass.spef
+  read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/limits_$pass.spef
   set bound_setup [worst_slack -max -corner slow]
   set bound_hold [worst_slack -min -corner fast]
-  puts [format "bounds after their second repair: setup %.1f ps, hold %.1f ps" $bound_setup $bound_hold]
-  read_spef $out/bounds_again.spef
-  set misses [limit_misses]
-  if {$bound_setup < $crosstalk_setup_floor || $bound_hold < 0 || $misses > 0} {
-    error "the bounds or limits are missed after their second repair: setup $bound_setup ps, hold $bound_hold ps, $misses limit misses"
+  puts [format "after the bounds, pass %d: %d pins over a limit, bounds setup %.1f ps, hold %.1f ps" \
+    $pass $misses $bound_setup $bound_hold]
+  if {$misses == 0 && $bound_setup >= $crosstalk_setup_floor && $bound_hold >= 0} {
+    break
+  }
+  if {$pass == $passes} {
+    if {$misses > 0} {
+      file copy -force $out/limits_pass_$pass.rpt $out/limits_left.rpt
+    }
+    error [format "after the last pass: %d pins over a limit, bounds setup %.1f ps, hold %.1f ps" \
+      $misses $bound_setup $bound_hold]
+  }
+  set last $pass
+  incr pass
+  if {$misses > 0} {
+    read_spef $out/limits_$last.spef
+    set ::reroute_nets [limit_miss_nets]
+    repair_round pass_$pass { repair_design -slew_margin 5 -cap_margin 5 }
+  } else {
+    set again {}
+    if {$bound_setup < $crosstalk_setup_floor} {
+      append again {repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap} "\n"
+    }
+    if {$bound_hold < 0} {
+      append again {repair_hold -hold_margin $crosstalk_hold_margin} "\n"
+    }
+    repair_round pass_$pass $again
   }
 }
 check_placement -verbose -report_file_name $out/check_placement.rpt
