@@ -13,6 +13,9 @@ interface", the outline in "Camrose-EPC floorplan" and the constraints in
 
 Figures come from the release 1.2 layout and its whole sign-off, run R21,
 or from our reading of its views and netlists. Other runs are named.
+Release 1.3, which recovers leakage and hold-buffer power with the same
+outline, pins and abstract, is not signed off (runs R27a to R27g), so
+these notes describe release 1.2, which stays the release to integrate.
 
 Changes in release 1.2
 ----------------------

@@ -536,6 +536,11 @@ longest net of each path, its routed length and its coupling share.
 ECO for release 1.2
 -------------------
 
+This section records how release 1.2 was made, and stays as the block's
+ECO method (``flow/eco`` and ``ECO=NAME``). From release 1.3 on the base
+RTL holds ``STARVED``, and ``eco/starved`` stands only in release 1.2's
+commit, ``e9eabfa``.
+
 Release 1.2 adds the register ``STARVED`` (section Counting empty-lane
 stalls of "Camrose-EPC interface") as an ECO on the routed and signed-off
 cluster of release 1.1. The tile, its views and its sign-off are 1.1's. The

@@ -42,6 +42,18 @@ R20c     ECO       global route  n/a       n/a       n/a         n/a        n/a 
 R20d     ECO       sign-off      +0.146    0.000     +0.015      n/a        0     835 added, 4,127 nets
 R21      all       sign-off      +0.146    0.000     +0.015      n/a        0     release 1.2
 R22      cluster   function      n/a       n/a       n/a         n/a        n/a   STARVED in the base RTL
+R23      both      power         n/a       n/a       n/a         n/a        n/a   baseline of release 1.2
+R24a     both      ECO           n/a       n/a       n/a         n/a        n/a   recovery, 2,630 hold
+R24b     both      ECO           n/a       n/a       n/a         n/a        n/a   5 ps margin, 1,979 hold
+R25      both      ECO           n/a       n/a       -0.027 x2   n/a        n/a   RVT in repairs
+R26      both      ECO           n/a       n/a       n/a         n/a        n/a   7 limit misses, stopped
+R27a     both      sign-off      +0.026    0.000     +0.007      n/a        339   tile PASS, cluster FAIL
+R27b     cluster   ECO           n/a       n/a       n/a         n/a        0     2 limit misses, stopped
+R27c     cluster   ECO           -0.049 x2 n/a       +0.010 x0   n/a        0     6 limit misses, stopped
+R27d     cluster   ECO           +0.062 x2 n/a       +0.010 x0   n/a        0     9 limit misses, stopped
+R27e     cluster   ECO           -0.336 x2 n/a       +0.010 x0   n/a        0     9 limit misses, stopped
+R27f     cluster   ECO           -0.395 x2 n/a       +0.010 x0   n/a        0     no ECO recovery, stopped
+R27g     cluster   ECO           -0.074 x2 n/a       +0.010 x0   n/a        0     held wiring, stopped
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -84,3 +96,9 @@ Records
   proof from the empty-lane decision and its mutants
 - ``r23_power_baseline.rst``: R23, the power split, flavours, hold buffers
   and scan links of release 1.2, the baseline for 1.3
+- ``r24_recovery_first.rst``: R24a and R24b, the first flavour recovery,
+  the top's scan order and the hold bound's margin
+- ``r25_r26_recovery_base.rst``: R25 and R26, the recovery on the base
+  that holds STARVED, the repairs' cells and the ECO stage's end
+- ``r27_release_attempts.rst``: R27a to R27h, the release runs of 1.3,
+  the tile's sign-off and the ECO stage that does not converge
