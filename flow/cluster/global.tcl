@@ -43,7 +43,13 @@ foreach entry [staging_cells [ord::get_db_block] 0] {
 }
 
 # TIMING REPAIR ON ROUTES
-repair_design
+# The limits are repaired with 10% of each in hand. Repaired to the limit,
+# the bus trees of bits 29 to 31 of words 4 to 7 and the lane output chain
+# on the row at y = 201 um came out of the detailed route over it, and the
+# ECO stage's passes on them did not converge (runs R27b to R27g). With
+# the margin, the ECO stage met the limits and both bounds after two
+# passes (run R27h).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 
 # SCAN INPUT HOLD
