@@ -11,11 +11,39 @@ the south edge. Ports and registers are specified in "Camrose-EPC
 interface", the outline in "Camrose-EPC floorplan" and the constraints in
 "Camrose-EPC timing constraints".
 
-Figures come from the release 1.2 layout and its whole sign-off, run R21,
-or from our reading of its views and netlists. Other runs are named.
-Release 1.3, which recovers leakage and hold-buffer power with the same
-outline, pins and abstract, is not signed off (runs R27a to R27g), so
-these notes describe release 1.2, which stays the release to integrate.
+Figures come from the release 1.3 layout and its whole sign-off, run R28,
+where that run is named, and otherwise from release 1.2's (run R21) or our
+reading of their views and netlists. Other runs are named.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a full rebuild of both levels with ``STARVED`` in the base
+RTL, and recovers leakage and hold-buffer power ("Camrose-EPC
+specification", Power recovery for release 1.3). It drops into the chip in
+place of 1.2. For the chip:
+
+- The abstract: ports, pins, pin order, outline, obstructions and the
+  supply wiring on M8 and M9 are unchanged; the abstract differs from 1.2's only in two obstruction rectangles over
+  the whole outline on the implant layers ``RVTN`` and ``RVTP`` (run R28),
+  which no chip router uses.
+- The timing models, netlists, SPEF and GDS are new. Most of the cells
+  that had setup slack are now RVT (the tile 7,468 of 11,302, the top
+  10,090 of 21,324), so paths are slower where they had slack: the
+  cluster's worst setup slack at SS is +115.6 ps (+145.7 ps in 1.2) and its
+  hold slack at FF +10.8 ps (+15.1 ps). The port budgets of "Camrose-EPC
+  timing constraints" are unchanged, and the models meet them (run R28).
+  Re-read the models; do not scale 1.2's.
+- Leakage: the cluster's standard cells draw 3.919 mW while stalled and
+  57.69 mW while running at SS on the workload (6.475 and 63.20 mW in
+  1.2), of which 1.932 mW is leakage while stalled (4.156 mW). The SRAMs
+  and their estimates are unchanged.
+- Scan order: the top's chains are stitched from the scan input to the
+  nearest flop in turn, so chain 8 visits its flops in a new order. Its
+  length is unchanged at 3,219 flops, and it still inverts, since each
+  ``SDFHx1`` stage inverts and the count is odd. A pattern set written for
+  1.2 must be regenerated for 1.3's order.
+- The tile is rebuilt as well; its outline and pins are unchanged.
 
 Changes in release 1.2
 ----------------------
@@ -45,12 +73,9 @@ Hand-off
 
 ``make views`` empties ``build/views`` and fills it with the files below.
 Stages of their own write the cluster's abstract and timing views from the
-database of the ECO of release 1.2, ``build/epc_cluster_starved/mend/epc_cluster.odb``,
-and the rest is copied from the flow's products. The final DEF differs from
-that database only in the M1 pin-access patches of nets that the ECO left
-alone, which keep 1.1's wiring there ("Camrose-EPC specification", ECO for
-release 1.2). The views follow the routed databases, so a release rebuilds the
-hand-off after the whole sign-off::
+routed database, ``build/epc_cluster/eco/epc_cluster.odb``, and the rest is
+copied from the flow's products. The views follow the routed databases, so
+a release rebuilds the hand-off after the whole sign-off::
 
   make signoff
   make views

@@ -753,17 +753,17 @@ of 6.475 mW in run R23).
 Targets
 ~~~~~~~
 
-=============================== ============== ==========================
-Target                          Bound          Release 1.2 (run R23)
-=============================== ============== ==========================
+=============================== ================ ==========================
+Target                          Bound            Release 1.2 (run R23)
+=============================== ================ ==========================
 Stalled standard-cell power, SS at most 4.533 mW 6.475 mW
 Running standard-cell power, SS at most 60.04 mW 63.20 mW
-Hold buffers of the top         at most 900    6,024
-Placed cells of the top         at most 26,718 26,718
-Cell area of the tile, the top  at most 1.2's  1,897.4 um2, 3,417.3 um2
-Cluster outline, pins, abstract unchanged      as in release 1.2
-Tile outline                    unchanged      53.19 um, 56% at start
-=============================== ============== ==========================
+Hold buffers of the top         at most 900      6,024
+Placed cells of the top         at most 26,718   26,718
+Cell area of the tile, the top  at most 1.2's    1,897.4 um2, 3,417.3 um2
+Cluster outline, pins, abstract unchanged        as in release 1.2
+Tile outline                    unchanged        53.19 um, 56% at start
+=============================== ================ ==========================
 
 The power bounds are 30% and 5% below the baseline. Leakage is 64% of the
 stalled power at SS, so the stalled target asks for 1.94 mW, or 47%, less
@@ -773,4 +773,31 @@ leakage would meet the target alone. That leaves room for the clock
 tree and the top's bus buffers, which stay fast. The running power
 falls with the same leakage and with the lower internal power of RVT
 cells. Every target of release 1.2 holds at both levels as well.
+
+Convergence of the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage mends the limits and both bounds on extracted wires, and a
+mend is judged on estimated ones. With the limits repaired to the limit at
+global route, the bus trees of bits 29 to 31 of words 4 to 7 and a lane
+output chain came out of each pass's route over their slew limit or with
+the setup bound moved by up to 300 ps, and ten passes did not converge
+(run R27). The repair at global route therefore keeps 10% of each slew and
+load limit in hand, and the ECO stage's passes after the bound repair keep
+5%. Each pass judges the limits and both bounds on the same wires and
+mends the limits first, and the stage fails if anything is missed after
+ten passes or if the router leaves a violation after three calls. A
+flavour swap routes no net again, since the flavours share their metal.
+
+Result
+~~~~~~
+
+Run R28 met every target above but one, by the same scripts as the
+baseline: stalled power at SS 3.919 mW (-39.5%), running 57.69 mW (-8.7%),
+21,324 placed top cells, and cell areas of 1,872.4 um2 (tile) and 2,819.4
+um2 (top). The top's hold cells came to 1,496 against at most 900: 593
+after the clock tree, 578 at global route and 325 in the ECO stage; this
+miss stands in ``signoff/pending``. On release 1.3's own tiles the tiles'
+coupling moved no bus path's hold by more than 0.8 ps, so the 5 ps margin
+stands (``make measure-hold-margin`` in run R28).
 
