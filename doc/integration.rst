@@ -263,10 +263,11 @@ The cluster has ten chains. Chain k (0 to 7) threads chain k mod 2 of the
 four tiles in column k/2 from north to south, chain 8 holds the top's
 step-domain flops and chain 9 its ring-domain flops. The lengths below were
 traced by ``scripts/scan_chains.py`` through the routed netlists of the
-release 1.2 layout (run R21), on which the shift test passed. The ECO put
-its 35 new flops on chain 8, which therefore grew and now inverts: a bit
-shifted in at ``scan_in[8]`` leaves ``scan_out[8]`` inverted. No other
-chain inverts.
+release 1.3 layout (run R28), on which the shift test passed. The
+``STARVED`` flops are on chain 8, which has inverted since release 1.2: a
+bit shifted in at ``scan_in[8]`` leaves ``scan_out[8]`` inverted. No other
+chain inverts. From release 1.3 on, the top's chains take the nearest flop
+in turn from their scan input, so the order of chain 8 differs from 1.2's.
 
 ========== ====== =====================================
 Chains     Flops  Clock
@@ -485,30 +486,32 @@ Known weaknesses and unchecked items
 - This repository has no chip top, and only our own router has tried the
   cluster's abstract. Sign-off does not judge a timing model against its
   layout, and we compared only the worst port of each group.
-- The ECO hung its 35 new flops on existing step-domain clock leaves. The
-  worst clock slew is now 57.5 ps at TT, at ``starved_q``, against
-  sign-off's limit of 60 ps (31.7 ps in 1.1), the step-domain skew rose
-  from 37.6 to 43.1 ps at SS, and flat hold at FF fell from +6.2 to +3.9 ps
-  at the pin register of ``ic_in_data[96]`` (run R21). A leaf of their own
-  for the new flops would give the margin back.
-- The ECO's routers took up 2,074 nets of 1.1 beyond the 1,732 that the
-  change itself routed, and M7 changed with them. The M1 pin-access patches
-  that the router rewrote on 5,478 other nets keep 1.1's wiring in the
-  final DEF, while the database that the views come from keeps the new
-  patches, so the two differ in those patches only.
+- The recovery spends setup slack by design. In release 1.3 (run R28) the
+  cluster's worst setup slack at SS is +115.6 ps (+145.7 ps in 1.2), flat
+  setup +35.3 ps (+68.8 ps) and the crosstalk setup bound +13.5 ps (+18.8
+  ps). The step-domain skew rose from 43.1 to 65.1 ps at SS against a
+  limit of 100 ps, since the tiles' flops and gates take their clock later
+  than before.
+- The top holds 1,496 hold cells, above the 900 that the power recovery
+  aimed for (6,024 in 1.2); the row stands in ``signoff/pending``. With the
+  leakage gone, the top's clock tree is 16% of the stalled power at SS
+  (0.613 of 3.919 mW, run R28), against 9% in 1.2.
+- The cluster's ECO stage converges only because the repair at global
+  route keeps 10% of each slew and load limit in hand; without it the
+  passes on a few bus trees did not converge (run R27).
 - Chain 8 inverts from release 1.2 on (see Scan).
-- The worst hold with no coupling, +3.6 ps at FF, is a scan path inside
-  every tile (``e_carry_q[19]`` into the scan input of ``stall_q``), which
-  the tile's own hold margin sets. The top cannot move it.
+- The worst hold with no coupling at FF is +8.3 ps in ``func`` and +9.4
+  ps in ``shift`` (run R28). In release 1.2 it was +3.6 ps, on a scan path
+  inside every tile that the tile's own hold margin sets.
 - The crosstalk bounds count every coupling capacitor alike, with no timing
   windows and one factor for launch and capture clocks. A chip analysis
   that scales the capturing clock apart would read somewhat less setup.
 - 26% of the top's clock capacitance still couples to other nets, against
   the 10% under which no rule would have been needed (run R19). Four times
   the spacing gave 14% but crowded the channels (runs R17 and R18).
-- Chain 8 runs through the staging registers of both SRAM columns in its
-  strips, and its links grew to about 32 mm (review of run R17a). Shift
-  runs at 100 MHz, so only wire is lost.
+- Chain 8 takes the nearest flop in turn from ``scan_in[8]``, which cut its
+  links from 25.6 mm in release 1.2 to 17.3 mm (run R28); the longest link
+  is 311 um. Shift runs at 100 MHz, so only wire is lost.
 - The stalled-power check leaves out the top's wires driven by tile
   outputs (544 nets, about 0.33 mW at SS while running), which fall between
   the tile and top sessions. Since they switch only while running, the

@@ -54,6 +54,8 @@ R27d     cluster   ECO           +0.062 x2 n/a       +0.010 x0   n/a        0   
 R27e     cluster   ECO           -0.336 x2 n/a       +0.010 x0   n/a        0     9 limit misses, stopped
 R27f     cluster   ECO           -0.395 x2 n/a       +0.010 x0   n/a        0     no ECO recovery, stopped
 R27g     cluster   ECO           -0.074 x2 n/a       +0.010 x0   n/a        0     held wiring, stopped
+R27h     cluster   ECO           +0.027 x2 0.000     +0.010 x0   n/a        0     10% margin at global
+R28      both      sign-off      +0.116    0.000     +0.011      n/a        0     release 1.3
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -101,4 +103,7 @@ Records
 - ``r25_r26_recovery_base.rst``: R25 and R26, the recovery on the base
   that holds STARVED, the repairs' cells and the ECO stage's end
 - ``r27_release_attempts.rst``: R27a to R27h, the release runs of 1.3,
-  the tile's sign-off and the ECO stage that does not converge
+  the tile's sign-off and the ECO stage that did not converge until the
+  repair at global route kept a margin
+- ``r28_release_1_3.rst``: R28, release 1.3 signed off, the release bars,
+  the hand-off and the before-and-after table against 1.2
