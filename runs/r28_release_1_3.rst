@@ -61,34 +61,34 @@ split, flavours, hold cells and scan links, by the same scripts). Those of
 1.3 come from this run, the power split and the rest from ``make
 power-baseline`` on the same build after it.
 
-================================= ==================== ======================
-Figure                            Release 1.2          Release 1.3
-================================= ==================== ======================
-Stalled standard-cell power, SS   6.475 mW             3.919 mW (-39.5%)
-Running standard-cell power, SS   63.20 mW             57.69 mW (-8.7%)
-Stalled / running, TT             3.296 / 73.22 mW     2.666 / 69.52 mW
-Leakage while stalled, SS         4.156 mW             1.932 mW
-Stalled / running ratio, SS / TT  10.25% / 4.50%       6.79% / 3.83%
-Tile cells RVT / LVT / SLVT       0 / 11,032 / 127     7,468 / 3,700 / 134
-Top cells RVT / LVT / SLVT        0 / 24,381 / 2,337   10,090 / 10,908 / 326
-SLVT share, overall / top         2.1% / 8.7%          1.2% / 1.5%
-Cell area, tile / top (um2)       1,897.4 / 3,417.3    1,872.4 / 2,819.4
-Top hold cells                    6,024                1,496
-  after the tree / global / ECO   2,895 / 1,153 / 1,976 593 / 578 / 325
-Setup at SS, tile / cluster       +35.3 / +145.7 ps    +25.8 / +115.6 ps
-Hold at FF, tile / cluster        +9.2 / +15.1 ps      +7.2 / +10.8 ps
-Cluster setup at FF, hold at SS   +293.6 / +39.9 ps    +302.9 / +31.6 ps
-Flat timing, setup SS / hold FF   +68.8 / +3.9 ps      +35.3 / +9.5 ps
-Setup bound (coupling twice)      +18.8 ps             +13.5 ps
-Hold bound, func / shift          +3.6 / +15.1 ps      +8.3 / +9.4 ps
-Step-domain skew, SS / FF         43.1 / 38.1 ps       65.1 / 47.1 ps
-Port-register skew (sign-off)     14.3 ps              11.1 ps
-Clock skew / latency (sign-off)   31.8 / 506.0 ps      29.1 / 482.4 ps
-Worst clock slew                  57.5 ps              30.8 ps
-Static IR drop, VDD / VSS         0.79% / 1.04%        0.78% / 1.03%
-Chain 8 flops, scan links         3,219, 25.57 mm      3,219, 17.31 mm
-Mutants caught, all / control     100% / 95%           100% / 95%
-================================= ==================== ======================
+================================= ====================== ======================
+Figure                            Release 1.2            Release 1.3
+================================= ====================== ======================
+Stalled standard-cell power, SS   6.475 mW               3.919 mW (-39.5%)
+Running standard-cell power, SS   63.20 mW               57.69 mW (-8.7%)
+Stalled / running, TT             3.296 / 73.22 mW       2.666 / 69.52 mW
+Leakage while stalled, SS         4.156 mW               1.932 mW
+Stalled / running ratio, SS / TT  10.25% / 4.50%         6.79% / 3.83%
+Tile cells RVT / LVT / SLVT       0 / 11,032 / 127       7,468 / 3,700 / 134
+Top cells RVT / LVT / SLVT        0 / 24,381 / 2,337     10,090 / 10,908 / 326
+SLVT share, overall / top         2.1% / 8.7%            1.2% / 1.5%
+Cell area, tile / top (um2)       1,897.4 / 3,417.3      1,872.4 / 2,819.4
+Top hold cells                    6,024                  1,496
+Hold cells: tree, global, ECO     2,895 / 1,153 / 1,976  593 / 578 / 325
+Setup at SS, tile / cluster       +35.3 / +145.7 ps      +25.8 / +115.6 ps
+Hold at FF, tile / cluster        +9.2 / +15.1 ps        +7.2 / +10.8 ps
+Cluster setup at FF, hold at SS   +293.6 / +39.9 ps      +302.9 / +31.6 ps
+Flat timing, setup SS / hold FF   +68.8 / +3.9 ps        +35.3 / +9.5 ps
+Setup bound (coupling twice)      +18.8 ps               +13.5 ps
+Hold bound, func / shift          +3.6 / +15.1 ps        +8.3 / +9.4 ps
+Step-domain skew, SS / FF         43.1 / 38.1 ps         65.1 / 47.1 ps
+Port-register skew (sign-off)     14.3 ps                11.1 ps
+Clock skew / latency (sign-off)   31.8 / 506.0 ps        29.1 / 482.4 ps
+Worst clock slew                  57.5 ps                30.8 ps
+Static IR drop, VDD / VSS         0.79% / 1.04%          0.78% / 1.03%
+Chain 8 flops, scan links         3,219, 25.57 mm        3,219, 17.31 mm
+Mutants caught, all / control     100% / 95%             100% / 95%
+================================= ====================== ======================
 
 Release 1.2's ECO stage count (1,976) adds the 101 hold buffers of its
 functional ECO's own repairs (run R23). The tile's and the cluster's
