@@ -419,19 +419,23 @@ Findings
        paths only. Release 1.3 moves cells to RVT before each hold repair,
        offers the RVT delay cells to the hold repair alone, and repairs the
        hold bound to 5 ps, measured against the tiles' wires (run R24).
-     - Hold buffers of runs R24 to R27
+       Release 1.3 holds 1,496 hold cells (run R28), above the 900 of its
+       target; the miss stands in ``signoff/pending``.
+     - Hold buffers of runs R24 to R28
    * - R-12
      - Chain 8 runs about 32 mm of links.
      - minor
      - The top's chains take the nearest flop from their scan input on.
-     - Scan links and scan shift check, run R27
+       Chain 8 has 17.3 mm of links in release 1.3 (25.6 mm in 1.2).
+     - Scan links and scan shift check, run R28
    * - R-13
      - The ECO stage's limits loop stops after its third pass whether or not
        misses remain, and the stage goes on.
      - minor
-     - The loop runs at most five passes and stops the stage when a pin
-       still misses its limit.
-     - ECO stage of runs R24b to R27
+     - The stage's passes judge the limits and both bounds together, at
+       most ten times, and stop the stage when anything is still missed or
+       the router leaves a violation (run R27).
+     - ECO stage of runs R24b to R28
    * - R-14
      - 26% of the top's clock capacitance still couples to other nets.
      - note
@@ -458,8 +462,10 @@ Findings
        ps, skew up from 37.6 to 43.1 ps.
      - moderate
      - The full build of 1.3 places and clocks them with the rest of the
-       tree.
-     - Sign-off clock slew and the flat timing check, run R27
+       tree: the worst clock slew is 30.8 ps and flat hold at FF +9.5 ps
+       (run R28). The step-domain skew rose to 65.1 ps for another cause,
+       the tiles' slower clock.
+     - Sign-off clock slew and the flat timing check, run R28
    * - DR-34
      - The specification's targets for 1.3 (25% and 3% less stalled and
        running power, 900 hold buffers of the bound repair) were looser
@@ -467,7 +473,7 @@ Findings
        in the whole top, which held 6,024.
      - serious
      - The specification takes the plan's targets.
-     - Power split and hold buffers, run R27
+     - Power split and hold buffers, run R28
    * - DR-35
      - The ECO stage's hold repair and limits passes rerouted nets after the
        bound's setup repair with no step that saw the bound again. The top's
@@ -479,13 +485,14 @@ Findings
        port cones. The ECO stage reads the bounds again after the limits,
        mends a miss by sizing and stops below 10 ps of setup or 0 ps of
        hold.
-     - ``make check-crosstalk``, runs R26 and R27
+     - ``make check-crosstalk``, runs R26 and R28
    * - DR-36
      - The SRAM clock buffers, inserted after the tree without a clock
        mark, became RVT.
      - moderate
      - They are held like the H-tree, which keeps their flavour.
-     - Cell flavours of the clock cells, run R27
+     - Cell flavours of the clock cells: the SRAM clock buffers are
+       ``BUFx8`` LVT in run R28's netlist
    * - DR-37
      - The 5 ps hold margin rested on a run without a record, differed from
        run R17b's 8 ps, was measured on 1.2's tiles only, and no hold check
@@ -494,7 +501,7 @@ Findings
      - Run R24's record gives the measurement and why it differs from R17b.
        It is repeated on 1.3's tiles, and the ECO stage reads the hold
        bound again after the limits.
-     - ``make measure-hold-margin``, runs R24 and R27
+     - ``make measure-hold-margin``, runs R24 and R28
    * - DR-38
      - The ECO method kept 1.1's floors of +25 ps and +15 ps, so on 1.3's
        base it would free untouched paths for repair.
@@ -509,7 +516,7 @@ Findings
      - moderate
      - The fold was merged before the runs that decide the release, and the
        hand-off is the base's.
-     - Runs R25 to R27, scan shift check
+     - Runs R25 to R28, scan shift check
    * - DR-40
      - The tiles' stalled leakage is 3.514 mW, not 3.53 mW, and RVT leaks
        between a sixth and a seventh of LVT depending on the state, which
@@ -524,14 +531,14 @@ Findings
      - Both flavours are freed while the recovery runs. The limits stay at
        twice the coupling, which only takes back more swaps than sign-off's
        extraction would.
-     - Recovery reports of run R27
+     - Recovery reports of run R28 (written, not read for this finding)
    * - DR-42
      - With ``scan_en`` held at 1, the timer gives no clock to the flops
        behind a clock gate, so the project's flat hold check does not time
        their scan links in shift mode.
      - note
      - None in this release. Sign-off times those registers in shift mode.
-     - Sign-off hold, run R27
+     - Sign-off hold, run R28
 
 Each finding closes with the case or run below, and its entry in the table
 then names it.
@@ -594,19 +601,19 @@ DR-30   Bench run ``test=starved`` and its mutant
 DR-31   Sign-off mutants and coverage in CI, run R22
 DR-32   ``make proof`` and the mutant ``one_edge_delay``, run R22
 DR-33   A reading of the specification
-R-11    Hold buffers of runs R24 to R27
-R-12    Scan links and scan shift check, run R27
-R-13    ECO stage of runs R24b to R27
+R-11    Hold buffers of runs R24 to R28
+R-12    Scan links and scan shift check, run R28
+R-13    ECO stage of runs R24b to R28
 R-14    Power split of run R23
 R-15    Open for the next ECO
-R-16    Sign-off clock slew and the flat timing check, run R27
-DR-34   Power split and hold buffers, run R27
-DR-35   ``make check-crosstalk``, runs R26 and R27
-DR-36   Cell flavours of the clock cells, run R27
-DR-37   ``make measure-hold-margin``, runs R24 and R27
+R-16    Sign-off clock slew and the flat timing check, run R28
+DR-34   Power split and hold buffers, run R28
+DR-35   ``make check-crosstalk``, runs R26 and R28
+DR-36   Cell flavours of the clock cells, run R28
+DR-37   ``make measure-hold-margin``, runs R24 and R28
 DR-38   Not run, since 1.3 has no ECO
-DR-39   Runs R25 to R27, scan shift check
+DR-39   Runs R25 to R28, scan shift check
 DR-40   A reading of the specification
-DR-41   Recovery reports of run R27
-DR-42   Sign-off hold, run R27
+DR-41   Recovery reports of run R28
+DR-42   Sign-off hold, run R28
 ======= ===================================================================
