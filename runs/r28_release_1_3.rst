@@ -125,6 +125,23 @@ pins on M8 and M9 and the metal obstructions on M1 to M9 are unchanged.
 A chip router routes no implant layer, so the abstract serves in place of
 1.2's.
 
+Hold cells of the top
+---------------------
+
+``make power-baseline`` wrote ``runs/baseline_1_3.json`` (by
+``scripts/baseline.py``, from this build; the netlists are named with
+their SHA-256 sums), as ``runs/baseline_1_2.json`` holds release 1.2's.
+Of the 1,496 hold cells, 1,467 are the RVT delay cells ``HB1xp67`` to
+``HB4xp67`` and 29 are buffers. They serve 1,310 endpoints: 798 in
+``func``, 488 on scan paths that ``func`` also times and 24 in ``shift``
+only (1,740, 1,886 and 317 in 1.2). Timed flat at FF with no coupling on
+the routed wires, 982 of those 1,310 endpoints would meet hold without
+their cells, and the worst would miss by 36.4 ps (3,019 of 3,943 and 52.9
+ps in 1.2). Most of the cells were thus placed by the repairs after the
+tree and at global route, on estimated wires and with their margin, where
+the routed wires did not need them; a step that takes back hold cells on
+the extracted wires would be the next attempt at the 900.
+
 What moved, and why
 -------------------
 
