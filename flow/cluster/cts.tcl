@@ -274,9 +274,30 @@ set tile_register_mean [expr {$tile_pin_mean + $tile_insertion}]
 set registers [top_registers]
 
 # SRAM TAP
-# The gate moves to the node of the top's tree whose arrival, plus the
-# delay from the gate to the SRAM pins, comes nearest the mean arrival at
-# the top's registers. Only nodes within reach of the gate are taken.
+# The gate moves to the latest node of the top's tree whose arrival, plus
+# the delay from the gate to the SRAM pins, does not pass the mean arrival
+# at the top's registers. Only nodes within reach of the gate are taken,
+# and a delay chain in front of the gate makes up the rest. Nodes behind
+# another clock gate are left out, because the ring writes the SRAMs while
+# the root gate is closed.
+proc behind_clock_gate {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  error "no clock source found above [$inst getName]"
+}
+
 set sram_clock_pins [lmap iterm $sram_pins {get_pins [clock_pin_name $iterm]}]
 set gate_clock [get_pins u_imem_gate.u_icg/CLK]
 set gate_delay [expr {[mean_arrival $sram_clock_pins] - [get_property $gate_clock arrival_max_rise]}]
@@ -297,11 +318,11 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [pin_centre [$inst findITerm Y]] x y
-  if {abs($x - $sram_x) + abs($y - $sram_y) > $imem_tap_reach} {
+  if {abs($x - $sram_x) + abs($y - $sram_y) > $imem_tap_reach || [behind_clock_gate $inst]} {
     continue
   }
-  set error [expr {abs([get_property $pin arrival_max_rise] - $wanted)}]
-  if {$best eq "" || $error < $best_error} {
+  set error [expr {$wanted - [get_property $pin arrival_max_rise]}]
+  if {$error >= 0 && ($best eq "" || $error < $best_error)} {
     set best $pin
     set best_error $error
   }
@@ -339,6 +360,32 @@ foreach cell $delay_cells {
   set_dont_touch $cell
 }
 
+# SRAM DELAY
+# Buffers go in one at a time in front of the SRAM gate, while the SRAM
+# clock pins lead the top's registers by more than half the last buffer's
+# delay. Without them the pins led by 41 ps at SS, which the skew check
+# counts (run R30).
+set imem_delay_cells {}
+set sram_mean [mean_arrival $sram_clock_pins]
+set stage $clock_delay_tolerance
+while {$top_mean - $sram_mean > max($stage / 2, $clock_delay_tolerance)} {
+  lappend imem_delay_cells [insert_buffer -buffer_cell $clock_delay_buffer -load_pins u_imem_gate.u_icg/CLK \
+    -location [list [expr {$sram_x - 2.0}] $sram_y] -buffer_name imem_clock_delay -net_name imem_clock_delay]
+  estimate_parasitics -placement
+  set new_mean [mean_arrival $sram_clock_pins]
+  set stage [expr {$new_mean - $sram_mean}]
+  if {$stage <= 0} {
+    error "an SRAM delay buffer moved the SRAM clock pins by $stage ps"
+  }
+  set sram_mean $new_mean
+}
+puts [format "after [llength $imem_delay_cells] SRAM delay buffers: SRAM clock pins %.1f ps, top registers %.1f ps" \
+  $sram_mean $top_mean]
+detailed_placement
+foreach cell $imem_delay_cells {
+  set_dont_touch $cell
+}
+
 # CLOCK WIRES
 # Every clock net of the top keeps twice the spacing of its layer, and the
 # nets above the leaves route on M6 and M7, above the tiles' M5 pins. Four
@@ -365,7 +412,7 @@ foreach {name values offset} [list "tile clock pins" $tile_arrivals 0.0 "tile re
   set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] + $offset}]
   puts $report [format "%-16s %5d  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" $name [llength $values] $low $mean $high [expr {$high - $low}]]
 }
-puts $report "delay buffers: [llength $delay_cells]"
+puts $report "delay buffers: [llength $delay_cells], SRAM delay buffers: [llength $imem_delay_cells]"
 puts $report "\nH-tree nodes, arrival at the output"
 foreach cell $htree_cells {
   set pin [get_pins [get_name $cell]/Y]
