@@ -49,8 +49,11 @@ def read_liberty(paths):
     return cells
 
 
+# Spare cells are counted apart, so the figures of the logic are those of
+# a layout without spares.
 def module_cells(path, module):
     counts = Counter()
+    spares = Counter()
     inside = False
     found = False
     with open(path) as handle:
@@ -65,12 +68,15 @@ def module_cells(path, module):
                 continue
             match = INSTANCE.match(line) if inside else None
             if match and match.group(1) not in NOT_CELLS:
-                counts[match.group(1)] += 1
+                if match.group(2).startswith("spare_"):
+                    spares[match.group(1)] += 1
+                else:
+                    counts[match.group(1)] += 1
     if not found:
         fail(f"{path}: no module {module}")
     if not counts:
         fail(f"{path}: module {module} has no cell instances")
-    return counts
+    return counts, spares
 
 
 def level_figures(counts, library):
@@ -114,7 +120,12 @@ def main():
             fail(f"cannot read level {level}, NAME=NETLIST:MODULE expected")
         if not Path(netlist).is_file():
             fail(f"{name}: netlist {netlist} is missing")
-        figures, other = level_figures(module_cells(netlist, module), library)
+        counts, spare_counts = module_cells(netlist, module)
+        figures, other = level_figures(counts, library)
+        spare_figures, spare_other = level_figures(spare_counts, library)
+        if spare_other:
+            fail(f"{name}: spares that are not standard cells: {dict(spare_other)}")
+        spares = {key: sum(entry[key] for entry in spare_figures.values()) for key in ("cells", "area_um2", "leakage_uw")}
         cells = sum(entry["cells"] for entry in figures.values())
         if cells == 0:
             fail(f"{name}: no standard cells in {netlist}")
@@ -124,10 +135,12 @@ def main():
         lines.append(f"{name:<7}{'all':<9}{cells:>9}{1:>9.1%}"
                      f"{sum(entry['area_um2'] for entry in figures.values()):>12.1f}"
                      f"{sum(entry['leakage_uw'] for entry in figures.values()):>16.2f}")
+        lines.append(f"{name:<7}{'spares':<9}{spares['cells']:>9}{'':>9}"
+                     f"{spares['area_um2']:>12.1f}{spares['leakage_uw']:>16.2f}")
         if other:
             lines.append(f"{name:<7}not standard cells, left out: "
                          + ", ".join(f"{count} {cell}" for cell, count in sorted(other.items())))
-        result[name] = {"netlist": netlist, "flavours": figures, "left_out": dict(other)}
+        result[name] = {"netlist": netlist, "flavours": figures, "spares": spares, "left_out": dict(other)}
 
     text = "\n".join(lines) + "\n"
     Path(options.output).parent.mkdir(parents=True, exist_ok=True)

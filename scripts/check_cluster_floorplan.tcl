@@ -306,7 +306,8 @@ foreach inst [$block getInsts] {
   if {$master_name in $scan_masters} {
     dict set top_flops [$inst getName] [clock_port [$inst findITerm CLK]]
   } elseif {[dict exists $scan_swap_map $master_name]} {
-    set exempt 0
+    # Spare flops stay off the chains.
+    set exempt [string match spare_* [$inst getName]]
     foreach pattern $scan_exempt_patterns {
       if {[string match $pattern [$inst getName]]} {
         set exempt 1

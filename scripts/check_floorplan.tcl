@@ -224,7 +224,8 @@ foreach inst [$block getInsts] {
   if {$master_name in $scan_masters} {
     lappend scan_flops [$inst getName]
   } elseif {[dict exists $scan_swap_map $master_name]} {
-    set exempt 0
+    # Spare flops stay off the chains.
+    set exempt [string match spare_* [$inst getName]]
     foreach pattern $scan_exempt_patterns {
       if {[string match $pattern [$inst getName]]} {
         set exempt 1
@@ -317,13 +318,16 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 }
 
 # SCAN ENABLE TREE
-# scan_en reaches the SE pin of every scan flop through buffers alone, and no
-# net of the tree drives more pins than the limit.
+# scan_en reaches the SE pin of every scan flop through buffers and
+# inverter pairs alone, and no net of the tree drives more pins than the
+# limit. Each net keeps the count of inverters from the pin, and a flop
+# reached after an odd count is inverted.
 set max_fanout 0
 set reached 0
-set pending [list [[$block findBTerm scan_en] getNet]]
+set inverted 0
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net inversions
   set pending [lrange $pending 1 end]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -334,15 +338,24 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
     if {[string match BUF* $master_name]} {
-      lappend pending [[$inst findITerm Y] getNet]
+      lappend pending [list [[$inst findITerm Y] getNet] $inversions]
+    } elseif {[string match INV* $master_name]} {
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
     } elseif {[[$iterm getMTerm] getName] eq "SE" && $master_name in $scan_masters} {
-      incr reached
+      if {$inversions % 2 == 0} {
+        incr reached
+      } else {
+        incr inverted
+      }
     }
   }
   set max_fanout [expr {max($max_fanout, $loads)}]
 }
+if {$inverted > 0} {
+  fault chains "scan_en reaches $inverted scan flops inverted"
+}
 if {$reached != [llength $scan_flops]} {
-  fault chains "scan_en reaches $reached of [llength $scan_flops] scan flops through buffers"
+  fault chains "scan_en reaches $reached of [llength $scan_flops] scan flops through buffers and inverter pairs"
 }
 if {$max_fanout > $scan_enable_fanout} {
   fault chains "a net of the scan_en tree drives $max_fanout pins, over $scan_enable_fanout"

@@ -6,8 +6,9 @@ if {[catch {
 
   # ARRIVALS
   # The arrival of the rising edge at each register, midway between its early
-  # and late value, which cancels the symmetric derates of the SDC. The SRAMs
-  # and clock gates are no registers, so they are not counted.
+  # and late value, which cancels the symmetric derates of the SDC. The SRAMs'
+  # clock pins count, since their views model them as registers, and the
+  # clock gates do not.
   set registers {}
   foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
     set text [captured { report_arrival $pin }]

@@ -111,6 +111,14 @@ set htree_root [insert_buffer -buffer_cell [dict get $htree_buffers root] \
   -location [list $middle_x [node_y 2]] -buffer_name htree_root -net_name htree_root]
 lappend htree_cells $even_levels $odd_levels $htree_root
 
+# SPARE FLOPS
+# The tree moves the spare flops' clock pins onto its buffers, so they are
+# free while it is built and held again after it.
+set spare_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_*_dff_*]
+foreach name $spare_flops {
+  [$block findInst $name] setDoNotTouch 0
+}
+
 # CLOCK ENTRY
 # One buffer right at the step_clk pin drives the H-tree root and the tap
 # of the top's own tree, which starts beside it.
@@ -175,6 +183,9 @@ if {[info exists ::env(CLOCK_TREE_HOOK)]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
+foreach name $spare_flops {
+  [$block findInst $name] setDoNotTouch 1
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

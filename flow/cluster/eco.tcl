@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/load.tcl
 source flow/common/recover.tcl
+source flow/common/hold_cells.tcl
 source flow/cluster/settings.tcl
 set_thread_count $::env(THREADS)
 set out $::env(STAGE_OUT)
@@ -211,6 +212,27 @@ write_summary $out/before.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_before.rpt
 puts "limit violations before: [limit_misses] pins"
+
+# HOLD CELLS ON ROUTED WIRES
+# The repairs after the tree and at global route pad hold on estimated
+# wires with a margin of 10 ps. On the extracted wires many of their cells
+# are not needed, so each hold cell of the top whose paths keep the hold
+# bound's margin without it is taken back, and its nets are routed again.
+repair_constraints
+read_spef -corner slow $out/before.spef
+read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/before.spef
+# Cells ahead of an output port stay, since the scan outputs' hold is timed
+# only in shift mode, which these constraints do not hold.
+set output_cones [dict create]
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+  dict set output_cones [database_name [get_full_name $cell]] 1
+}
+set hold_cells_back [hold_cells_to_take_back $crosstalk_hold_margin $out/hold_take_back.rpt $output_cones]
+repair_round take_back {
+  foreach inst $::hold_cells_back {
+    take_back_hold_cell $inst
+  }
+}
 
 # LIMITS
 # Slew and load limits are mended on the wires as sign-off reads them.

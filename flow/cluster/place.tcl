@@ -109,6 +109,14 @@ foreach entry [staging_cells $block] {
   $gate setPlacementStatus FIRM
 }
 
+# SPARE CELLS
+# The islands go in ahead of the timing-driven placement and are held where
+# they are legalized, so that the logic settles round them.
+source flow/common/spares.tcl
+set spare_cells [insert_spares $spare_mix [expr {round($spare_cover_radius * $dbu)}] [expr {round($spare_bin * $dbu)}]]
+detailed_placement
+hold_spares $spare_cells $out/spares.txt
+
 # TIMING-DRIVEN PLACEMENT
 # Placement goes on from the first one, so the chains stitched from it stay short.
 global_placement -timing_driven -incremental -density $place_density

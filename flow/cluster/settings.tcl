@@ -105,6 +105,28 @@ set scan_enable_fanout 100                        ;# per net of the scan_en tree
 # and the placer spreads them along the channels.
 set place_density 0.30
 
+# SPARE CELLS
+# Spares are RVT, apart from the XOR, whose RVT fast views lack an arc of
+# their slow views.
+# Islands cover the bins of the top's logic cells within 75% of the reach,
+# which leaves the rest for the bins and for legalization. An island holds
+# one flop, since 35 islands with two each came near the area budget.
+set spare_mix {
+  nand2 NAND2xp5_ASAP7_75t_R 2
+  nor2 NOR2xp33_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 3
+  ao21 AO21x1_ASAP7_75t_R 1
+  oa21 OA21x2_ASAP7_75t_R 1
+  xor2 XOR2xp5_ASAP7_75t_L 1
+  buf BUFx2_ASAP7_75t_R 2
+  dff DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_reach_max 60.0                 ;# um, the specification's bound
+set spare_cover_radius [expr {0.75 * $spare_reach_max}]
+set spare_bin 4.0                       ;# um
+
 # M1 carries the rails and cell pins, so signals start on M2. M7 runs north
 # to south only, which is its preferred direction in the kit. Clock nets
 # above the leaves stay above the tiles' M5 pins. Port buffers are LVT,

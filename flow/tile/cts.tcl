@@ -24,6 +24,14 @@ place_inst -name $root_gate_name -location [list $gate_x $gate_y]
 detailed_placement
 $root_gate setPlacementStatus FIRM
 
+# SPARE FLOPS
+# The tree moves the spare flops' clock pins onto its buffers, so they are
+# free while it is built and held again after it.
+set spare_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_*_dff_*]
+foreach name $spare_flops {
+  [$block findInst $name] setDoNotTouch 0
+}
+
 # CLOCK TREE
 # Clock wires are estimated as M5, the layer that carries the trunks. The skew
 # and slew bounds of the settings reach the tree builder through the flow's
@@ -36,6 +44,9 @@ if {[info exists ::env(CLOCK_TREE_HOOK)]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
+foreach name $spare_flops {
+  [$block findInst $name] setDoNotTouch 1
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

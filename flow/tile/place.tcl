@@ -8,6 +8,15 @@ set design $::env(DESIGN)
 
 load_checkpoint $::env(STAGE_IN)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# SPARE CELLS
+# The islands go in ahead of the timing-driven placement and are held where
+# they are legalized, so that the logic settles round them.
+source flow/common/spares.tcl
+set spare_cells [insert_spares $spare_mix [expr {round($spare_cover_radius * $dbu)}] [expr {round($spare_bin * $dbu)}]]
+detailed_placement
+hold_spares $spare_cells $out/spares.txt
 
 # TIMING-DRIVEN PLACEMENT
 # Placement goes on from the first one, so the chains stitched from it stay short.
@@ -20,7 +29,6 @@ estimate_parasitics -placement
 # builds the tree below it.
 set enable_pin [[ord::get_db_block] findBTerm scan_en]
 set enable_box [$enable_pin getBBox]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 insert_buffer -net scan_en -buffer_cell $scan_enable_buffer -buffer_name scan_en_root -net_name scan_en_tree \
   -location [list [expr {double([$enable_box xMin]) / $dbu}] [expr {double([$enable_box yMin]) / $dbu - 2.0}]]
 

@@ -41,6 +41,28 @@ set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# SPARE CELLS
+# Spares are RVT, apart from the XOR, whose RVT fast views lack an arc of
+# their slow views.
+# A fix inside the tile changes all sixteen instances, so an island holds
+# one flop. Islands cover the logic cells' bins within 70% of the reach,
+# which leaves the rest for the bins and for legalization.
+set spare_mix {
+  nand2 NAND2xp5_ASAP7_75t_R 2
+  nor2 NOR2xp33_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 3
+  ao21 AO21x1_ASAP7_75t_R 1
+  oa21 OA21x2_ASAP7_75t_R 1
+  xor2 XOR2xp5_ASAP7_75t_L 1
+  buf BUFx2_ASAP7_75t_R 1
+  dff DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_reach_max 30.0                 ;# um, the specification's bound
+set spare_cover_radius [expr {0.7 * $spare_reach_max}]
+set spare_bin 2.0                       ;# um
+
 # SCAN
 # Two chains per tile, chain 0 in the west half and chain 1 in the east half,
 # both starting and ending at the north centre.
@@ -66,6 +88,11 @@ set clock_cluster_size 24
 # a block a few ps worse than the block's own run.
 set setup_margin 10
 set hold_margin 10
+
+# A hold cell is taken back on routed wires when its paths keep 10 ps at FF
+# with no coupling: the crosstalk hold bound's 5 ps and about 5 ps that
+# flat timing reads inside a block below the block's own run.
+set take_back_margin 10
 
 # FLAVOUR RECOVERY
 # After routing, every cell whose paths keep the margin at the slow corner,
