@@ -801,3 +801,186 @@ miss stands in ``signoff/pending``. On release 1.3's own tiles the tiles'
 coupling moved no bus path's hold by more than 0.8 ps, so the 5 ps margin
 stands (``make measure-hold-margin`` in run R28).
 
+
+Release 1.4: an ECO-ready base
+------------------------------
+
+Release 1.4 rebuilds both levels from the RTL, bench, cases and model of
+release 1.3, adds spare cells at both levels and takes back the hold cells
+that the routed wires do not need. The cluster keeps its outline, pins and
+abstract, so 1.4 drops into the chip in place of 1.3. Release 1.5 will be
+a metal-only fix on 1.4's layout, so the spares are sized by what such a
+fix needs.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix can only use cells that are already placed. Each level
+therefore holds islands of spare cells, spread so that every logic cell
+has a spare of each kind within reach.
+
+=========== ============================== ====== ====== =================
+Kind        Cell                           Tile   Top    Typical use
+=========== ============================== ====== ====== =================
+``nand2``   ``NAND2xp5_ASAP7_75t_R``       2      2      qualify an enable
+``nor2``    ``NOR2xp33_ASAP7_75t_R``       2      2      qualify an enable
+``inv``     ``INVx1_ASAP7_75t_R``          3      3      polarity, with
+                                                         NAND and NOR
+``ao21``    ``AO21x1_ASAP7_75t_R``         1      1      hold or load a
+                                                         value
+``oa21``    ``OA21x2_ASAP7_75t_R``         1      1      hold or clear a
+                                                         value
+``xor2``    ``XOR2xp5_ASAP7_75t_L``        1      1      compare, toggle
+``buf``     ``BUFx2_ASAP7_75t_R``          1      2      a long new hop
+``dff``     ``DFFHQNx1_ASAP7_75t_R``       1      1      a new status bit
+                                                         or count bit
+``tie``     ``TIELOx1_ASAP7_75t_R``        1      1      holds the inputs
+Area                                       1.09   1.17   um2 per island
+=========== ============================== ====== ====== =================
+
+The mix follows the gates that each netlist uses most and three typical
+fixes. Release 1.3's tile is mostly complex AND-OR and OR-AND gates,
+inverters and buffers (1,683 ``OA332``, 1,171 buffers, 1,120 inverters),
+and its top mostly buffers, inverters, ``AND2`` and ``NOR2``. A missing
+qualifier on an enable takes one NAND or NOR and an inverter. A count that
+saturates takes a flop for each new bit, an AND-OR or OR-AND gate for its
+next state and a NOR for the limit, so a two-bit count takes the flops of
+two neighbouring islands. A status bit from an existing signal takes one
+flop and perhaps an inverter. A tile fix changes all sixteen instances, so
+each of its spares costs sixteen times. The top's islands carry a second
+buffer for its long hops. One flop an island keeps the top's spares
+within the budget below, since two would take 2.1% of the top's cell area
+at 35 islands.
+
+The spares are RVT, as the recovery leaves most logic, except the XOR:
+the kit's fast RVT XOR2 views lack arcs of their slow views, and the flow
+never uses them. Every input of an island's spares is tied to the
+island's own ``TIELOx1``, so a metal change frees a spare by cutting that
+one connection, and every output is open. Spares are inserted after the
+scan chains are stitched, so none is in a chain, and they are marked so
+that no repair, recovery or sizing step touches them or their tie nets
+(``flow/common/spares.tcl``).
+
+A spare flop's data input is tied, and its clock pin joins the clock net
+of the nearest clock pin of a register, clock gate or tile, so that the
+tree builder hangs it on a nearby leaf and balances it with the rest. A
+tied clock pin would leave the flop unclocked for the timer, which
+sign-off's check of the constraints counts as a miss. Joining only the
+outputs of clock gates, as first tried, put the top's flops on gates up
+to 268 um away in the strip, and the stretched leaves of the lane FIFOs
+took 1,530 hold cells at global route (run R29). In the tile most spare flops sit
+behind a clock gate, while in the top many sit on the free-running tree,
+where each draws about 0.5 uW of clock power at SS, stalled or not. A fix
+that needs another clock moves the pin to a nearby leaf in metal. The
+flops are freed for the tree builder while it runs, since it moves their
+clock pins, and held again after it.
+
+Islands are placed ahead of the timing-driven placement and held where
+they are legalized, so that the logic settles round them. The level's
+logic cells are binned (2 um in the tile, 4 um in the top), and islands
+are chosen among the occupied bins, each time the bin that brings the most
+uncovered bins within the cover radius, until every bin is covered. An
+island then stands on the logic cell nearest its bin's centre. The cover
+radius is 70% of the reach bound in the tile (21 um) and 75% in the top
+(45 um). A cell lies at most the radius plus two bins from its island's
+point (25 and 53 um), which leaves 5 and 7 um for legalization, which
+spreads an island's cells over a few rows. The islands thus stand where
+each level's logic is, in the top in the strip's columns, the gap, the
+bands and the channels that hold bus logic.
+
+=========================== ================ ============= ==========
+Figure                      Bound            Tile          Top
+=========================== ================ ============= ==========
+Reach to every kind         30 um, 60 um
+Spare area                  at most 2% of
+                            the level's
+                            cell area
+Tile outline, start         unchanged        53.19 um, 56%
+Cluster outline, pins,      unchanged
+abstract
+=========================== ================ ============= ==========
+
+The reach bounds stay the specification's, and no tighter figure is
+derived. A fix that routes to a spare 60 um away and back adds about 120
+um of wire, some 15 ps on M6 and 28 ps on M4 at SS, and the spares'
+small drives add more (a ``NOR2xp33`` takes 227 ps into 11.5 fF at SS). A
+fix on a hop with little setup margin must therefore use the nearest
+island and a spare buffer, and the worst flat setup margin of release 1.3
+(+35.3 ps) lies inside a tile, not on a hop.
+
+Power is compared with the spares counted in, as the targets say, and the
+cell count and area of each level with the spares left out
+(``scripts/cell_flavours.py`` reports them apart).
+
+The project's check (``scripts/spare_cells.py``) reads the final DEF of
+each level and the list that the placement stage wrote. It checks that
+every spare is intact (kind, flavour, place and orientation, inputs on its
+own island's tie net, output open, no scan net), that each island has the
+mix, measures the reach from every logic cell to the nearest spare of each
+kind and the spares' share of the level's cell area, and writes the
+hand-off's spare lists.
+
+Hold cells on routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top of release 1.3 holds 1,496 hold cells: 593 from the repair after
+the clock tree, 578 from the repair on global routes and 325 from the bound
+repair of the ECO stage. The first two repairs work on estimated wires
+with a margin of 10 ps, and the flavour recovery in the ECO stage then
+slowed many of the paths that they padded. On the routed wires of run R28,
+982 of the 1,310 endpoints that the cells serve met hold at FF without
+them.
+
+The ECO stage therefore takes back hold cells on the extracted wires
+before it mends anything else. Timing is read as the hold bound reads it,
+at FF with no coupling, with the functional constraints and the scan
+inputs' hold as in the rest of the stage, which times the scan paths of
+shift mode too. The scan outputs' hold is timed only in shift mode, so the
+cells ahead of an output port stay. For each other cell the delay from its
+input to its output and the worst hold slack of the paths through it are
+read. The cells are taken in order of that slack, and a cell is taken back
+when the slack less its own delay, less the delay already taken off the
+paths to any of its endpoints, keeps the bound's 5 ps margin. A chain of
+cells on one path is thus charged in full, and cells on branching paths
+are charged as if they lay on one path, which is pessimistic. The cell's
+loads move to its input net, and the touched nets are routed again in the
+stage's usual round. The limits and bounds loop that follows mends any
+path that the reroute takes under the margin, with the same hold repair
+as before.
+
+On release 1.3's routed top (run R28's database), this rule takes back
+959 of the 1,496 cells, most of them single cells with 20 to 80 ps of
+slack to spare. The cells that it keeps lie on chains where the cells
+before them have used up the endpoint's margin, or on paths with less than
+their delay to spare.
+
+The tile's route stage applies the same rule to the tile's own hold cells,
+with a margin of 10 ps at FF with no coupling: the hold bound's 5 ps and
+about 5 ps that flat timing reads inside a block below the block's own
+run. The cones at the tile's ports keep their cells, so the tile's views
+keep their hold arrivals. No repair follows in the tile, so the stage
+stops with an error if hold at FF or any limit is missed afterwards. The
+tile's repair after the tree already works close to its margin, so the
+rule takes back only a few percent of the tile's cells.
+
+Step-domain skew
+~~~~~~~~~~~~~~~~
+
+Release 1.3 read 65.1 ps of step-domain skew at SS and 47.1 ps at FF
+(run R28), against 43.1 and 38.1 ps in 1.2. Split by sink group, the
+tiles' registers were not late: they lay 6.0 ps before the top's at SS
+and 13.2 ps at FF, and the tile's insertion that the top balances to
+(218.9 ps at the pin's slew, from the recovered tile's slow view) matched
+the flat path from a tile's clock pin to its registers. The five SRAM
+clock pins were the earliest sinks, 41 ps before the top's registers,
+because the SRAM gate had been moved onto an upper branch of the tree, the
+node within its reach nearest its aim. Without the SRAMs the skew read
+34.4 and 37.9 ps (run R30).
+
+The clock tree script now takes the latest node of the free-running tree
+within reach that is not later than the aim, and puts delay buffers in
+front of the SRAM gate until the SRAM pins lie within the tree's 10 ps
+tolerance of the top's mean arrival. Nodes behind another clock gate are
+never taken, since the ring writes the SRAMs while the root gate is
+closed. The skew check counts the SRAM clock pins, because their views
+model them as registers.
