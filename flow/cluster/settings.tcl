@@ -123,6 +123,7 @@ set spare_mix {
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_tie_pin L
+set spare_clock_gate u_root_gate.u_icg
 set spare_reach_max 60.0                 ;# um, the specification's bound
 set spare_cover_radius [expr {0.75 * $spare_reach_max}]
 set spare_bin 4.0                       ;# um

@@ -3,7 +3,8 @@
 # the level's settings and one tie cell, which holds every spare input low,
 # so that a metal change frees a spare by cutting its inputs from the tie
 # net. Outputs stay open. A flop takes the clock net of the nearest clock
-# pin, since a tied clock pin leaves the register unclocked for the timer.
+# pin behind the root gate or at a clock port, since a tied clock pin
+# leaves the register unclocked for the timer.
 
 proc spare_skipped_master {name} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} $name]
@@ -96,9 +97,11 @@ proc spare_island_places {block radius bin} {
 }
 
 # CLOCK LEAVES
-# Every clock pin of a register, a clock gate or a tile, with its centre.
-# The SRAMs' clock net is left out, since the tree builds it on its own.
-proc spare_clock_sinks {block} {
+# Every clock pin of a register, a clock gate or a tile on a net that the
+# root clock gate or a clock port drives, with its centre. A flop behind a
+# register's own write gate would be clocked only with that register, and
+# the SRAMs' clock net is built apart from the tree.
+proc spare_clock_sinks {block root_gate} {
   set sinks {}
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
@@ -117,14 +120,8 @@ proc spare_clock_sinks {block} {
       if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
-      set sram_net 0
-      foreach other [$net getITerms] {
-        if {[string match fakeram* [[[$other getInst] getMaster] getName]]} {
-          set sram_net 1
-          break
-        }
-      }
-      if {$sram_net} {
+      set driver [$net getFirstOutput]
+      if {[llength [$net getBTerms]] == 0 && ($driver eq "NULL" || [[$driver getInst] getName] ne $root_gate)} {
         continue
       }
       set box [$iterm getBBox]
@@ -139,7 +136,7 @@ proc insert_spares {mix radius bin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set islands [spare_island_places $block $radius $bin]
-  set clock_sinks [spare_clock_sinks $block]
+  set clock_sinks [spare_clock_sinks $block $::spare_clock_gate]
   if {[llength $clock_sinks] == 0} {
     error "no clock pins found for the spare flops"
   }
