@@ -862,16 +862,22 @@ that no repair, recovery or sizing step touches them or their tie nets
 (``flow/common/spares.tcl``).
 
 A spare flop's data input is tied, and its clock pin joins the clock net
-of the nearest clock pin of a register, clock gate or tile, so that the
-tree builder hangs it on a nearby leaf and balances it with the rest. A
+of the nearest clock pin of a register, clock gate or tile that the root
+clock gate or a clock port drives, so that the tree builder hangs it on a
+nearby leaf and balances it with the rest. Behind the root gate a spare
+flop stops with the pipeline in a stall and draws no clock power then,
+and it serves a fix on the pipeline as it stands. A flop behind a
+register's own write gate, such as a stack entry's, would be clocked only
+when that register is written. A
 tied clock pin would leave the flop unclocked for the timer, which
 sign-off's check of the constraints counts as a miss. Joining only the
 outputs of clock gates, as first tried, put the top's flops on gates up
 to 268 um away in the strip, and the stretched leaves of the lane FIFOs
-took 1,530 hold cells at global route (run R29). In the tile most spare flops sit
-behind a clock gate, while in the top many sit on the free-running tree,
-where each draws about 0.5 uW of clock power at SS, stalled or not. A fix
-that needs another clock moves the pin to a nearby leaf in metal. The
+took 1,530 hold cells at global route (run R29). In the top, the islands
+in the channels and bands sit nearest a tile's clock pin and so join the
+free-running tree, where each flop draws about 0.5 uW of clock power at
+SS (its Liberty's clock energy at 900 MHz), stalled or not. A fix that
+needs another clock moves the pin to a nearby leaf in metal. The
 flops are freed for the tree builder while it runs, since it moves their
 clock pins, and held again after it.
 
@@ -931,8 +937,11 @@ slowed many of the paths that they padded. On the routed wires of run R28,
 982 of the 1,310 endpoints that the cells serve met hold at FF without
 them.
 
-The ECO stage therefore takes back hold cells on the extracted wires
-before it mends anything else. Timing is read as the hold bound reads it,
+The ECO stage therefore takes back hold cells on the extracted wires,
+after its bound repair and before the loop that judges the limits and both
+bounds. Taken back ahead of the bound repair, as first tried, 996 of 1,888
+cells went, and the setup repair then sped up the paths that had lost
+them, so the hold repair put 968 cells back (run R29). Timing is read as the hold bound reads it,
 at FF with no coupling, with the functional constraints and the scan
 inputs' hold as in the rest of the stage, which times the scan paths of
 shift mode too. The scan outputs' hold is timed only in shift mode, so the
@@ -944,9 +953,11 @@ paths to any of its endpoints, keeps the bound's 5 ps margin. A chain of
 cells on one path is thus charged in full, and cells on branching paths
 are charged as if they lay on one path, which is pessimistic. The cell's
 loads move to its input net, and the touched nets are routed again in the
-stage's usual round. The limits and bounds loop that follows mends any
-path that the reroute takes under the margin, with the same hold repair
-as before.
+stage's usual round. The loop that follows repairs hold only if the bound
+is missed. In run R29 the rule's estimate proved pessimistic: on the
+rerouted wires every endpoint of the 955 cells taken back kept at least
+5.4 ps, and the estimate fell short of the routed slack by 2.5 ps at the
+median and exceeded it by at most 3.3 ps.
 
 On release 1.3's routed top (run R28's database), this rule takes back
 959 of the 1,496 cells, most of them single cells with 20 to 80 ps of
