@@ -23,30 +23,6 @@ epc_cluster,synth_cells,10498
 epc_cluster,throughput_gops,14.4014
 epc_cluster,timed_endpoints,36771
 epc_cluster,wire_length_um,1.18182e+06
-epc_cluster_starved,aspect_ratio,1.21742
-epc_cluster_starved,bench_hold_pin_to_frozen_edges,3
-epc_cluster_starved,bench_ops_per_step,16
-epc_cluster_starved,bench_release_pin_to_resumed_edges,3
-epc_cluster_starved,bench_run_end_ns,48325.7
-epc_cluster_starved,bench_run_start_ns,48183.5
-epc_cluster_starved,bench_stall_end_ns,48669
-epc_cluster_starved,bench_stall_q_clear_to_resumed_edges,2
-epc_cluster_starved,bench_stall_q_to_frozen_edges,2
-epc_cluster_starved,bench_stall_start_ns,48340.2
-epc_cluster_starved,cell_area_um2,3417.26
-epc_cluster_starved,core_area_um2,94232.7
-epc_cluster_starved,die_area_um2,96916.8
-epc_cluster_starved,excepted_endpoints,940
-epc_cluster_starved,exceptions,30
-epc_cluster_starved,hold_slack_ns,0.015139
-epc_cluster_starved,max_delays_ns,11.111
-epc_cluster_starved,period_ns,1.111
-epc_cluster_starved,power_mw,37.2928
-epc_cluster_starved,setup_slack_ns,0.145652
-epc_cluster_starved,synth_cells,10481
-epc_cluster_starved,throughput_gops,14.4014
-epc_cluster_starved,timed_endpoints,36771
-epc_cluster_starved,wire_length_um,1.22352e+06
 epc_tile,aspect_ratio,1
 epc_tile,bench_hold_pin_to_frozen_edges,3
 epc_tile,bench_ops_per_step,16
