@@ -97,7 +97,8 @@ $(BUILD)/epc_tile/final/final.gds: $(BUILD)/epc_tile/final/final.def scripts/mer
 	python3 scripts/merge_gds.py $< $@ --top epc_tile --technology $(word 1,$(TILE_LAYOUT_FILES)) \
 	  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES))) $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)))
 
-$(BUILD)/epc_tile/place/epc_tile.v $(BUILD)/epc_tile/place/epc_tile.def: $(BUILD)/epc_tile/place/epc_tile.odb
+$(BUILD)/epc_tile/place/epc_tile.v $(BUILD)/epc_tile/place/epc_tile.def $(BUILD)/epc_tile/place/spares.txt: \
+	$(BUILD)/epc_tile/place/epc_tile.odb
 
 $(eval $(call synth_stage,epc_cluster))
 $(eval $(call layout_stage,epc_cluster,floorplan,$(BUILD)/epc_cluster/synth/epc_cluster.v,epc_cluster.odb))
@@ -144,7 +145,8 @@ $(BUILD)/epc_cluster/final/final.gds: $(BUILD)/epc_cluster/final/final.def $(BUI
 	  $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)) $(BUILD)/epc_tile/final/final.gds) \
 	  --black-box fakeram_256x128
 
-$(BUILD)/epc_cluster/place/epc_cluster.v $(BUILD)/epc_cluster/place/epc_cluster.def: $(BUILD)/epc_cluster/place/epc_cluster.odb
+$(BUILD)/epc_cluster/place/epc_cluster.v $(BUILD)/epc_cluster/place/epc_cluster.def $(BUILD)/epc_cluster/place/spares.txt: \
+	$(BUILD)/epc_cluster/place/epc_cluster.odb
 $(BUILD)/epc_cluster/groute/overflow.txt: $(BUILD)/epc_cluster/groute/congestion.rpt
 
 # CLUSTER VIEWS
@@ -170,6 +172,7 @@ HANDOFF := \
 	epc_cluster.v=$(BUILD)/epc_cluster/final/final.v \
 	epc_cluster.spef=$(BUILD)/epc_cluster/spef/epc_cluster.spef \
 	epc_cluster.gds=$(BUILD)/epc_cluster/final/final.gds \
+	epc_cluster_spares.txt=$(BUILD)/epc_cluster/final/spare_list.txt \
 	epc_cluster.func.sdc=constraints/epc_cluster.func.sdc \
 	epc_cluster.shift.sdc=constraints/epc_cluster.shift.sdc \
 	epc_tile.lef=$(BUILD)/epc_tile/views_slow/epc_tile.lef \
@@ -179,8 +182,17 @@ HANDOFF := \
 	epc_tile_ss.spef=$(BUILD)/epc_tile/views_slow/epc_tile.spef \
 	epc_tile_ff.spef=$(BUILD)/epc_tile/views_fast/epc_tile.spef \
 	epc_tile.gds=$(BUILD)/epc_tile/final/final.gds \
+	epc_tile_spares.txt=$(BUILD)/epc_tile/final/spare_list.txt \
 	epc_tile.func.sdc=constraints/epc_tile.func.sdc \
 	epc_tile.shift.sdc=constraints/epc_tile.shift.sdc
+
+# The spare lists give each spare cell of a level with its place, tie net
+# and clock net, for repairs in metal only.
+$(BUILD)/epc_tile/final/spare_list.txt: $(BUILD)/epc_tile/final/final.def scripts/spare_cells.py flow/common/platform.tcl
+	python3 scripts/spare_cells.py list --def $< $(addprefix --lef ,$(LAYOUT_CELL_LEFS)) --output $@
+
+$(BUILD)/epc_cluster/final/spare_list.txt: $(BUILD)/epc_cluster/final/final.def scripts/spare_cells.py flow/common/platform.tcl
+	python3 scripts/spare_cells.py list --def $< $(addprefix --lef ,$(LAYOUT_CELL_LEFS)) --output $@
 
 .PHONY: views
 views: $(foreach file,$(HANDOFF),$(lastword $(subst =, ,$(file))))
@@ -519,7 +531,7 @@ endif
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv,
 # which later runs are compared with.
 OWN_CHECKS := check-scan check-reset-x check-stall-power check-stall-latency \
-	check-flat-timing check-crosstalk check-clock-skew check-layout-figures
+	check-flat-timing check-crosstalk check-clock-skew check-layout-figures check-spares-tile check-spares-cluster
 
 .PHONY: signoff
 signoff: final-tile final-cluster

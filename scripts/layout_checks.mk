@@ -168,3 +168,28 @@ hold-buffers: $(FLAT_INPUTS) scripts/hold_paths.tcl scripts/hold_names.tcl scrip
 	@python3 scripts/hold_buffers.py --netlist $(LAYOUT_CLUSTER_NETLIST) $(HOLD_STAGE_NAMES) \
 	  --functional $(HOLD_BUFFERS)/fast.func --shift $(HOLD_BUFFERS)/fast.shift \
 	  --output $(HOLD_BUFFERS)/hold_buffers.txt --json $(HOLD_BUFFERS)/hold_buffers.json
+
+# SPARE CELLS
+# Each level's spares in its final DEF against the place stage's list, with
+# the island mix and the reach bound from the level's flow settings. The
+# top's DEF holds the tiles as macros, so only the top's own cells count.
+LAYOUT_CELL_LEFS = $(shell echo 'source flow/common/platform.tcl; puts $$cell_lefs' | tclsh)
+LAYOUT_TILE_SPARES ?= $(BUILD)/epc_tile/place/spares.txt
+LAYOUT_CLUSTER_SPARES ?= $(BUILD)/epc_cluster/place/spares.txt
+spare_setting = $(shell echo 'source flow/$(1)/settings.tcl; puts $$$(2)' | tclsh)
+
+# Arguments: level, flow folder, final DEF, spare list.
+define spare_check
+mkdir -p $(LAYOUT_CHECKS)/spares; \
+python3 scripts/spare_cells.py check --level $(1) --def $(3) --spares $(4) \
+  --mix "$(call spare_setting,$(2),spare_mix)" --reach-max "$(call spare_setting,$(2),spare_reach_max)" \
+  $(addprefix --lef ,$(LAYOUT_CELL_LEFS)) > $(LAYOUT_CHECKS)/spares/$(1).log 2>&1; \
+status=$$?; cat $(LAYOUT_CHECKS)/spares/$(1).log; exit $$status
+endef
+
+.PHONY: check-spares-tile check-spares-cluster
+check-spares-tile: $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_SPARES) flow/tile/settings.tcl scripts/spare_cells.py
+	@$(call spare_check,tile,tile,$(LAYOUT_TILE_DEF),$(LAYOUT_TILE_SPARES))
+
+check-spares-cluster: $(LAYOUT_CLUSTER_DEF) $(LAYOUT_CLUSTER_SPARES) flow/cluster/settings.tcl scripts/spare_cells.py
+	@$(call spare_check,cluster,cluster,$(LAYOUT_CLUSTER_DEF),$(LAYOUT_CLUSTER_SPARES))
