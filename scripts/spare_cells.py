@@ -323,7 +323,7 @@ def check_intact(layout, cells, listed, mix):
             faults.append(f"{name}: master {component['master']} in the DEF, {row['master']} in the list")
         if abs(component["x"] - row["x"] * units) > 0.5 or abs(component["y"] - row["y"] * units) > 0.5:
             faults.append(f"{name}: at ({micron(component['x'], units)}, {micron(component['y'], units)}) um, "
-                          f"listed at ({row['x']}, {row['y']})")
+                          f"listed at ({row['x']:.3f}, {row['y']:.3f})")
         if component["orient"] != row["orient"]:
             faults.append(f"{name}: orientation {component['orient']}, listed {row['orient']}")
 
