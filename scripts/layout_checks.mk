@@ -178,11 +178,16 @@ LAYOUT_TILE_SPARES ?= $(BUILD)/epc_tile/place/spares.txt
 LAYOUT_CLUSTER_SPARES ?= $(BUILD)/epc_cluster/place/spares.txt
 spare_setting = $(shell echo 'source flow/$(1)/settings.tcl; puts $$$(2)' | tclsh)
 
+# Spare flops must hang behind the root clock gate, which has the same name
+# at both levels, or on a free-running branch.
+LAYOUT_ROOT_GATE = $(call spare_setting,tile,root_gate_name)
+
 # Arguments: level, flow folder, final DEF, spare list.
 define spare_check
 mkdir -p $(LAYOUT_CHECKS)/spares; \
 python3 scripts/spare_cells.py check --level $(1) --def $(3) --spares $(4) \
   --mix "$(call spare_setting,$(2),spare_mix)" --reach-max "$(call spare_setting,$(2),spare_reach_max)" \
+  --root-gate "$(LAYOUT_ROOT_GATE)" \
   $(addprefix --lef ,$(LAYOUT_CELL_LEFS)) > $(LAYOUT_CHECKS)/spares/$(1).log 2>&1; \
 status=$$?; cat $(LAYOUT_CHECKS)/spares/$(1).log; exit $$status
 endef

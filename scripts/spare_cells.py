@@ -21,6 +21,8 @@ ROTATED = ("E", "W", "FE", "FW")
 # The place stage writes the database's orientation names, the DEF its own.
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 SUPPLY_USES = ("POWER", "GROUND")
+INDEX = re.compile(r"\[\d+\]")
+CLOCK_CHAIN = re.compile(r"^(BUF|INV|CKINV|HB)")
 PLACED = ("PLACED", "FIXED", "COVER")
 
 # Area limit of the spares
@@ -439,6 +441,58 @@ def check_intact(layout, cells, listed, mix):
     return faults, spares, islands
 
 
+# CLOCK SOURCES
+# Each spare flop's clock is traced up through buffers and inverters to the
+# clock gate, port or other cell that drives its branch. A flop behind the
+# write gate of one register clocks only when that register is written, so
+# only the root gate and the clock ports are accepted.
+def check_clocks(layout, cells, spares, root_gates):
+    components = layout["components"]
+    nets = pin_nets(layout)
+    drivers = {}
+    for net, connections in layout["nets"].items():
+        for owner, pin in connections:
+            if owner is None:
+                if layout["ports"].get(pin) == "INPUT":
+                    drivers[net] = (None, pin)
+                continue
+            master = components.get(owner, {}).get("master")
+            if master in cells and cells[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (owner, pin)
+
+    sources = Counter()
+    faults = []
+    for name, (island, kind) in sorted(spares.items()):
+        if kind != "dff":
+            continue
+        net = nets[name].get(CLOCK_PIN)
+        source = "no clock net"
+        instance = None
+        accepted = False
+        for _ in range(100):
+            if net not in drivers:
+                source = f"undriven net {net}"
+                break
+            owner, pin = drivers[net]
+            if owner is None:
+                source = f"port {pin}"
+                accepted = True
+                break
+            master = components[owner]["master"]
+            inputs = [pin for pin, direction in signal_pins(cells, master).items() if direction == "INPUT"]
+            if not CLOCK_CHAIN.match(master) or len(inputs) != 1:
+                kind_of = "gate" if master.startswith("ICG") else master
+                source = f"{kind_of} {INDEX.sub('[*]', owner)}"
+                instance = owner
+                accepted = owner in root_gates
+                break
+            net = nets[owner].get(inputs[0])
+        sources[source] += 1
+        if not accepted:
+            faults.append(f"{name}/{CLOCK_PIN}: clocked behind {instance or source}, not the root gate or a clock port")
+    return faults, sources
+
+
 # REACH
 def check_reach(layout, cells, spares, mix, reach_max):
     faults = []
@@ -502,6 +556,8 @@ def show(faults, heading):
 
 def run_check(options):
     mix = read_mix(options.mix)
+    if not options.root_gate or not all(options.root_gate):
+        raise ParseError("no root clock gate given, root_gate_name is missing from the settings")
     reach_max = read_reach(options.reach_max)
     cells = read_lef(options.lef)
     for kind, (master, _) in mix.items():
@@ -518,6 +574,10 @@ def run_check(options):
     statuses = Counter(layout["components"][name]["status"] for name in spares)
     print(f"intact     {len(listed)} listed, {len(spares)} spare cells in the DEF in {len(islands)} islands, "
           f"placement " + ", ".join(f"{count} {status}" for status, count in sorted(statuses.items())))
+    clocks, sources = check_clocks(layout, cells, spares, options.root_gate)
+    for source, count in sorted(sources.items()):
+        print(f"clock      {count} spare flops behind {source}")
+    intact += clocks
     show(intact, "intact")
     print(f"intact     {'FAIL' if intact else 'PASS'}")
 
@@ -602,6 +662,7 @@ def main():
     check.add_argument("--lef", action="append", required=True)
     check.add_argument("--mix", required=True, help="kind, master and count of each spare of an island")
     check.add_argument("--reach-max", required=True, help="um")
+    check.add_argument("--root-gate", action="append", default=[], help="clock gate that spare flops may sit behind")
     listing = commands.add_parser("list")
     listing.add_argument("--def", dest="def_file", required=True)
     listing.add_argument("--lef", action="append", required=True)
