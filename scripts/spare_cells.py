@@ -470,6 +470,8 @@ def check_clocks(layout, cells, spares, root_gates):
         instance = None
         accepted = False
         for _ in range(100):
+            if net is None:
+                break
             if net not in drivers:
                 source = f"undriven net {net}"
                 break
@@ -566,7 +568,7 @@ def run_check(options):
     listed = read_spare_list(options.spares)
     layout = read_def(options.def_file)
     print(f"level      {options.level}, DEF {options.def_file}, list {options.spares}")
-    print(f"mix        " + ", ".join(f"{count} {kind} {master}" for kind, (master, count) in mix.items())
+    print("mix        " + ", ".join(f"{count} {kind} {master}" for kind, (master, count) in mix.items())
           + f" and 1 tie {TIE_MASTER} per island")
 
     # INTACT
