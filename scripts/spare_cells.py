@@ -28,8 +28,6 @@ PLACED = ("PLACED", "FIXED", "COVER")
 # Area limit of the spares
 SPARE_AREA_MAX_PCT = 2.0
 
-FAULTS_SHOWN = 25
-
 
 class ParseError(Exception):
     pass
@@ -550,10 +548,8 @@ def show(faults, heading):
     if not faults:
         return
     print(f"{heading}: {len(faults)} fault{'s' * (len(faults) != 1)}")
-    for fault in faults[:FAULTS_SHOWN]:
+    for fault in faults:
         print(f"  {fault}")
-    if len(faults) > FAULTS_SHOWN:
-        print(f"  and {len(faults) - FAULTS_SHOWN} more")
 
 
 def run_check(options):
