@@ -17,13 +17,13 @@ SCAN_FLOP = re.compile(r"^SDF")
 SCAN_PINS = ("SI", "SE")
 SCAN_PORT = re.compile(r"^scan_")
 ROTATED = ("E", "W", "FE", "FW")
-
-# The place stage writes the database's orientation names, the DEF its own.
-ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 SUPPLY_USES = ("POWER", "GROUND")
 INDEX = re.compile(r"\[\d+\]")
 CLOCK_CHAIN = re.compile(r"^(BUF|INV|CKINV|HB)")
 PLACED = ("PLACED", "FIXED", "COVER")
+
+# The place stage writes the database's orientation names, the DEF its own.
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
 # Area limit of the spares
 SPARE_AREA_MAX_PCT = 2.0
