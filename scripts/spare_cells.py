@@ -416,6 +416,7 @@ def check_intact(layout, cells, listed, mix):
             faults.append(f"{net}: driven by {', '.join(drivers) or 'nothing'}, not by spare_{island}_tie alone")
 
     # Clock nets of the spare flops
+    # Pins of macros, which have no LEF here, are not counted as drivers.
     for name, (island, kind) in sorted(spares.items()):
         if kind != "dff":
             continue
@@ -431,8 +432,6 @@ def check_intact(layout, cells, listed, mix):
             master = components.get(owner, {}).get("master")
             if master in cells and cells[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
                 drivers.append(f"{owner}/{pin}")
-            elif master not in cells:
-                drivers.append(f"{owner}/{pin} of {master}")
         if len(drivers) != 1:
             faults.append(f"{name}/{CLOCK_PIN}: clock net {net} has {len(drivers)} drivers ({', '.join(drivers)})")
 
