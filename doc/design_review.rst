@@ -39,6 +39,13 @@ specification and the baseline of run R23 against the requirements before
 the release's layout ran, and found DR-34 to DR-42. The review of release
 1.2 gave R-15 and R-16.
 
+Release 1.4 adds spare cells at both levels, takes back the hold cells
+that the routed wires do not need and fixes the step-domain skew. A
+reviewer with no part in the plan read its section of the specification,
+the hold method and the skew finding against the requirements before the
+release's layout ran, and found DR-43 to DR-53. The review of release 1.3
+gave R-17 to R-19.
+
 Findings
 --------
 
@@ -464,7 +471,7 @@ Findings
      - The full build of 1.3 places and clocks them with the rest of the
        tree: the worst clock slew is 30.8 ps and flat hold at FF +9.5 ps
        (run R28). The step-domain skew rose to 65.1 ps for another cause,
-       the tiles' slower clock.
+       early SRAM clock pins (R-17).
      - Sign-off clock slew and the flat timing check, run R28
    * - DR-34
      - The specification's targets for 1.3 (25% and 3% less stalled and
@@ -539,6 +546,116 @@ Findings
      - note
      - None in this release. Sign-off times those registers in shift mode.
      - Sign-off hold, run R28
+   * - R-17
+     - The step-domain skew rose from 43.1 to 65.1 ps at SS (38.1 to 47.1 ps
+       at FF) in release 1.3, and the hops pay for it in setup.
+     - moderate
+     - The cause was the SRAM clock pins, 41 ps early, not the tiles'
+       registers. The SRAM gate now taps the free-running tree no later
+       than its aim, and delay buffers bring the SRAM pins to the top's
+       mean arrival (run R30).
+     - Run R30, skew check of run R31
+   * - R-18
+     - The hand-off's checksum file of 1.3 reads ``012bc02-dirty``, and
+       ``runs/signoff.csv`` carried rows of a configuration no longer in
+       the tree.
+     - minor
+     - The record keeps rows of configurations in the tree only, and the
+       views of 1.4 are built in a clean tree of the release commit.
+     - Run R31
+   * - R-19
+     - No spare cells, so any fix after tape-out needs new base layers.
+     - moderate
+     - Spare islands at both levels, with a check and a list in the
+       hand-off (specification, section Spare cells), and a metal-only
+       ECO stage tried on them.
+     - Runs R29, R31 and R32
+   * - DR-43
+     - The spares are held from any change at placement, and the clock
+       tree builder must move the spare flops' clock pins.
+     - major
+     - The cluster's tree stage stopped on it (run R29). The spare flops
+       are now freed while the tree is built and held again after it.
+     - Clock tree stages of runs R29 and R31
+   * - DR-44
+     - Both floorplan checks fault every flop that was not swapped for a
+       scan flop, which the spare flops are not, and the placed tile's
+       equivalence check had not seen them.
+     - major
+     - The checks exempt ``spare_*``. The tile's floorplan check also
+       follows inverter pairs on the scan enable tree, which the repair
+       now builds. The equivalence check and sign-off's structure, equiv
+       and rtl checks passed on the tile with spares (run R29).
+     - Runs R29 and R31, CI
+   * - DR-45
+     - The specification's reach argument put a fix 60 um away at 10 ps,
+       where 120 um of wire costs 15 to 28 ps at SS and the spares'
+       small drives more.
+     - major
+     - The section now gives those costs, keeps the specification's
+       bounds without claiming a tighter one, and says that a fix on a
+       hop with little margin must use the nearest island and a spare
+       buffer.
+     - A reading of the specification
+   * - DR-46
+     - The code joined a spare flop to the nearest clock pin of any net,
+       which the section did not say, and behind a write gate a flop is
+       clocked only with its register.
+     - major
+     - A spare flop now joins the nearest clock net behind the root gate
+       or at a clock port, and the section says why and what it costs.
+       The spare check reports each flop's gate.
+     - Spare check of run R31
+   * - DR-47
+     - The tile's take-back had no stated margin and no check after it,
+       and it looked up nets that an earlier removal could have destroyed.
+     - major
+     - The section gives the tile's 10 ps margin and its derivation, the
+       stage skips nets that are gone, and it stops with an error if hold
+       at FF or a limit is missed afterwards.
+     - Tile route stages of runs R29 and R31
+   * - DR-48
+     - The take-back times the functional constraints with the scan
+       inputs' hold, but not the scan outputs' hold of shift mode.
+     - moderate
+     - Cells ahead of an output port are kept. Sign-off times hold in both
+       modes, and the crosstalk hold bound is measured in both.
+     - Sign-off hold and ``make check-crosstalk``, run R31
+   * - DR-49
+     - The section described a farthest-point cover at 80% of the reach,
+       while the code covers bins at 70% and 75%.
+     - moderate
+     - The section now describes the coded method and its worst case, and
+       the check reports the measured reach of every kind.
+     - Spare check of run R31
+   * - DR-50
+     - The section's table gave a top island two flops, where the settings
+       give one.
+     - moderate
+     - Table corrected, and the area share derived in the section.
+     - A reading of the specification
+   * - DR-51
+     - The spare check that the section names was not yet in the tree.
+     - moderate
+     - ``scripts/spare_cells.py`` checks both levels in ``make signoff``
+       and writes the hand-off's lists.
+     - Run R31
+   * - DR-52
+     - The SRAM delay buffers make the SRAM clock later, which takes setup
+       from the SRAM read path and hold from the SRAM inputs, and run R30
+       gave only global-route figures.
+     - moderate
+     - Measured on the routed release: flat timing, both crosstalk bounds
+       and the skew split by group.
+     - Run R31
+   * - DR-53
+     - The taken-back delay cells save little leakage, while the spares,
+       the LVT XORs and the spare flops on the free-running tree add some,
+       and the section gave no figure.
+     - minor
+     - Power is measured with the spares counted in, as the targets ask,
+       and the cell figures count them apart.
+     - Power baseline of run R31
 
 Each finding closes with the case or run below, and its entry in the table
 then names it.
@@ -616,4 +733,18 @@ DR-39   Runs R25 to R28, scan shift check
 DR-40   A reading of the specification
 DR-41   Recovery reports of run R28
 DR-42   Sign-off hold, run R28
+R-17    Run R30, skew check of run R31
+R-18    Run R31
+R-19    Runs R29, R31 and R32
+DR-43   Clock tree stages of runs R29 and R31
+DR-44   Runs R29 and R31, CI
+DR-45   A reading of the specification
+DR-46   Spare check of run R31
+DR-47   Tile route stages of runs R29 and R31
+DR-48   Sign-off hold and ``make check-crosstalk``, run R31
+DR-49   Spare check of run R31
+DR-50   A reading of the specification
+DR-51   Run R31
+DR-52   Run R31
+DR-53   Power baseline of run R31
 ======= ===================================================================

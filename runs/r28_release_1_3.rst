@@ -160,7 +160,8 @@ What moved, and why
   of the tree (R-16): the worst clock slew is 30.8 ps (57.5 ps in 1.2) and
   the sign-off clock skew 29.1 ps (31.8 ps). The step-domain skew rose from
   43.1 to 65.1 ps at SS, since the tiles' RVT flops and gates take their
-  clock later than the top's LVT ones; the limit is 100 ps.
+  clock later than the top's LVT ones; the limit is 100 ps. (Run R30
+  later found the cause in the SRAM clock pins instead.)
 - The repair at global route keeps 10% of each slew and load limit in hand
   (run R27h). Without it the ECO stage did not converge.
 

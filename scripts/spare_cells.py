@@ -10,7 +10,8 @@ TIE_KIND = "tie"
 TIE_MASTER = "TIELOx1_ASAP7_75t_R"
 CLOCK_PIN = "CLK"
 SPARE_NAME = re.compile(r"^spare_(i\d+)_(?:(tie)|([a-z0-9]+)_(\d+))$")
-RVT = re.compile(r"_ASAP7_75t_R$")
+# The flavour of each kind is the mix's: RVT, apart from the XOR.
+FLAVOURED = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -241,8 +242,8 @@ def read_mix(text):
             raise ParseError(f"spare mix names unknown kind {kind}")
         if kind in mix:
             raise ParseError(f"spare mix names kind {kind} twice")
-        if not RVT.search(master) or (kind == "dff" and SCAN_FLOP.match(master)):
-            raise ParseError(f"spare mix gives {kind} the master {master}, which is not an RVT non-scan cell")
+        if not FLAVOURED.search(master) or (kind == "dff" and SCAN_FLOP.match(master)):
+            raise ParseError(f"spare mix gives {kind} the master {master}, which is not a non-scan standard cell")
         if not count.isdigit() or int(count) < 1:
             raise ParseError(f"spare mix gives {kind} the count {count}")
         mix[kind] = (master, int(count))
@@ -336,8 +337,6 @@ def check_intact(layout, cells, listed, mix):
             faults.append(f"{name}: master {master} has no LEF")
         elif SCAN_FLOP.match(master):
             faults.append(f"{name}: master {master} is a scan flop")
-        elif not RVT.search(master):
-            faults.append(f"{name}: master {master} is not RVT")
     expected = Counter({(kind, master): count for kind, (master, count) in mix.items()})
     expected[(TIE_KIND, TIE_MASTER)] = 1
     for island, found in sorted(islands.items()):
