@@ -136,13 +136,18 @@ $(BUILD)/epc_cluster/final/final.v: $(BUILD)/epc_cluster/final/final.def
 
 # The cluster's GDS takes the tile's drawn layout. The SRAMs have none in
 # the kit and stay empty cells, which sign-off reads as black boxes. The
-# reader looks for a relative LEF path from the DEF's folder.
+# reader looks for a relative LEF path from the DEF's folder. The ECOs
+# stream their DEF with the same recipe.
+define cluster_gds_command
+python3 scripts/merge_gds.py $< $@ --top epc_cluster --technology $(word 1,$(TILE_LAYOUT_FILES)) \
+  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES)) $(abspath $(epc_cluster_MACRO_LEFS))) \
+  $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)) $(BUILD)/epc_tile/final/final.gds) \
+  --black-box fakeram_256x128
+endef
+
 $(BUILD)/epc_cluster/final/final.gds: $(BUILD)/epc_cluster/final/final.def $(BUILD)/epc_tile/final/final.gds \
 		scripts/merge_gds.py flow/common/platform.tcl
-	python3 scripts/merge_gds.py $< $@ --top epc_cluster --technology $(word 1,$(TILE_LAYOUT_FILES)) \
-	  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES)) $(abspath $(epc_cluster_MACRO_LEFS))) \
-	  $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)) $(BUILD)/epc_tile/final/final.gds) \
-	  --black-box fakeram_256x128
+	$(cluster_gds_command)
 
 $(BUILD)/epc_cluster/place/epc_cluster.v $(BUILD)/epc_cluster/place/epc_cluster.def: $(BUILD)/epc_cluster/place/epc_cluster.odb
 $(BUILD)/epc_cluster/groute/overflow.txt: $(BUILD)/epc_cluster/groute/congestion.rpt
@@ -161,15 +166,17 @@ $(BUILD)/epc_cluster/views_fast/epc_cluster_ff.lib: export MACRO_LIBS_FAST := $(
 # HAND-OFF
 # Each file of the hand-off by its name there, then the product that it is
 # copied from. The cluster has one extraction for both corners. The tile's
-# views were each written with an extraction of their own session.
+# views were each written with an extraction of their own session. With
+# METAL_ECO set, the cluster's files are the metal-only ECO's.
 VIEWS := $(BUILD)/views
+HANDOFF_CLUSTER := $(BUILD)/$(if $(METAL_ECO),epc_cluster_$(METAL_ECO),epc_cluster)
 HANDOFF := \
-	epc_cluster.lef=$(BUILD)/epc_cluster/abstract/epc_cluster.lef \
-	epc_cluster_ss.lib=$(BUILD)/epc_cluster/views_slow/epc_cluster_ss.lib \
-	epc_cluster_ff.lib=$(BUILD)/epc_cluster/views_fast/epc_cluster_ff.lib \
-	epc_cluster.v=$(BUILD)/epc_cluster/final/final.v \
-	epc_cluster.spef=$(BUILD)/epc_cluster/spef/epc_cluster.spef \
-	epc_cluster.gds=$(BUILD)/epc_cluster/final/final.gds \
+	epc_cluster.lef=$(HANDOFF_CLUSTER)/abstract/epc_cluster.lef \
+	epc_cluster_ss.lib=$(HANDOFF_CLUSTER)/views_slow/epc_cluster_ss.lib \
+	epc_cluster_ff.lib=$(HANDOFF_CLUSTER)/views_fast/epc_cluster_ff.lib \
+	epc_cluster.v=$(HANDOFF_CLUSTER)/final/final.v \
+	epc_cluster.spef=$(HANDOFF_CLUSTER)/spef/epc_cluster.spef \
+	epc_cluster.gds=$(HANDOFF_CLUSTER)/final/final.gds \
 	epc_cluster.func.sdc=constraints/epc_cluster.func.sdc \
 	epc_cluster.shift.sdc=constraints/epc_cluster.shift.sdc \
 	epc_tile.lef=$(BUILD)/epc_tile/views_slow/epc_tile.lef \
@@ -472,10 +479,7 @@ $(ECO_BUILD)/final/final.def: $(ECO_BUILD)/final/routed.def $(BUILD)/epc_cluster
 
 $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.def $(BUILD)/epc_tile/final/final.gds \
 		scripts/merge_gds.py flow/common/platform.tcl
-	python3 scripts/merge_gds.py $< $@ --top epc_cluster --technology $(word 1,$(TILE_LAYOUT_FILES)) \
-	  $(addprefix --lef ,$(filter %.lef,$(TILE_LAYOUT_FILES)) $(abspath $(epc_cluster_MACRO_LEFS))) \
-	  $(addprefix --cells ,$(filter %.gds,$(TILE_LAYOUT_FILES)) $(BUILD)/epc_tile/final/final.gds) \
-	  --black-box fakeram_256x128
+	$(cluster_gds_command)
 
 # The ECO's cells over the signed-off layout, for the run records.
 $(ECO_BUILD)/final/eco_cells.png: $(ECO_BUILD)/final/final.def $(BUILD)/epc_cluster/final/final.def scripts/eco_picture.py
@@ -509,6 +513,72 @@ eco-signoff: eco-final
 	signoff run $(ECO_SIGNOFF) --out $(BUILD)/signoff/$(ECO_DESIGN) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	exit $$failed
+endif
+
+# METAL-ONLY ECO
+# make metal-eco METAL_ECO=NAME frees spare cells of the routed cluster and
+# joins them to design nets as eco/NAME/change.txt says. Only the nets whose
+# pins change are routed again, with every other net held, and no cell is
+# added, removed, moved or resized. The final DEF, the netlist, the SPEF,
+# the abstract and both timing views are drawn from that one database by
+# the cluster's own scripts, and the GDS by its merge, with nothing spliced
+# after the route. signoff/epc_cluster_NAME.toml signs it off with a
+# [frozen] table. None of this is part of make signoff or make ci.
+METAL_ECO ?=
+
+ifneq ($(METAL_ECO),)
+METAL_ECO_DESIGN := epc_cluster_$(METAL_ECO)
+METAL_ECO_BUILD := $(BUILD)/$(METAL_ECO_DESIGN)
+METAL_ECO_CHANGE := eco/$(METAL_ECO)/change.txt
+METAL_ECO_START := $(BUILD)/epc_cluster/eco/epc_cluster.odb
+METAL_ECO_SIGNOFF := signoff/$(METAL_ECO_DESIGN).toml
+
+$(METAL_ECO_DESIGN)_TOP := epc_cluster
+$(METAL_ECO_DESIGN)_SDC := $(epc_cluster_SDC)
+$(METAL_ECO_DESIGN)_FLOW := cluster
+$(METAL_ECO_DESIGN)_MACRO_LIBS := $(epc_cluster_MACRO_LIBS)
+$(METAL_ECO_DESIGN)_MACRO_LEFS := $(epc_cluster_MACRO_LEFS)
+
+# The route of the change is the only stage of its own. The stages after it
+# are the cluster's.
+$(METAL_ECO_BUILD)/metal/inputs.sha: $(METAL_ECO_START) $(METAL_ECO_CHANGE) $(epc_cluster_SDC) $(FLOW_COMMON) \
+		flow/cluster/settings.tcl flow/eco/metal.tcl flow/eco/edit.tcl scripts/eco_wiring.py FORCE
+	@$(STAMP)
+
+$(METAL_ECO_BUILD)/metal/epc_cluster.odb: $(METAL_ECO_BUILD)/metal/inputs.sha
+	$(call layout_command,$(METAL_ECO_DESIGN),metal,$(METAL_ECO_START))
+
+$(METAL_ECO_BUILD)/metal/epc_cluster.odb: $(METAL_ECO_DESIGN)_FLOW := eco
+$(METAL_ECO_BUILD)/metal/epc_cluster.odb: export METAL_ECO_CHANGE := $(METAL_ECO_CHANGE)
+
+METAL_ECO_ODB := $(METAL_ECO_BUILD)/metal/epc_cluster.odb
+$(eval $(call layout_stage,$(METAL_ECO_DESIGN),final,$(METAL_ECO_ODB),final.def))
+$(eval $(call layout_stage,$(METAL_ECO_DESIGN),spef,$(METAL_ECO_ODB),epc_cluster.spef))
+$(eval $(call layout_stage,$(METAL_ECO_DESIGN),abstract,$(METAL_ECO_ODB),epc_cluster.lef))
+$(eval $(call layout_stage,$(METAL_ECO_DESIGN),views_slow,$(METAL_ECO_ODB),epc_cluster_ss.lib))
+$(eval $(call layout_stage,$(METAL_ECO_DESIGN),views_fast,$(METAL_ECO_ODB),epc_cluster_ff.lib))
+
+METAL_ECO_STAGES := metal final spef abstract views_slow views_fast
+$(addprefix $(METAL_ECO_BUILD)/,$(addsuffix /inputs.sha,$(METAL_ECO_STAGES))): \
+	$(BUILD)/epc_tile/views_slow/epc_tile_ss.lib $(BUILD)/epc_tile/views_slow/epc_tile.lef \
+	$(BUILD)/epc_tile/views_fast/epc_tile_ff.lib
+$(METAL_ECO_BUILD)/metal/epc_cluster.odb $(METAL_ECO_BUILD)/views_fast/epc_cluster_ff.lib: \
+	export MACRO_LIBS_FAST := $(epc_cluster_MACRO_LIBS_FAST)
+$(METAL_ECO_BUILD)/final/final.v: $(METAL_ECO_BUILD)/final/final.def
+
+$(METAL_ECO_BUILD)/final/final.gds: $(METAL_ECO_BUILD)/final/final.def $(BUILD)/epc_tile/final/final.gds \
+		scripts/merge_gds.py flow/common/platform.tcl
+	$(cluster_gds_command)
+
+.PHONY: metal-eco metal-eco-signoff
+metal-eco: $(METAL_ECO_BUILD)/final/final.gds $(METAL_ECO_BUILD)/final/final.v \
+	$(METAL_ECO_BUILD)/spef/epc_cluster.spef $(METAL_ECO_BUILD)/abstract/epc_cluster.lef \
+	$(METAL_ECO_BUILD)/views_slow/epc_cluster_ss.lib $(METAL_ECO_BUILD)/views_fast/epc_cluster_ff.lib
+
+# The checks that a metal-only change can move: the frozen layout, the
+# routing, timing and equivalence, each run in a folder of its own.
+metal-eco-signoff: metal-eco
+	signoff run $(METAL_ECO_SIGNOFF) --only frozen,routing,timing,equiv --out $(BUILD)/signoff-eco-$(METAL_ECO)
 endif
 
 # WHOLE SIGN-OFF
