@@ -19,6 +19,9 @@ write_def $out/start.def
 # CHANGE FILE
 # A line "net NAME" adds a net, and "pin INSTANCE/PIN NET" takes the pin off
 # its net (a spare's input off its island's tie net) and joins it to NET.
+# NET may also be given as INSTANCE/PIN, the net on that pin before the
+# change, because the names of nets behind repair buffers change from one
+# build to the next.
 set new_nets {}
 set joins {}
 foreach line [read_lines $::env(METAL_ECO_CHANGE)] {
@@ -38,6 +41,28 @@ if {[llength $joins] == 0} {
   error "$::env(METAL_ECO_CHANGE) joins no pin"
 }
 
+proc pin_term {block pin_name} {
+  set slash [string last / $pin_name]
+  set inst [find_inst $block [string range $pin_name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin_name"
+  }
+  return $iterm
+}
+
+set joins [lmap join $joins {
+  lassign $join pin_name net_name
+  if {[string first / $net_name] >= 0} {
+    set net [[pin_term $block $net_name] getNet]
+    if {$net eq "NULL"} {
+      error "pin $net_name is on no net"
+    }
+    set net_name [$net getName]
+  }
+  list $pin_name $net_name
+}]
+
 set pins_before [net_pins]
 set cells_before [lsort [lmap inst [$block getInsts] {
   list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
@@ -51,24 +76,33 @@ foreach name $new_nets {
   }
   odb::dbNet_create $block $name
 }
+# Spares and their tie nets are dont_touch, which the database enforces on
+# every connection. The mark is lifted for the edit and set again, so that
+# later repairs leave the used spares alone too.
 set touched_insts {}
+set lifted {}
 foreach join $joins {
   lassign $join pin_name net_name
-  set slash [string last / $pin_name]
-  set inst [find_inst $block [string range $pin_name 0 [expr {$slash - 1}]]]
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "no pin $pin_name"
-  }
+  set iterm [pin_term $block $pin_name]
+  set inst [$iterm getInst]
   set net [$block findNet $net_name]
   if {$net eq "NULL" || [$net isSpecial]} {
     error "no signal net $net_name for $pin_name"
+  }
+  foreach object [list $inst $net [$iterm getNet]] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend lifted $object
+    }
   }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
   lappend touched_insts $inst
+}
+foreach object $lifted {
+  $object setDoNotTouch 1
 }
 
 # Every input of a cell that the change touches must still be driven, and
