@@ -452,10 +452,11 @@ Findings
        missed.
      - moderate
      - Release 1.3 is a full build, so its layout and views come from one
-       database with no splice. The next ECO routes its change with every
-       untouched net held as fixed wiring and sets its ceiling before the
-       run. That method is not yet written.
-     - Open for the next ECO
+       database with no splice. The metal-only ECO stage routes its change
+       with every other net held as fixed wiring, sets its ceiling from the
+       change before the route, and draws its DEF, GDS, SPEF, netlist and
+       views from its one database.
+     - ``make metal-eco-signoff METAL_ECO=inverter_pair``, run R32
    * - R-16
      - The 35 new flops of 1.2 hang on existing leaves: clock slew 57.5 ps at
        ``starved_q`` against 60 ps, flat hold at FF down from +6.2 to +3.9
@@ -605,7 +606,7 @@ R-11    Hold buffers of runs R24 to R28
 R-12    Scan links and scan shift check, run R28
 R-13    ECO stage of runs R24b to R28
 R-14    Power split of run R23
-R-15    Open for the next ECO
+R-15    The metal-only ECO's test, run R32 (on 1.4's detailed route)
 R-16    Sign-off clock slew and the flat timing check, run R28
 DR-34   Power split and hold buffers, run R28
 DR-35   ``make check-crosstalk``, runs R26 and R28

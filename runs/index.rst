@@ -56,6 +56,8 @@ R27f     cluster   ECO           -0.395 x2 n/a       +0.010 x0   n/a        0   
 R27g     cluster   ECO           -0.074 x2 n/a       +0.010 x0   n/a        0     held wiring, stopped
 R27h     cluster   ECO           +0.027 x2 0.000     +0.010 x0   n/a        0     10% margin at global
 R28      both      sign-off      +0.116    0.000     +0.011      n/a        0     release 1.3
+R32a     ECO       sign-off part +0.117    0.000     +0.011      n/a        0     stand-in spares on 1.3
+R32b     ECO       sign-off part +0.131    0.000     +0.007      n/a        0     1.4 route, 69 slew
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -107,3 +109,6 @@ Records
   repair at global route kept a margin
 - ``r28_release_1_3.rst``: R28, release 1.3 signed off, the release bars,
   the hand-off and the before-and-after table against 1.2
+- ``r32_metal_eco.rst``: R32a and R32b, the metal-only ECO stage, how the
+  router was kept from other nets, and its test change on 1.3 with stand-in
+  spares and on 1.4's detailed route
