@@ -995,3 +995,88 @@ tolerance of the top's mean arrival. Nodes behind another clock gate are
 never taken, since the ring writes the SRAMs while the root gate is
 closed. The skew check counts the SRAM clock pins, because their views
 model them as registers.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.5 will be a metal-only fix on 1.4's layout, which uses the
+spares of section Spare cells and changes only metal and via masks. The
+method is a stage on the routed cluster of 1.4 (``flow/eco/metal.tcl``), run by ``make metal-eco METAL_ECO=NAME``.
+It is separate from the functional ECO of release 1.2 (``ECO=NAME``),
+which adds cells from a resynthesized cone and is no metal-only change.
+
+Change file
+^^^^^^^^^^^
+
+``eco/NAME/change.txt`` lists the edit. Lines starting with ``#`` are
+comments.
+
+=========================== ================================================
+Line                        Meaning
+=========================== ================================================
+``net NAME``                A new net, which must not exist yet
+``pin INSTANCE/PIN NET``    The pin leaves its net and joins ``NET``: a
+                            spare's input leaves its tie net, a spare's
+                            open output joins a new net, or a design pin
+                            moves to a new net
+=========================== ================================================
+
+Method
+^^^^^^
+
+The stage works on the base's routed database (``build/epc_cluster/eco``),
+from which the base's final DEF is also written, so sign-off compares the
+ECO with exactly that layout.
+
+1. It makes the new nets and moves the pins. It stops when an input of a
+   touched cell is left open, or when a changed net has no driver or more
+   than one.
+2. The nets whose pins changed are the change: the nets that gain or lose
+   a pin, the new nets and the tie net of each island whose spares are
+   freed. Only they lose their wiring.
+3. Every other net is held as fixed wiring (wire type ``FIXED``) for the
+   incremental global route and the one detailed route, and gets its own
+   wire type back afterwards. The router then routes the change around
+   wires that it cannot move.
+4. It stops when the route leaves a violation or a wiring fault, when any
+   cell was added, removed, moved or resized (fill included), or when a net
+   outside the change gained or lost a pin.
+5. ``scripts/eco_wiring.py`` compares the routed layout with the start net
+   by net and layer by layer, and the stage fails when more nets differ
+   than the ceiling allows.
+
+The ceiling on rerouted nets is set from the change before the route:
+every net of the change is routed again, and no other net may be, so the
+ceiling is the count of changed nets. With routed wiring instead of fixed
+wiring, the router took up nets far from the change and rewrote their
+small M1 and M2 patches while it cleaned up, and dont_touch on the nets
+kept none of them (run R32).
+
+The final DEF and netlist (``flow/cluster/final.tcl``), the SPEF
+(``spef.tcl``), the abstract (``abstract.tcl``) and the timing models at
+SS and FF (``views_slow.tcl``, ``views_fast.tcl``, one corner a session)
+are written by the cluster's own scripts from the ECO's database, and the
+GDS by the cluster's merge from that DEF. Nothing is spliced after the
+route, which closes review finding R-15. ``make views METAL_ECO=NAME``
+builds the hand-off from these files.
+
+Sign-off
+^^^^^^^^
+
+Each metal-only ECO has its own configuration
+(``signoff/epc_cluster_NAME.toml``) with the locked limits and the base's
+modes, macros and crossings. Its ``[frozen]`` table starts from the base's
+final DEF and keeps ports, pins, pin order, outline, base layers,
+placement, logic and clock tree, and the wiring of M8 and M9. Its goals
+allow no cell added, removed, resized or moved, and at most the ceiling of
+rerouted nets. ``make metal-eco-signoff METAL_ECO=NAME`` runs the checks
+that a metal change can move: frozen, routing, the timing group and equiv.
+A release also needs the whole run of the configuration, with DRC, LVS
+and the own checks on the ECO's netlist.
+
+The method's test is ``eco/inverter_pair``: two spare inverters of top
+island 10 in series in the data input of ``sts_cycle_done_q``, run by
+``make metal-eco-signoff METAL_ECO=inverter_pair`` (run R32). The function
+is kept, so equiv compares the ECO's netlist with the base's synthesized
+netlist, and the logic comparison of the frozen check accepts the pair.
+It is not part of CI.
