@@ -555,22 +555,22 @@ Findings
        registers. The SRAM gate now taps the free-running tree no later
        than its aim, and delay buffers bring the SRAM pins to the top's
        mean arrival (run R30).
-     - Run R30, skew check of run R31
+     - Run R30; the routed skew waits for release 1.4 (run R31)
    * - R-18
      - The hand-off's checksum file of 1.3 reads ``012bc02-dirty``, and
        ``runs/signoff.csv`` carried rows of a configuration no longer in
        the tree.
      - minor
      - The record keeps rows of configurations in the tree only, and the
-       views of 1.4 are built in a clean tree of the release commit.
-     - Run R31
+       views of 1.4 are to be built in a clean tree of the release commit.
+     - ``runs/signoff.csv``; the views wait for release 1.4
    * - R-19
      - No spare cells, so any fix after tape-out needs new base layers.
      - moderate
      - Spare islands at both levels, with a check and a list in the
        hand-off (specification, section Spare cells), and a metal-only
        ECO stage tried on them.
-     - Runs R29, R31 and R32
+     - Open: release 1.4 is not made (run R31)
    * - DR-43
      - The spares are held from any change at placement, and the clock
        tree builder must move the spare flops' clock pins.
@@ -606,7 +606,7 @@ Findings
      - A spare flop now joins the nearest clock net behind the root gate
        or at a clock port, and the section says why and what it costs.
        The spare check reports each flop's gate.
-     - Spare check of run R31
+     - Spare check of the tile, run R31
    * - DR-47
      - The tile's take-back had no stated margin and no check after it,
        and it looked up nets that an earlier removal could have destroyed.
@@ -619,16 +619,16 @@ Findings
      - The take-back times the functional constraints with the scan
        inputs' hold, but not the scan outputs' hold of shift mode.
      - moderate
-     - Cells ahead of an output port are kept. Sign-off times hold in both
-       modes, and the crosstalk hold bound is measured in both.
-     - Sign-off hold and ``make check-crosstalk``, run R31
+     - Cells ahead of an output port were kept. The top's take-back is not
+       in the flow after run R31c, and the tile's keeps its port cones.
+     - Run R31c
    * - DR-49
      - The section described a farthest-point cover at 80% of the reach,
        while the code covers bins at 70% and 75%.
      - moderate
      - The section now describes the coded method and its worst case, and
        the check reports the measured reach of every kind.
-     - Spare check of run R31
+     - Spare check of the tile, run R31
    * - DR-50
      - The section's table gave a top island two flops, where the settings
        give one.
@@ -640,7 +640,8 @@ Findings
      - moderate
      - ``scripts/spare_cells.py`` checks both levels in ``make signoff``
        and writes the hand-off's lists.
-     - Run R31
+     - Spare check of the tile, run R31; the cluster's waits for a routed
+       1.4
    * - DR-52
      - The SRAM delay buffers make the SRAM clock later, which takes setup
        from the SRAM read path and hold from the SRAM inputs, and run R30
@@ -648,7 +649,7 @@ Findings
      - moderate
      - Measured on the routed release: flat timing, both crosstalk bounds
        and the skew split by group.
-     - Run R31
+     - Open: no ECO stage of 1.4 ended (run R31)
    * - DR-53
      - The taken-back delay cells save little leakage, while the spares,
        the LVT XORs and the spare flops on the free-running tree add some,
@@ -656,7 +657,7 @@ Findings
      - minor
      - Power is measured with the spares counted in, as the targets ask,
        and the cell figures count them apart.
-     - Power baseline of run R31
+     - Open: no power baseline of 1.4 (run R31)
 
 Each finding closes with the case or run below, and its entry in the table
 then names it.
@@ -734,18 +735,18 @@ DR-39   Runs R25 to R28, scan shift check
 DR-40   A reading of the specification
 DR-41   Recovery reports of run R28
 DR-42   Sign-off hold, run R28
-R-17    Run R30, skew check of run R31
-R-18    Run R31
-R-19    Runs R29, R31 and R32
+R-17    Run R30; the routed skew waits for release 1.4
+R-18    ``runs/signoff.csv``; the views wait for release 1.4
+R-19    Open: release 1.4 is not made (run R31)
 DR-43   Clock tree stages of runs R29 and R31
 DR-44   Runs R29 and R31, CI
 DR-45   A reading of the specification
-DR-46   Spare check of run R31
+DR-46   Spare check of the tile, run R31
 DR-47   Tile route stages of runs R29 and R31
-DR-48   Sign-off hold and ``make check-crosstalk``, run R31
-DR-49   Spare check of run R31
+DR-48   Run R31c
+DR-49   Spare check of the tile, run R31
 DR-50   A reading of the specification
-DR-51   Run R31
-DR-52   Run R31
-DR-53   Power baseline of run R31
+DR-51   Spare check of the tile, run R31
+DR-52   Open: no ECO stage of 1.4 ended (run R31)
+DR-53   Open: no power baseline of 1.4 (run R31)
 ======= ===================================================================

@@ -15,6 +15,32 @@ Figures come from the release 1.3 layout and its whole sign-off, run R28,
 where that run is named, and otherwise from release 1.2's (run R21) or our
 reading of their views and netlists. Other runs are named.
 
+Metal-only fixes
+----------------
+
+From release 1.4 on, which carries spare cells at both levels and is not
+yet released, a logic fix in the cluster's top can be made in metal and
+via masks alone, on the base layers that the chip already has. We
+write the fix as a change file (``eco/NAME/change.txt``) that frees spare
+cells of an island near the logic and joins their pins to the design's
+nets, and add a sign-off configuration ``signoff/epc_cluster_NAME.toml``
+whose ``[frozen]`` table starts from the release's final DEF. Then, in a
+build of that release:
+
+- ``make metal-eco METAL_ECO=NAME`` routes the changed nets with every
+  other wire held and fails if any cell moves or more nets are rerouted
+  than the change allows.
+- ``make metal-eco-signoff METAL_ECO=NAME`` runs the frozen, routing,
+  timing and equivalence checks, and the whole sign-off of the
+  configuration follows before the release.
+- ``make views METAL_ECO=NAME`` builds the hand-off. The abstract, pins
+  and outline are those of the base release, and only metal and via layers
+  of the GDS differ. The timing models, netlist and SPEF are new and must
+  be read again.
+
+A fix inside the tile uses the tile's own spares and changes all sixteen
+instances at once; its flow is not yet written.
+
 Changes in release 1.3
 ----------------------
 
@@ -490,8 +516,9 @@ Known weaknesses and unchecked items
   cluster's worst setup slack at SS is +115.6 ps (+145.7 ps in 1.2), flat
   setup +35.3 ps (+68.8 ps) and the crosstalk setup bound +13.5 ps (+18.8
   ps). The step-domain skew rose from 43.1 to 65.1 ps at SS against a
-  limit of 100 ps, since the tiles' flops and gates take their clock later
-  than before.
+  limit of 100 ps. The SRAM clock pins set it, 41 ps before the top's
+  registers; without them it is 34.4 ps (run R30), and the main branch's
+  clock tree moves them to the top's mean arrival.
 - The top holds 1,496 hold cells, above the 900 that the power recovery
   aimed for (6,024 in 1.2); the row stands in ``signoff/pending``. With the
   leakage gone, the top's clock tree is 16% of the stalled power at SS

@@ -937,42 +937,54 @@ slowed many of the paths that they padded. On the routed wires of run R28,
 982 of the 1,310 endpoints that the cells serve met hold at FF without
 them.
 
-The ECO stage therefore takes back hold cells on the extracted wires,
-after its bound repair and before the loop that judges the limits and both
-bounds. Taken back ahead of the bound repair, as first tried, 996 of 1,888
-cells went, and the setup repair then sped up the paths that had lost
-them, so the hold repair put 968 cells back (run R29). Timing is read as the hold bound reads it,
-at FF with no coupling, with the functional constraints and the scan
-inputs' hold as in the rest of the stage, which times the scan paths of
-shift mode too. The scan outputs' hold is timed only in shift mode, so the
-cells ahead of an output port stay. For each other cell the delay from its
-input to its output and the worst hold slack of the paths through it are
-read. The cells are taken in order of that slack, and a cell is taken back
-when the slack less its own delay, less the delay already taken off the
-paths to any of its endpoints, keeps the bound's 5 ps margin. A chain of
-cells on one path is thus charged in full, and cells on branching paths
-are charged as if they lay on one path, which is pessimistic. The cell's
-loads move to its input net, and the touched nets are routed again in the
-stage's usual round. The loop that follows repairs hold only if the bound
-is missed. In run R29 the rule's estimate proved pessimistic: on the
-rerouted wires every endpoint of the 955 cells taken back kept at least
-5.4 ps, and the estimate fell short of the routed slack by 2.5 ps at the
-median and exceeded it by at most 3.3 ps.
+The rule for taking a cell back on extracted wires reads timing as the
+hold bound does, at FF with no coupling, with the functional constraints
+and the scan inputs' hold as in the rest of the ECO stage, which times the
+scan paths of shift mode too. The scan outputs' hold is timed only in
+shift mode, so cells ahead of an output port stay. For each other cell the
+delay from its input to its output and the worst hold slack of the paths
+through it are read. The cells are taken in order of that slack, and a
+cell is taken back when the slack less its own delay, less the delay
+already taken off the paths to any of its endpoints, keeps the bound's
+5 ps margin. A chain of cells on one path is thus charged in full, and
+cells on branching paths are charged as if they lay on one path, which is
+pessimistic. The cell's loads move to its input net, and the touched nets
+are routed again (``flow/common/hold_cells.tcl``).
 
-On release 1.3's routed top (run R28's database), this rule takes back
-959 of the 1,496 cells, most of them single cells with 20 to 80 ps of
-slack to spare. The cells that it keeps lie on chains where the cells
-before them have used up the endpoint's margin, or on paths with less than
-their delay to spare.
+The rule's estimate holds on routed wires. On release 1.4's layout a
+session took back the 955 cells that the rule chose, routed the touched
+nets and extracted them again: every endpoint kept at least 5.4 ps, and
+the estimate fell short of the routed slack by 2.5 ps at the median and
+exceeded it by at most 3.3 ps (run R29).
 
-The tile's route stage applies the same rule to the tile's own hold cells,
-with a margin of 10 ps at FF with no coupling: the hold bound's 5 ps and
-about 5 ps that flat timing reads inside a block below the block's own
-run. The cones at the tile's ports keep their cells, so the tile's views
-keep their hold arrivals. No repair follows in the tile, so the stage
-stops with an error if hold at FF or any limit is missed afterwards. The
-tile's repair after the tree already works close to its margin, so the
-rule takes back only a few percent of the tile's cells.
+In the top the rule did not reach the target. Release 1.4's placement
+leaves more hold cells to the repairs after the tree and at global route
+than 1.3's (2,459 against 1,171, most of them on short scan links), and
+three places for the take-back in the ECO stage all failed:
+
+- at the start of the stage (run R29), where the setup repair then sped up
+  the paths that had lost their cells and the hold repair put 968 back
+- after the bound repair (runs R31a and R31c), where it took back 1,472
+  of 2,482 cells, but the reroute of the 960 nets that it touched left bus
+  taps in the gap over their slew limit, and the stage's loop did not
+  settle in six passes (setup bound between -53 and -207 ps)
+- with pairs in series merged into one larger delay cell (run R31b), whose
+  weak drive missed slew limits, so the limits repair sped the paths up
+  and the hold bound fell to -47.9 ps
+
+So the top's ECO stage of release 1.4 has no take-back, and the hold cells
+stay in ``signoff/pending``. A take-back that also judges the slew and
+load of the driver's merged net, or fewer hold cells on the scan links at
+their cause, is the next step.
+
+The tile's route stage applies the rule to the tile's own hold cells, with
+a margin of 10 ps at FF with no coupling: the hold bound's 5 ps and about
+5 ps that flat timing reads inside a block below the block's own run. The
+cones at the tile's ports keep their cells, so the tile's views keep their
+hold arrivals. No repair follows in the tile, so the stage stops with an
+error if hold at FF or any limit is missed afterwards. The tile's repair
+after the tree already works close to its margin, so the rule takes back
+only a few percent of the tile's cells (46 of 880 in run R31).
 
 Step-domain skew
 ~~~~~~~~~~~~~~~~

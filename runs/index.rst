@@ -56,6 +56,11 @@ R27f     cluster   ECO           -0.395 x2 n/a       +0.010 x0   n/a        0   
 R27g     cluster   ECO           -0.074 x2 n/a       +0.010 x0   n/a        0     held wiring, stopped
 R27h     cluster   ECO           +0.027 x2 0.000     +0.010 x0   n/a        0     10% margin at global
 R28      both      sign-off      +0.116    0.000     +0.011      n/a        0     release 1.3
+R29d     tile      views         +0.015    0.000     +0.009      n/a        n/a   1,872.0 um2 logic, 9 islands
+R29e     cluster   ECO (part)    n/a       n/a       +0.003      n/a        n/a   1,888 hold cells, 996 back
+R30      cluster   global route  +0.111    0.000     +0.010      n/a        n/a   skew 94.8 -> 76.9 ps (est.)
+R31      tile      views         +0.008    0.000     +0.009      n/a        n/a   1,860.8 um2, 105.0 uW
+R31a-d   cluster   ECO, stopped  n/a       n/a       n/a         n/a        n/a   loop did not settle
 R32a     ECO       sign-off part +0.117    0.000     +0.011      n/a        0     stand-in spares on 1.3
 R32b     ECO       sign-off part +0.131    0.000     +0.007      n/a        0     1.4 route, 69 slew
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
@@ -109,6 +114,12 @@ Records
   repair at global route kept a margin
 - ``r28_release_1_3.rst``: R28, release 1.3 signed off, the release bars,
   the hand-off and the before-and-after table against 1.2
+- ``r29_spares_take_back.rst``: R29a to R29f, the spare islands, their
+  flops' clocks and the hold-cell take-back judged through the ECO stage
+- ``r30_step_skew.rst``: R30, the step-domain skew of 1.3 split by sink
+  group, and the SRAM clock tap and delay
+- ``r31_release_attempts.rst``: R31a to R31d, the release runs of 1.4,
+  whose ECO stage did not settle
 - ``r32_metal_eco.rst``: R32a and R32b, the metal-only ECO stage, how the
   router was kept from other nets, and its test change on 1.3 with stand-in
   spares and on 1.4's detailed route

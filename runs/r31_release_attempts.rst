@@ -1,0 +1,113 @@
+R31: the release runs of 1.4
+============================
+
+The release build ran in a clone of main with ``THREADS=8``, its build
+folder empty but for the synthesis netlists of run R29, whose inputs had
+not changed. The tile, the cluster's placement, clock tree, global route
+and detailed route ran once; the ECO stage ran four times on the same
+detailed route, each time with one change.
+
+Tile
+----
+
+=============================== ================== ==================
+Figure                          Release 1.3 (R28)  R31
+=============================== ================== ==================
+Spare islands, cells            none               9, 117
+Worst setup before recovery     +14.7 ps           +8.0 ps
+Logic cells                     11,302             11,130
+Logic area                      1,872.4 um2        1,860.8 um2
+Logic leakage at SS             100.24 uW          105.02 uW
+SLVT cells                      134                208
+Hold cells taken back           none               46 of 880
+Spare area                      none               9.8 um2 (0.53%)
+Spare reach, worst kind         none               25.0 um (limit 30)
+=============================== ================== ==================
+
+The spare check passed on the tile (``make check-spares-tile``). The
+tile's repairs left 74 more SLVT cells than 1.3's, and the recovery, which
+starts from a worst setup slack of 8 ps under its 10 ps margin, could not
+swap them back, so its leakage rose by 4.8%.
+
+Cluster to detailed route
+-------------------------
+
+The top took 34 spare islands (476 cells). On the placed design the spare
+check passed (``make check-spares-cluster`` on the placement's DEF): every
+spare intact, the worst reach 50.1 um (``xor2``, limit 60 um), 39.7 um2 of
+spares against 2,582.3 um2 of logic (1.54%), and of the 34 flops 27 behind
+the root gate, 5 on ``step_clk`` and 2 on ``ring_clk``. The hold repairs put in 1,334
+cells after the tree and 1,125 at global route (593 and 578 in R28), and
+the global route read +5.4 ps of setup at SS (+117.3 ps in R28) and -321
+ps with coupling counted twice (-133 ps), on a bus hop from tile 3 to tile
+12. The global route's congestion report lists 1,436 lines against 1,132
+in R28.
+
+ECO stage
+---------
+
+R31a. Hold cells taken back after the bound repair, as in R29f. The bound
+repair brought the count to 2,482, and the take-back removed 1,472::
+
+  1472 of 2482 hold cells taken back
+  after the bounds, pass 0: 75 pins over a limit, bounds setup -57.7 ps,
+  hold 4.0 ps
+
+Of the 1,010 cells kept, 917 followed another hold cell on the same path,
+whose removal had used up the endpoints' margin. The run was stopped at
+its first pass to try R31b.
+
+R31b. After the take-back, pairs of hold cells in series became one: the
+second took the smallest delay cell that kept the margin without the
+first, and the first went. 267 pairs merged, but the merged delay cells
+missed their slew limits, the limits repair sped those paths up, and the
+loop went the wrong way::
+
+  after the bounds, pass 0: 97 pins over a limit, bounds setup -106.5 ps,
+  hold -24.5 ps
+  after the bounds, pass 1: 33 pins over a limit, bounds setup -247.0 ps,
+  hold -47.9 ps
+
+The merge came out again.
+
+R31c. The take-back alone, as R31a, run on. The reroute of the 960 nets
+that it touched left bus taps of words 8 to 11 in the gap over their slew
+limit (``bus_w8_b27_tap1420/A`` at 442.9 ps against 320 ps), and six
+passes did not settle: setup bound -57.7, -130.1, -53.3, -53.4, -53.0,
+-177.0 and -207.3 ps, hold bound -8 ps from the first pass on. The run was
+stopped.
+
+R31d. No take-back, as in release 1.3. The loop did not settle either:
+
+  after the bounds, pass 0: 66 pins over a limit, bounds setup 19.6 ps,
+  hold 10.4 ps
+  after the bounds, pass 1: 23 pins over a limit, bounds setup -178.0 ps,
+  hold 10.4 ps
+  after the bounds, pass 5: 7 pins over a limit, bounds setup -346.5 ps,
+  hold 10.5 ps
+
+The same nets came back over their limit pass after pass: bus taps of
+bits 22 to 27 of words 8 to 11 and ``remap9648`` (598.5 ps) beside them,
+as in run R27 before the repair at global route kept its 10% margin.
+
+Cause, as far as it is known
+----------------------------
+
+Release 1.4's top enters its ECO stage with twice the hold cells of 1.3,
+less setup at global route and more congestion, and the ECO stage's loop
+meets the bus taps in the gap that run R27 met. Two changes of 1.4 act on
+the top's clock tree: the spare flops, of which 27 joined the root gate's
+net and 7 a clock port's, and the SRAM delay buffers of run R30. In run
+R29e, before the spare flops moved to the root gate's net, the tree's
+hold repairs had put in 1,006 cells (334 + 1,000 here). Which of the two
+raised the hold cells, and whether the hold cells and the spare islands in
+the gap caused the detours, was not measured.
+
+Not run
+-------
+
+- No ECO stage of 1.4 ended, so sign-off, the release bars, the hand-off,
+  the own checks, the power baseline and the cluster's spare check did not
+  run on 1.4, and release 1.4 was not made.
+- The metal-only ECO's test ran on R31's detailed route, before its ECO
+  stage (run R32).
