@@ -77,7 +77,7 @@ passes did not settle: setup bound -57.7, -130.1, -53.3, -53.4, -53.0,
 -177.0 and -207.3 ps, hold bound -8 ps from the first pass on. The run was
 stopped.
 
-R31d. No take-back, as in release 1.3. The loop did not settle either:
+R31d. No take-back, as in release 1.3. The loop did not settle either::
 
   after the bounds, pass 0: 66 pins over a limit, bounds setup 19.6 ps,
   hold 10.4 ps
@@ -85,7 +85,10 @@ R31d. No take-back, as in release 1.3. The loop did not settle either:
   hold 10.4 ps
   after the bounds, pass 5: 7 pins over a limit, bounds setup -346.5 ps,
   hold 10.5 ps
+  after the bounds, pass 6: 9 pins over a limit, bounds setup -211.1 ps,
+  hold 10.5 ps
 
+and was stopped after its sixth pass.
 The same nets came back over their limit pass after pass: bus taps of
 bits 22 to 27 of words 8 to 11 and ``remap9648`` (598.5 ps) beside them,
 as in run R27 before the repair at global route kept its 10% margin.

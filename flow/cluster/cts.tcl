@@ -315,6 +315,8 @@ set gate_delay [expr {[mean_arrival $sram_clock_pins] - [get_property $gate_cloc
 set wanted [expr {[mean_arrival $registers] - $gate_delay}]
 set best {}
 set best_error {}
+set late_best {}
+set late_error {}
 set fixed_cells [lmap cell [concat $htree_cells $imem_cells] {get_name $cell}]
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] in $fixed_cells} {
@@ -337,14 +339,27 @@ foreach inst [$block getInsts] {
     set best $pin
     set best_error $error
   }
+  if {$error < 0 && ($late_best eq "" || $error > $late_error)} {
+    set late_best $pin
+    set late_error $error
+  }
 }
-if {$best ne ""} {
-  set gate_iterm [$imem_gate findITerm CLK]
-  $gate_iterm disconnect
-  $gate_iterm connect [$block findNet [get_name [get_nets -of_objects $best]]]
-  estimate_parasitics -placement
-  puts [format "SRAM gate on %s, %.1f ps from its aim" [get_full_name $best] $best_error]
+# Where every node within reach is later than the aim, the gate takes the
+# earliest of them. Left on the net that the tree builder gave it, the SRAM
+# pins trailed the top's registers by 145 ps, and their write inputs took
+# 334 hold cells at the tree (run R31).
+if {$best eq ""} {
+  set best $late_best
+  set best_error $late_error
 }
+if {$best eq ""} {
+  error "no node of the free-running tree lies within $imem_tap_reach um of the SRAM gate"
+}
+set gate_iterm [$imem_gate findITerm CLK]
+$gate_iterm disconnect
+$gate_iterm connect [$block findNet [get_name [get_nets -of_objects $best]]]
+estimate_parasitics -placement
+puts [format "SRAM gate on %s, %.1f ps from its aim" [get_full_name $best] $best_error]
 
 # TOP TREE DELAY
 # Buffers go in one at a time between the top's tap and its tree, while the
