@@ -315,6 +315,8 @@ set gate_delay [expr {[mean_arrival $sram_clock_pins] - [get_property $gate_cloc
 set wanted [expr {[mean_arrival $registers] - $gate_delay}]
 set best {}
 set best_error {}
+set far_best {}
+set far_error {}
 set late_best {}
 set late_error {}
 set fixed_cells [lmap cell [concat $htree_cells $imem_cells] {get_name $cell}]
@@ -331,23 +333,34 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [pin_centre [$inst findITerm Y]] x y
-  if {abs($x - $sram_x) + abs($y - $sram_y) > $imem_tap_reach || [behind_clock_gate $inst]} {
+  set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+  if {$distance > 2 * $imem_tap_reach || [behind_clock_gate $inst]} {
     continue
   }
   set error [expr {$wanted - [get_property $pin arrival_max_rise]}]
-  if {$error >= 0 && ($best eq "" || $error < $best_error)} {
+  if {$error >= 0 && $distance <= $imem_tap_reach && ($best eq "" || $error < $best_error)} {
     set best $pin
     set best_error $error
   }
-  if {$error < 0 && ($late_best eq "" || $error > $late_error)} {
+  if {$error >= 0 && ($far_best eq "" || $error < $far_error)} {
+    set far_best $pin
+    set far_error $error
+  }
+  if {$error < 0 && $distance <= $imem_tap_reach && ($late_best eq "" || $error > $late_error)} {
     set late_best $pin
     set late_error $error
   }
 }
-# Where every node within reach is later than the aim, the gate takes the
-# earliest of them. Left on the net that the tree builder gave it, the SRAM
-# pins trailed the top's registers by 145 ps, and their write inputs took
-# 334 hold cells at the tree (run R31).
+# Where every node within reach is later than the aim, the gate reaches
+# twice as far for one that is not, and takes the earliest node within
+# reach only if there is none. Left on the net that the tree builder gave
+# it, the SRAM pins trailed the top's registers by 145 ps and their write
+# inputs took 334 hold cells at the tree, and on the earliest node within
+# reach they still trailed by 55 ps (run R31).
+if {$best eq ""} {
+  set best $far_best
+  set best_error $far_error
+}
 if {$best eq ""} {
   set best $late_best
   set best_error $late_error
