@@ -1003,7 +1003,12 @@ node within its reach nearest its aim. Without the SRAMs the skew read
 The clock tree script now takes the latest node of the free-running tree
 within reach that is not later than the aim, and puts delay buffers in
 front of the SRAM gate until the SRAM pins lie within the tree's 10 ps
-tolerance of the top's mean arrival. Nodes behind another clock gate are
+tolerance of the top's mean arrival. Where no node within reach is early
+enough, it looks twice as far, and takes the earliest late node within
+reach only if there is none. On release 1.4's first build no node within
+reach was early enough, the gate stayed where the tree builder had put
+it, and the SRAM pins trailed the top's registers by 145 ps, which cost
+their write inputs hundreds of hold cells (run R31). Nodes behind another clock gate are
 never taken, since the ring writes the SRAMs while the root gate is
 closed. The skew check counts the SRAM clock pins, because their views
 model them as registers.

@@ -93,18 +93,33 @@ The same nets came back over their limit pass after pass: bus taps of
 bits 22 to 27 of words 8 to 11 and ``remap9648`` (598.5 ps) beside them,
 as in run R27 before the repair at global route kept its 10% margin.
 
-Cause, as far as it is known
-----------------------------
+Cause
+-----
 
-Release 1.4's top enters its ECO stage with twice the hold cells of 1.3,
-less setup at global route and more congestion, and the ECO stage's loop
-meets the bus taps in the gap that run R27 met. Two changes of 1.4 act on
-the top's clock tree: the spare flops, of which 27 joined the root gate's
-net and 7 a clock port's, and the SRAM delay buffers of run R30. In run
-R29e, before the spare flops moved to the root gate's net, the tree's
-hold repairs had put in 1,006 cells (334 + 1,000 here). Which of the two
-raised the hold cells, and whether the hold cells and the spare islands in
-the gap caused the detours, was not measured.
+The cluster's clock tree log held no ``SRAM gate on`` line: no node of
+the free-running tree within reach of the SRAM gate was early enough for
+the tap of run R30, so the gate stayed on the net that the tree builder
+had given it, and the SRAM clock pins trailed the top's registers by
+145 ps::
+
+  after 0 SRAM delay buffers: SRAM clock pins 669.8 ps, top registers 525.2 ps
+          0 |  0 |  0 |  0 | +0.0% | -138.930 | -35801.741 | g_imem\[4\].u_imem.u_sram/wd_in[102]
+
+Every write input of the SRAMs then needed some 140 ps of hold, which the
+tree's first hold repair began with 334 cells. The same build without the
+SRAM delay section gave exactly the same counts, so the delay buffers had
+no part in it. In run R29e the tap had found a node (65.4 ps from its
+aim), and the tree's repairs put in 1,006 cells.
+
+The tap now takes, where no node within reach is early enough, one within
+twice the reach that is, and the earliest late node within reach only
+when there is none. With the earliest node within reach the SRAM pins
+still trailed by 55 ps (873 cells at the tree); reaching twice as far,
+the gate took a node 3.7 ps from its aim, the SRAM pins lie 11 ps after
+the top's registers, and the tree's repairs put in 697 cells::
+
+  SRAM gate on clkbuf_3_2__f_top_clock9098/Y, 3.7 ps from its aim
+  after 0 SRAM delay buffers: SRAM clock pins 536.9 ps, top registers 525.9 ps
 
 Not run
 -------
