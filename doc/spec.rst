@@ -957,25 +957,17 @@ nets and extracted them again: every endpoint kept at least 5.4 ps, and
 the estimate fell short of the routed slack by 2.5 ps at the median and
 exceeded it by at most 3.3 ps (run R29).
 
-In the top the rule did not reach the target. Release 1.4's placement
-leaves more hold cells to the repairs after the tree and at global route
-than 1.3's (2,459 against 1,171, most of them on short scan links), and
-three places for the take-back in the ECO stage all failed:
-
-- at the start of the stage (run R29), where the setup repair then sped up
-  the paths that had lost their cells and the hold repair put 968 back
-- after the bound repair (runs R31a and R31c), where it took back 1,472
-  of 2,482 cells, but the reroute of the 960 nets that it touched left bus
-  taps in the gap over their slew limit, and the stage's loop did not
-  settle in six passes (setup bound between -53 and -207 ps)
-- with pairs in series merged into one larger delay cell (run R31b), whose
-  weak drive missed slew limits, so the limits repair sped the paths up
-  and the hold bound fell to -47.9 ps
-
-So the top's ECO stage of release 1.4 has no take-back, and the hold cells
-stay in ``signoff/pending``. A take-back that also judges the slew and
-load of the driver's merged net, or fewer hold cells on the scan links at
-their cause, is the next step.
+In the top the take-back comes after the ECO stage's bound repair, since
+ahead of it the setup repair sped up the paths that had lost their cells
+and the hold repair put 968 back (run R29). On release 1.4's build with
+the SRAM tap fixed it left 716 of 1,832 cells before the stage's loop
+(run R31e). That loop, which mends the limits and both bounds on the
+routed wires, does not settle on 1.4's layout, with or without the
+take-back: nets of the strip that a limits pass mends come back from the
+router far over their limit (run R31). Merging pairs of cells in series
+into one larger delay cell was tried and taken out, since the merged cells
+missed their slew limits (run R31b). Until the loop settles, the top's
+hold cells stay in ``signoff/pending``.
 
 The tile's route stage applies the rule to the tile's own hold cells, with
 a margin of 10 ps at FF with no coupling: the hold bound's 5 ps and about

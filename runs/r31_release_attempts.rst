@@ -121,6 +121,37 @@ the top's registers, and the tree's repairs put in 697 cells::
   SRAM gate on clkbuf_3_2__f_top_clock9098/Y, 3.7 ps from its aim
   after 0 SRAM delay buffers: SRAM clock pins 536.9 ps, top registers 525.9 ps
 
+R31e: the tap's wider search
+----------------------------
+
+With the tap's wider search the cluster ran again from its clock tree. The
+tree's repairs put in 697 hold cells and the global route's 793, 1,490
+before the ECO stage (1,171 in R28). The global route read -30 ps of setup
+at SS and -347 ps with coupling counted twice. The ECO stage then ran twice
+in parallel on the same detailed route, with and without the take-back
+after the bound repair. Its bound repair changed 406 cells (1,280 in
+R31a), and the take-back left 716 of 1,832 cells::
+
+  1116 of 1832 hold cells taken back
+
+Both loops met the same trouble in their first limits pass, on nets of
+the strip (``remap9458/A`` at 701.8 ps and ``stage2_q[443]`` at 597.9 ps
+against 320 ps):
+
+==== ========================== ==========================
+Pass Without the take-back      With the take-back
+==== ========================== ==========================
+0    96 pins, +20.0, +10.7 ps   95 pins, +22.3, +1.8 ps
+1    58 pins, -500.5, +10.7 ps  31 pins, -492.9, +1.4 ps
+==== ========================== ==========================
+
+(pins over a limit, setup bound, hold bound.) So the ECO stage's limits
+loop, not the take-back, is what fails on 1.4's layout: the nets that a
+limits pass mends come back from the router far over their limit. Why the
+router detours so much more in the strip than in R28 (the spare islands
+held ahead of the timing-driven placement, the spare flops' clock
+branches, or the extra hold cells) was not measured.
+
 Not run
 -------
 

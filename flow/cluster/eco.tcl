@@ -243,6 +243,31 @@ repair_round bounds {
   repair_hold -hold_margin $crosstalk_hold_margin
 }
 
+# HOLD CELLS ON ROUTED WIRES
+# The repairs after the tree and at global route pad hold on estimated
+# wires with a margin of 10 ps. On the extracted wires many of their cells
+# are not needed, so each hold cell of the top whose paths keep the hold
+# bound's margin without it is taken back, and its nets are routed again.
+# This comes after the bound repair: taken back ahead of it, the setup
+# repair sped up the paths that had lost their cells, and the hold repair
+# put 968 cells back (run R29).
+extract_routed $out/take_back.spef
+repair_constraints
+read_spef -corner slow $out/take_back.spef
+read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/take_back.spef
+# Cells ahead of an output port stay, since the scan outputs' hold is timed
+# only in shift mode, which these constraints do not hold.
+set output_cones [dict create]
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+  dict set output_cones [database_name [get_full_name $cell]] 1
+}
+set hold_cells_back [hold_cells_to_take_back $crosstalk_hold_margin $out/hold_take_back.rpt $output_cones]
+repair_round take_back {
+  foreach inst $::hold_cells_back {
+    take_back_hold_cell $inst
+  }
+}
+
 # LIMITS AND BOUNDS AGAIN
 # The bound repair sizes and buffers against wires that count coupling
 # twice, and its new wires left 11 slews over the limit as sign-off reads
