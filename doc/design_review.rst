@@ -619,9 +619,10 @@ Findings
      - The take-back times the functional constraints with the scan
        inputs' hold, but not the scan outputs' hold of shift mode.
      - moderate
-     - Cells ahead of an output port were kept. The top's take-back is not
-       in the flow after run R31c, and the tile's keeps its port cones.
-     - Run R31c
+     - Cells ahead of an output port are kept. Sign-off times hold in both
+       modes, and the crosstalk hold bound is measured in both, once a
+       routed 1.4 exists.
+     - Open: no ECO stage of 1.4 ended (run R31)
    * - DR-49
      - The section described a farthest-point cover at 80% of the reach,
        while the code covers bins at 70% and 75%.
@@ -743,7 +744,7 @@ DR-44   Runs R29 and R31, CI
 DR-45   A reading of the specification
 DR-46   Spare check of the tile, run R31
 DR-47   Tile route stages of runs R29 and R31
-DR-48   Run R31c
+DR-48   Open: no ECO stage of 1.4 ended (run R31)
 DR-49   Spare check of the tile, run R31
 DR-50   A reading of the specification
 DR-51   Spare check of the tile, run R31
