@@ -1,9 +1,10 @@
-R32: the metal-only ECO stage and its test on release 1.4
-=========================================================
+R32: the metal-only ECO stage and its test on the build of 1.4
+==============================================================
 
 The metal-only ECO stage (``flow/eco/metal.tcl``, ``make metal-eco``) was
 first timed on release 1.3's routed cluster, which has no spares, and then
-run with its test change on release 1.4's routed cluster. Every layout run
+run with its test change on the routed cluster of release 1.4's first
+build (run R31), before its ECO stage. Every layout run
 used 4 threads.
 
 R32a: stand-in spares on release 1.3
