@@ -962,12 +962,14 @@ ahead of it the setup repair sped up the paths that had lost their cells
 and the hold repair put 968 back (run R29). On release 1.4's build with
 the SRAM tap fixed it left 716 of 1,832 cells before the stage's loop
 (run R31e). That loop, which mends the limits and both bounds on the
-routed wires, does not settle on 1.4's layout, with or without the
-take-back: nets of the strip that a limits pass mends come back from the
-router far over their limit (run R31). Merging pairs of cells in series
+routed wires, swings on 1.4's layout, with or without the take-back: nets
+of the strip and bus taps in the gap that a limits pass mends come back
+from the router far over their limit. Runs stopped after six passes had
+not settled, and a build without the top's spares settled at the seventh
+with 594 hold cells (run R31f). Merging pairs of cells in series
 into one larger delay cell was tried and taken out, since the merged cells
-missed their slew limits (run R31b). Until the loop settles, the top's
-hold cells stay in ``signoff/pending``.
+missed their slew limits (run R31b). Until a release build ends, the
+top's hold cells stay in ``signoff/pending``.
 
 The tile's route stage applies the rule to the tile's own hold cells, with
 a margin of 10 ps at FF with no coupling: the hold bound's 5 ps and about

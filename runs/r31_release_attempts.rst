@@ -152,10 +152,31 @@ router detours so much more in the strip than in R28 (the spare islands
 held ahead of the timing-driven placement, the spare flops' clock
 branches, or the extra hold cells) was not measured.
 
+R31f: without the top's spares
+------------------------------
+
+To see whether the top's spare islands cause the detours, a scratch build
+ran the same commit with the top's islands left out (the tile's kept), from
+the placement to the end of the ECO stage, with the take-back. The tree's
+and the global route's repairs put in 1,060 hold cells, the take-back left
+594 of 1,372, and the loop went through the same swings and then settled
+at its seventh pass::
+
+  after the bounds, pass 3: 14 pins over a limit, bounds setup -203.3 ps, hold 5.1 ps
+  after the bounds, pass 5: 0 pins over a limit, bounds setup -191.0 ps, hold 4.7 ps
+  after the bounds, pass 6: 7 pins over a limit, bounds setup -31.6 ps, hold 4.8 ps
+  after the bounds, pass 7: 0 pins over a limit, bounds setup 41.6 ps, hold 4.7 ps
+
+It ended with 594 hold cells in the top, setup +112 ps at SS and hold +3
+ps at FF on the stage's own extraction. The same bus taps of words 8 to 11
+came back in its passes, so the top's islands are not their cause. The
+runs R31c and R31d, stopped after their sixth pass, may have settled
+later as well; the stage allows ten.
+
 Not run
 -------
 
-- No ECO stage of 1.4 ended, so sign-off, the release bars, the hand-off,
+- No ECO stage of a release build of 1.4 ended, so sign-off, the release bars, the hand-off,
   the own checks, the power baseline and the cluster's spare check did not
   run on 1.4, and release 1.4 was not made.
 - The metal-only ECO's test ran on R31's detailed route, before its ECO
