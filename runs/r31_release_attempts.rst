@@ -176,8 +176,8 @@ later as well; the stage allows ten.
 Not run
 -------
 
-- No ECO stage of a release build of 1.4 ended, so sign-off, the release bars, the hand-off,
-  the own checks, the power baseline and the cluster's spare check did not
-  run on 1.4, and release 1.4 was not made.
+- No ECO stage of a release build of 1.4 ended, so sign-off, the release
+  bars, the hand-off, the own checks, the power baseline and the cluster's
+  spare check did not run on 1.4, and release 1.4 was not made.
 - The metal-only ECO's test ran on R31's detailed route, before its ECO
   stage (run R32).
