@@ -173,6 +173,34 @@ came back in its passes, so the top's islands are not their cause. The
 runs R31c and R31d, stopped after their sixth pass, may have settled
 later as well; the stage allows ten.
 
+R31g: the release build let run
+-------------------------------
+
+The release build of the committed flow (the SRAM tap fixed, the top's
+spares, the take-back after the bound repair) then ran its ECO stage to
+the end. The take-back again left 716 of 1,832 hold cells, and the loop
+ran all ten passes::
+
+  after the bounds, pass 0: 95 pins over a limit, bounds setup 22.3 ps, hold 1.8 ps
+  after the bounds, pass 1: 31 pins over a limit, bounds setup -492.9 ps, hold 1.4 ps
+  after the bounds, pass 2: 27 pins over a limit, bounds setup -131.2 ps, hold 1.3 ps
+  after the bounds, pass 3: 14 pins over a limit, bounds setup -522.4 ps, hold 1.5 ps
+  after the bounds, pass 4: 16 pins over a limit, bounds setup -193.1 ps, hold 1.3 ps
+  after the bounds, pass 5: 3 pins over a limit, bounds setup -80.3 ps, hold 1.5 ps
+  after the bounds, pass 6: 5 pins over a limit, bounds setup -239.2 ps, hold 1.5 ps
+  after the bounds, pass 7: 2 pins over a limit, bounds setup -119.6 ps, hold 1.4 ps
+  after the bounds, pass 8: 9 pins over a limit, bounds setup -135.0 ps, hold 5.0 ps
+  after the bounds, pass 9: 6 pins over a limit, bounds setup -80.8 ps, hold 4.9 ps
+  after the bounds, pass 10: 0 pins over a limit, bounds setup -78.7 ps, hold 5.0 ps
+
+The last pass left no pin over a limit and the hold bound at +5.0 ps, but
+the setup bound at -78.7 ps, under its 10 ps floor, so the stage stopped
+with its error. The loop mends the bounds only in a pass with no pin over
+a limit, and the tenth pass was the first such pass, so the setup bound
+was never mended here: the stage ran out of passes just as its setup
+repair would have run. R31f settled once its limits were clean at the
+fifth and seventh passes.
+
 Not run
 -------
 
