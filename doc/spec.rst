@@ -964,9 +964,11 @@ the SRAM tap fixed it left 716 of 1,832 cells before the stage's loop
 (run R31e). That loop, which mends the limits and both bounds on the
 routed wires, swings on 1.4's layout, with or without the take-back: nets
 of the strip and bus taps in the gap that a limits pass mends come back
-from the router far over their limit. Runs stopped after six passes had
-not settled, and a build without the top's spares settled at the seventh
-with 594 hold cells (run R31f). Merging pairs of cells in series
+from the router far over their limit. A build without the top's spares
+settled at the seventh pass with 594 hold cells (run R31f), and the
+release build ran out of its ten passes with no pin over a limit but the
+setup bound at -78.7 ps, since its first clean pass was its last and its
+setup repair never ran (run R31g). Merging pairs of cells in series
 into one larger delay cell was tried and taken out, since the merged cells
 missed their slew limits (run R31b). Until a release build ends, the
 top's hold cells stay in ``signoff/pending``.
