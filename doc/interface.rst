@@ -233,13 +233,17 @@ sequencer drives the same ``ctl_last_cycle`` to every cluster, the number
 of the last emulated cycle to run, modulo 2^16. The cluster keeps the count
 of cycles that it has begun. A next cycle is allowed when ``ctl_last_cycle``
 minus that count, modulo 2^16, is between 1 and 32767. It is 0 after a
-reset, so a cluster stays stopped until the sequencer raises it.
+reset, so a cluster stays stopped until the sequencer raises it. A start
+or a fetch of step 0 at edge f uses ``ctl_last_cycle`` as sampled at edge
+f-2.
 
 From stopped, the cluster starts when ``CTRL.RUN`` is set and a next cycle
 is allowed. A start loads no-ops into the staging registers and reads step
-0 afresh. ``sts_running`` rises with the start. ``CTRL.RUN`` only permits a
-start. Clearing it while the cluster runs changes nothing until the cluster
-stops.
+0 afresh. ``sts_running`` rises with the start. A start clears ``stall_q``
+at the edge at which ``sts_running`` rises, and the SRAMs read step 0 at the
+first edge that the gated registers see after it (the second, without a
+hold). ``CTRL.RUN`` only permits a start. Clearing it while the cluster
+runs changes nothing until the cluster stops.
 
 While running, emulated cycles follow each other with no gap. When no next
 cycle is allowed at the moment the fetch would read step 0 of the next
@@ -279,7 +283,8 @@ pin, the gated registers therefore do not see edge h+3 or any later edge
 until the release, and they see edge r+3 again.
 
 ``sts_stalled`` is high while the running cluster is frozen by a hold or an
-empty lane.
+empty lane. ``sts_stalled`` is low after the edge that sends the last word
+of a drain, whatever the hold.
 
 Counting empty-lane stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +320,9 @@ Input FIFOs
 -----------
 
 Each lane has a FIFO of eight words. A word is written whenever its
-``ic_in_valid`` bit is sampled high, running, stalled or stopped. A word that
+``ic_in_valid`` bit is sampled high, running, stalled or stopped. A word
+sampled at edge x is written at edge x+1, and meets a pop at that edge. A
+word that
 arrives while the FIFO holds eight words is dropped, and the lane's sticky
 overflow flag is set (``sts_overflow`` and ``STATUS.OVERFLOW``). When a pop
 and an arrival meet on one edge with eight words stored, the arriving word is
@@ -348,8 +355,9 @@ Send-to-read distance
   directly or through other clusters, on a word that its own cluster sends
   at position s must come at r = s+8 or later. Two clusters that send to
   each other in step 10 can read the other's word in step 18 at the
-  earliest. At step 17 a hold that lands at the wrong edge leaves both
-  waiting for ever, and at step 16 or less they wait for ever without one.
+  earliest. At step 16 or 17 a hold that lands at the wrong edge leaves
+  both waiting for ever, and at step 15 or less they wait for ever without
+  one.
 
 Run-ahead
   A source can run ahead of its reader until it waits for a word that
@@ -395,7 +403,10 @@ unchanged. A request with hop 0 is taken by the node, and its slot leaves
 empty. When the access is done, the node sends its response, with the
 request's ``addr`` and hop 0, in the first outgoing slot that carries no
 frame. A request that arrives while the node still serves an earlier one is
-answered at once, in its own slot, by an error frame with code 1.
+answered at once, in its own slot, by an error frame with code 1 (code 5
+during a step reset, see Resets). A request sampled at the ring edge that
+drives the earlier response onto ``ring_out`` is served. Every error frame
+also carries hop 0 and the request's ``addr``.
 
 Error codes
 ~~~~~~~~~~~
@@ -417,7 +428,7 @@ Register map
 Address           Name      Access  Meaning
 ================= ========= ======= ==============================================
 0x0000            CTRL      rw      Bit 0: RUN, which permits a start. Other bits read 0
-0x0001            LENGTH    rw      Bits 7:0: index of the last step (steps = value + 1)
+0x0001            LENGTH    rw      Bits 7:0: index of the last step (steps = value + 1). Other bits are ignored and read 0
 0x0002            STATUS    r, w1c  Bit 0: RUNNING; bit 1: STALLED; bits 7:4: OVERFLOW[3:0]
 0x0003            CYCLES    r       Emulated cycles completed since reset, modulo 2^32
 0x0004            STARVED   r       Edges frozen by an empty input lane since reset, modulo 2^32
@@ -443,9 +454,9 @@ to 0x0004.
 An SRAM address is 0x8000 + 1024s + 4r + w, for SRAM s (0 to 4), row r (0 to
 255) and word w (0 to 3). A read returns bits 32w+31 to 32w of the row, and
 only while stopped. A write of word 0, 1 or 2 goes to a row buffer of three
-words that is shared by all rows. A write of word 3 writes the row with
-{data, buffer word 2, buffer word 1, buffer word 0}. Row r of SRAM s holds
-bits 128s+127 to 128s of step r's word. Only the addressed SRAM is enabled
+words that is shared by all rows of all five SRAMs. A write of word 3 writes
+the row with {data, buffer word 2, buffer word 1, buffer word 0}. Row r of
+SRAM s holds bits 128s+127 to 128s of step r's word. Only the addressed SRAM is enabled
 for a ring access, and no other register of the cluster changes.
 
 Resets
@@ -466,18 +477,20 @@ the step domain.
 Event                       Outcome
 =========================== ===================================================
 Step reset alone            The cluster stops; ``result_q`` of every tile, the
-                            staging, FIFOs, overflow flags, ``CTRL``,
-                            ``LENGTH``, ``CYCLES`` and ``STARVED`` clear,
-                            wherever the count stands. The stacks and
+                            staging, FIFOs, overflow flags, ``ic_out_data``,
+                            the SRAM row buffer, ``CTRL``, ``LENGTH``,
+                            ``CYCLES`` and ``STARVED`` clear, wherever the
+                            count stands. The stacks and
                             SRAMs keep their contents. Instructions in flight
                             are dropped and write neither the stack nor
                             ``result_q``. The ring keeps forwarding frames.
-Ring access during step     Answered with error 5.
-reset
+Ring access during step     Answered with error 5, also while the node
+reset                       serves an earlier access.
 First ring access after     Answered with error 4 and not performed; the next
 step reset                  access is served normally.
-Ring access in progress     Answered with error 5; it is performed at most once.
-when step reset asserts
+Ring access in progress     Answered with error 5, unless the ring domain had
+when step reset asserts     its answer before the step reset reached it; it
+                            is performed at most once.
 ``ic_in`` during step       Words are dropped. A word sampled at the fourth
 reset                       edge after ``rst_step_n`` rises is the first kept.
 Ring reset alone            ``ring_out`` is idle (valid low); frames that
@@ -502,7 +515,8 @@ Read right after a multiply              Old value of the destination
 Read of a tile result within 3 steps     That tile's earlier result (p-4 rule)
 Ring write to an SRAM while running      Error 2, nothing written
 Ring write to ``CTRL`` while running     Accepted; the run goes on to ``ctl_last_cycle``
-Ring request while one is served         Error 1 in the request's own slot
+Ring request while one is served         Error 1 in the request's own slot;
+                                         error 5 during a step reset
 Pop and arrival on a full FIFO           The arriving word is kept
 Hold and empty-lane stall together       Frozen until both have cleared;
                                          ``STARVED`` counts each edge whose
@@ -512,10 +526,9 @@ Read of ``CYCLES`` or ``STARVED`` on an  The value before that edge
 edge that changes it
 Write to ``CYCLES`` or ``STARVED``       Error 3, nothing changes
 Access in the first cycle after a reset  As in the reset table
-``ctl_last_cycle`` changes at the moment Order is free: the fetch uses the old
-the fetch reads step 0                   or the new number, and every cluster
-                                         that sees the change on the same edge
-                                         decides alike
+``ctl_last_cycle`` changes at the moment The number sampled at edge f-2;
+the fetch reads step 0                   every cluster that samples the change
+                                         on the same edge decides alike
 ``ctl_last_cycle`` raised during a drain The drain ends, and the cluster
                                          starts again if ``CTRL.RUN`` is set
 ======================================== =====================================
