@@ -327,8 +327,9 @@ proof:
 # scratch copy of the sources and runs there the test that tests.txt names
 # for it: a bench run, or proof for the proof scripts. The target passes
 # when that test fails, and fails when the mutant survives it or the copy
-# does not build. MUTANT_TEST=RUN picks another test. make mutants runs
-# every listed mutant.
+# does not build. MUTANT_TEST=RUN picks another test, and
+# MUTANT_DIR=tests/mutants/reset_in_flight the mutants of the held request
+# and response. make mutants runs every listed mutant of the folder.
 MUTANT_DIR := tests/mutants/starved
 MUTANT_NAMES := $(shell awk '!/^#/ && NF {print $$1}' $(MUTANT_DIR)/tests.txt)
 MUTANT_TEST ?= $(word 2,$(shell awk '$$1 == "$(MUTANT)"' $(MUTANT_DIR)/tests.txt))

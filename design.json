@@ -63,7 +63,8 @@
       "+test=ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=starved"
+      "+test=starved",
+      "+test=reset_in_flight"
     ]
   },
   "spec": "doc/spec.rst",

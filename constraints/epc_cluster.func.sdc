@@ -78,8 +78,9 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # RING NODE CROSSINGS
 # The ring side holds the request fields steady from before its toggle
 # until the acknowledge returns, and the step side samples them only after
-# its two-flop synchronizer has passed the toggle. One step bounds the skew
-# between toggle and data.
+# its two-flop synchronizer has passed the toggle. The fields have no reset,
+# so a ring reset that the step side has not seen yet leaves them as they
+# are. One step bounds the skew between toggle and data.
 set ring_request [get_cells {*u_ring_node?req_*_q*}]
 set_max_delay 1111 -ignore_clock_latency -from $ring_request -to [get_clocks step_clk]
 set_false_path -hold -from $ring_request -to [get_clocks step_clk]
@@ -92,7 +93,9 @@ set_max_delay 1111 -ignore_clock_latency -from $ring_link_ready -to [get_clocks 
 set_false_path -hold -from $ring_link_ready -to [get_clocks step_clk]
 
 # The step side answers the same way, with its acknowledge toggle and the
-# held response, into the ring domain's synchronizer.
+# held response, into the ring domain's synchronizer. The response has no
+# reset, so a step reset that the ring side has not seen yet leaves it as
+# it is.
 set step_response [get_cells {*u_ring_node?ack_toggle_q* *u_ring_node?rsp_*_q*}]
 set_max_delay 10000 -ignore_clock_latency -from $step_response -to [get_clocks ring_clk]
 set_false_path -hold -from $step_response -to [get_clocks ring_clk]

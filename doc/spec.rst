@@ -249,8 +249,11 @@ Ring node
 The ring node runs on ``ring_clk``, forwards frames not addressed to this
 cluster, writes the SRAMs and the control registers and reads status. An
 access crosses to the step domain as held data with a toggle request and
-acknowledge, each through a two-flop synchronizer. The frames, error codes
-and register map are in the section Ring of "Camrose-EPC interface".
+acknowledge, each through a two-flop synchronizer. The held request and
+the held response have no reset: each is read only behind its toggle, so a
+reset of the domain that wrote it, which the reading domain has not seen
+yet, leaves it as it is. The frames, error codes and register map are in
+the section Ring of "Camrose-EPC interface".
 
 Clocks
 ------

@@ -46,12 +46,12 @@ reason = "request and acknowledge toggles of the ring handshake, each through a 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.req_write_q", "u_ring_node.req_addr_q", "u_ring_node.req_data_q"]
-reason = "request fields held steady from before the request toggle until the acknowledge returns; the step side reads them only after the toggle has passed its synchronizer"
+reason = "request fields held steady from before the request toggle until the acknowledge returns, with no reset, so a ring reset that the step side has not seen yet leaves them as they are; the step side reads them only after the toggle has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.rsp_error_q", "u_ring_node.rsp_data_q"]
-reason = "response held steady from before the acknowledge toggle; the ring side loads it into reply_* only after the toggle has passed its synchronizer"
+reason = "response held steady from before the acknowledge toggle, with no reset, so a step reset that the ring side has not seen yet leaves it as it is; the ring side loads it into reply_* only after the toggle has passed its synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -7,7 +7,8 @@ BENCH_CASES := $(shell find tests/cases -name '*.hex' 2>/dev/null)
 # RUNS
 # One entry per run; a comma separates the plusargs of one run.
 BENCH_RUNS := test=workload test=dr1 test=reload test=bypass test=coverage test=step_reset \
-	test=ring_reset test=ring test=random,seed=1 test=random,seed=2 test=starved
+	test=ring_reset test=ring test=random,seed=1 test=random,seed=2 test=starved \
+	test=reset_in_flight
 
 
 # CASES

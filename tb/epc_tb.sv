@@ -1843,6 +1843,82 @@ module epc_tb;
     check_starved("STARVED after the step reset pulse", COUNT_STABLE, value);
   endtask
 
+
+  // RING ANSWERS ACROSS A STEP RESET
+  // One access at a time, with a step reset pulse that falls after each step
+  // edge from the ring edge that samples the request until well after the
+  // answer has left. Each answer must be error 5 or the access's own answer:
+  // the SRAM word, which no reset clears, the written data, or its refusal.
+  task automatic test_reset_in_flight();
+    logic [1:0]  access_kind [3];
+    logic [15:0] access_addr [3];
+    logic [31:0] access_data [3];
+    logic [1:0]  own_kind [3];
+    logic [31:0] own_data [3];
+    int unsigned sample_edge;
+    int unsigned edge_seen;
+    bit got;
+    logic [1:0] kind;
+    logic [5:0] hop;
+    logic [15:0] addr;
+    logic [31:0] data;
+    int own;
+    int in_reset;
+
+    for (int word = 0; word < 4; word++)
+      ring_write(sram_addr(3, 5, word), 32'h1234_5678 + 32'h1111_1111 * word);
+    access_kind = '{KIND_READ, KIND_WRITE, KIND_WRITE};
+    access_addr = '{sram_addr(3, 5, 1), ADDR_CTRL, ADDR_CYCLES};
+    access_data = '{32'h0, 32'h1, 32'h7};
+    own_kind = '{KIND_RESPONSE, KIND_RESPONSE, KIND_ERROR};
+    own_data = '{32'h2345_6789, 32'h1, ERROR_ADDRESS};
+    own = 0;
+    in_reset = 0;
+
+    for (int access = 0; access < 3; access++) begin
+      for (int offset = 0; offset < 48; offset++) begin
+        ring_expect_empty("before the access");
+        ring_put(access_kind[access], 6'd0, access_addr[access], access_data[access], sample_edge);
+        fork
+          ring_idle();
+        join_none
+        wait (ring_edges >= sample_edge);
+        step_sync(offset + 1);
+        rst_step_n = 1'b0;
+        reset_edge = edges + 3;
+        count_reset_edge = reset_edge;
+        step_sync(3);
+        rst_step_n = 1'b1;
+
+        ring_receive(200, got, kind, hop, addr, data, edge_seen);
+        if (!got || hop !== 6'd0 || addr !== access_addr[access])
+          fail($sformatf("access %h, reset %0d step edges after its sample: got=%0d hop %0d addr %h",
+                         access_addr[access], offset, got, hop, addr));
+        else if (kind === KIND_ERROR && data === ERROR_IN_RESET)
+          in_reset++;
+        else if (kind === own_kind[access] && data === own_data[access])
+          own++;
+        else
+          fail($sformatf("access %h, reset %0d step edges after its sample at ring edge %0d: answered kind %0d data %h at ring edge %0d, expected error 5 or kind %0d data %h",
+                         access_addr[access], offset, sample_edge, kind, data, edge_seen,
+                         own_kind[access], own_data[access]));
+
+        // the ring side leaves its view of the reset, and the next access is refused once
+        ring_sync(4);
+        do
+          ring_access(KIND_READ, ADDR_STATUS, 32'h0, kind, data);
+        while (kind === KIND_ERROR && data === ERROR_IN_RESET);
+        if (kind !== KIND_ERROR || data !== ERROR_AFTER_RESET)
+          fail($sformatf("first access after the step reset answered kind %0d data %h, expected error 4",
+                         kind, data));
+        ring_read_expect(ADDR_CTRL, 32'h0, "CTRL after the step reset");
+      end
+    end
+    $display("answers across a step reset: %0d error 5, %0d their own", in_reset, own);
+    if (in_reset == 0 || own == 0)
+      fail("bench: the sweep did not reach both sides of the reset");
+  endtask
+
   // WATCHDOG
   initial begin
     #(2_000_000.0);
@@ -1874,6 +1950,7 @@ module epc_tb;
       "ring_reset": test_ring_reset();
       "ring": test_ring();
       "starved": test_starved();
+      "reset_in_flight": test_reset_in_flight();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -126,12 +126,11 @@ module epc_ring_node
       req_toggle_q <= ~req_toggle_q;
   end
 
+  // The request's fields have no reset: the step side reads them behind
+  // the request toggle, and a ring reset that it has not seen yet must not
+  // change them under it.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      req_write_q <= 1'b0;
-      req_addr_q <= '0;
-      req_data_q <= '0;
-    end else if (take) begin
+    if (take) begin
       req_write_q <= ~in_kind_q[0];
       req_addr_q <= in_addr_q;
       req_data_q <= in_data_q;
@@ -450,11 +449,11 @@ module epc_ring_node
     end
   end
 
+  // The response has no reset: the ring side reads it behind the
+  // acknowledge toggle, and a step reset that it has not seen yet must not
+  // change it under it.
   always_ff @(posedge step_clk) begin
-    if (!step_rst_n) begin
-      rsp_error_q <= 1'b0;
-      rsp_data_q <= '0;
-    end else if (request & ~sram_start) begin
+    if (request & ~sram_start) begin
       rsp_error_q <= refuse_address | refuse_running;
       if (refuse_address)
         rsp_data_q <= ERROR_ADDRESS;
