@@ -250,7 +250,13 @@ repair_round bounds {
 # bound's margin without it is taken back, and its nets are routed again.
 # This comes after the bound repair: taken back ahead of it, the setup
 # repair sped up the paths that had lost their cells, and the hold repair
-# put 968 cells back (run R29).
+# put 968 cells back (run R29). A cell goes only when its paths keep the
+# margin on the bound's wires (coupling not counted at FF) and on
+# sign-off's wires, where the coupling of a clock net delays the capture
+# edge: judged on the bound's wires alone, the take-back left the pin
+# registers of ctl_last_cycle 5.6 ps short of hold at FF on sign-off's
+# wires (run R33a). A cell that can go on either set of wires alone can go
+# on both, since a cell kept only adds delay to its paths.
 extract_routed $out/take_back.spef
 repair_constraints
 read_spef -corner slow $out/take_back.spef
@@ -261,7 +267,19 @@ set output_cones [dict create]
 foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
   dict set output_cones [database_name [get_full_name $cell]] 1
 }
-set hold_cells_back [hold_cells_to_take_back $crosstalk_hold_margin $out/hold_take_back.rpt $output_cones]
+set bound_back [hold_cells_to_take_back $crosstalk_hold_margin $out/hold_take_back.rpt $output_cones]
+read_spef $out/take_back.spef
+set signoff_back [dict create]
+foreach inst [hold_cells_to_take_back $crosstalk_hold_margin $out/hold_take_back_signoff.rpt $output_cones] {
+  dict set signoff_back [$inst getName] 1
+}
+set hold_cells_back {}
+foreach inst $bound_back {
+  if {[dict exists $signoff_back [$inst getName]]} {
+    lappend hold_cells_back $inst
+  }
+}
+puts "[llength $hold_cells_back] hold cells taken back on both wires ([llength $bound_back] on the bound's, [dict size $signoff_back] on sign-off's)"
 repair_round take_back {
   foreach inst $::hold_cells_back {
     take_back_hold_cell $inst
@@ -277,12 +295,18 @@ repair_round take_back {
 # and brought a few new ones, mostly bus taps beside the mended nets, and
 # the passes moved the setup bound from +17.8 to -6.8 ps, after which a
 # second bound repair left new limit misses. So each pass judges the
-# limits and both bounds on the last wires, and mends what is missed: the
-# limits first, keeping 5% of each limit in hand so that a mended net has
-# room for the router's detour, and otherwise the bound that is missed,
-# setup by sizing alone, hold by the hold repair. The stage ends when
-# nothing is missed, and stops with an error if anything still is after
-# the last pass. Each pass writes its misses.
+# limits, both bounds and sign-off's hold on the last wires, and mends in
+# one round all that is missed: the setup bound by sizing alone and the
+# hold bound by the hold repair, on the bounds' wires, and then hold and
+# the limits on sign-off's wires, keeping 5% of each limit in hand so that
+# a mended net has room for the router's detour. The limits come last, so
+# that a cell that the sizing made larger does not leave its input net over
+# a limit. Mending the bounds only in a pass with no limit miss did not
+# settle on release 1.4's layout: the release build's tenth pass was its
+# first with no limit miss, and the setup bound was never mended (run
+# R31g). The stage ends
+# when nothing is missed, and stops with an error if anything still is
+# after the last pass. Each pass writes its misses.
 set pass 0
 set passes 10
 while 1 {
@@ -293,38 +317,43 @@ while 1 {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_pass_$pass.rpt
   }
   repair_constraints
+  set signoff_hold [worst_slack -min]
   read_spef -corner slow -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_setup_factor $out/limits_$pass.spef
   read_spef -corner fast -keep_capacitive_coupling -coupling_reduction_factor $crosstalk_hold_factor $out/limits_$pass.spef
   set bound_setup [worst_slack -max -corner slow]
   set bound_hold [worst_slack -min -corner fast]
-  puts [format "after the bounds, pass %d: %d pins over a limit, bounds setup %.1f ps, hold %.1f ps" \
-    $pass $misses $bound_setup $bound_hold]
-  if {$misses == 0 && $bound_setup >= $crosstalk_setup_floor && $bound_hold >= 0} {
+  puts [format "after the bounds, pass %d: %d pins over a limit, bounds setup %.1f ps, hold %.1f ps, sign-off hold %.1f ps" \
+    $pass $misses $bound_setup $bound_hold $signoff_hold]
+  if {$misses == 0 && $bound_setup >= $crosstalk_setup_floor && $bound_hold >= 0 && $signoff_hold >= 0} {
     break
   }
   if {$pass == $passes} {
     if {$misses > 0} {
       file copy -force $out/limits_pass_$pass.rpt $out/limits_left.rpt
     }
-    error [format "after the last pass: %d pins over a limit, bounds setup %.1f ps, hold %.1f ps" \
-      $misses $bound_setup $bound_hold]
+    error [format "after the last pass: %d pins over a limit, bounds setup %.1f ps, hold %.1f ps, sign-off hold %.1f ps" \
+      $misses $bound_setup $bound_hold $signoff_hold]
   }
   set last $pass
   incr pass
-  if {$misses > 0} {
-    read_spef $out/limits_$last.spef
-    set ::reroute_nets [limit_miss_nets]
-    repair_round pass_$pass { repair_design -slew_margin 5 -cap_margin 5 }
-  } else {
-    set again {}
-    if {$bound_setup < $crosstalk_setup_floor} {
-      append again {repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap} "\n"
-    }
-    if {$bound_hold < 0} {
-      append again {repair_hold -hold_margin $crosstalk_hold_margin} "\n"
-    }
-    repair_round pass_$pass $again
+  set again {}
+  if {$bound_setup < $crosstalk_setup_floor} {
+    append again {repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap} "\n"
   }
+  if {$bound_hold < 0} {
+    append again {repair_hold -hold_margin $crosstalk_hold_margin} "\n"
+  }
+  if {$misses > 0 || $signoff_hold < 0} {
+    append again [list read_spef $out/limits_$last.spef] "\n"
+  }
+  if {$signoff_hold < 0} {
+    append again {repair_hold -hold_margin $crosstalk_hold_margin} "\n"
+  }
+  if {$misses > 0} {
+    append again {set ::reroute_nets [limit_miss_nets]} "\n"
+    append again {repair_design -slew_margin 5 -cap_margin 5} "\n"
+  }
+  repair_round pass_$pass $again
 }
 check_placement -verbose -report_file_name $out/check_placement.rpt
 check_antennas -report_file $out/antenna.rpt
