@@ -98,13 +98,18 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
 }
 
 # A driver whose net reaches no other pin has no wire to extract, such as an
-# unused carry output or a spare tie cell, so it is counted apart.
+# unused carry output or a spare tie cell, and neither has one with no net
+# at all, such as a spare cell's open output, so both are counted apart.
 set dangling 0
 if {$extracted} {
   set listed [regexp -all -inline -line {^ (\S+)$} $annotation]
-  foreach {line name} $listed {
+  if {![regexp {Found \d+ unannotated drivers\.(.*)Found \d+ partially unannotated drivers} $annotation -> unannotated_list]} {
+    error "no list of unannotated drivers in the annotation report"
+  }
+  foreach {line name} [regexp -all -inline -line {^ (\S+)$} $unannotated_list] {
     set pin [get_pins $name]
-    if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || $net eq "NULL" || [llength [get_pins -of_objects $net]] == 1} {
       incr dangling
     }
   }
