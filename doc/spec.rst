@@ -787,9 +787,10 @@ output chain came out of each pass's route over their slew limit or with
 the setup bound moved by up to 300 ps, and ten passes did not converge
 (run R27). The repair at global route therefore keeps 10% of each slew and
 load limit in hand, and the ECO stage's passes after the bound repair keep
-5%. Each pass judges the limits and both bounds on the same wires and
-mends the limits first, and the stage fails if anything is missed after
-ten passes or if the router leaves a violation after three calls. A
+5%. Each pass judges the limits, both bounds and sign-off's hold on the
+same wires and mends all that it finds in one round, the limits last (see
+Hold cells on routed wires), and the stage fails if anything is missed
+after ten passes or if the router leaves a violation after three calls. A
 flavour swap routes no net again, since the flavours share their metal.
 
 Result
@@ -809,8 +810,10 @@ Release 1.4: an ECO-ready base
 ------------------------------
 
 Release 1.4 rebuilds both levels from the RTL, bench, cases and model of
-release 1.3, adds spare cells at both levels and takes back the hold cells
-that the routed wires do not need. The cluster keeps its outline, pins and
+release 1.3, with one change in the ring node: its held request and
+response keep their value through a reset (see Ring node, and run R33).
+It adds spare cells at both levels and takes back the hold cells that the
+routed wires do not need. The cluster keeps its outline, pins and
 abstract, so 1.4 drops into the chip in place of 1.3. Release 1.5 will be
 a metal-only fix on 1.4's layout, so the spares are sized by what such a
 fix needs.
@@ -897,17 +900,18 @@ spreads an island's cells over a few rows. The islands thus stand where
 each level's logic is, in the top in the strip's columns, the gap, the
 bands and the channels that hold bus logic.
 
-=========================== ================ ============= ==========
-Figure                      Bound            Tile          Top
-=========================== ================ ============= ==========
-Reach to every kind         30 um, 60 um
-Spare area                  at most 2% of
+=========================== ================ ============= ==============
+Figure (run R33)            Bound            Tile          Top
+=========================== ================ ============= ==============
+Islands, spare cells                         9, 117        33, 462
+Reach to every kind         30 um, 60 um     25.0 um       55.8 um
+Spare area                  at most 2% of    0.53%         1.39%
                             the level's
                             cell area
 Tile outline, start         unchanged        53.19 um, 56%
-Cluster outline, pins,      unchanged
-abstract
-=========================== ================ ============= ==========
+Cluster outline, pins,      unchanged                      the same LEF
+abstract                                                   as 1.3's
+=========================== ================ ============= ==============
 
 The reach bounds stay the specification's, and no tighter figure is
 derived. A fix that routes to a spare 60 um away and back adds about 120
@@ -941,9 +945,13 @@ slowed many of the paths that they padded. On the routed wires of run R28,
 them.
 
 The rule for taking a cell back on extracted wires reads timing as the
-hold bound does, at FF with no coupling, with the functional constraints
-and the scan inputs' hold as in the rest of the ECO stage, which times the
-scan paths of shift mode too. The scan outputs' hold is timed only in
+hold bound does, at FF with no coupling, and again as sign-off does, with
+the functional constraints and the scan inputs' hold as in the rest of the
+ECO stage, which times the scan paths of shift mode too. A cell goes only
+when both readings let it go: on sign-off's wires the coupling of a clock
+net delays the capture edge, so a path can have less hold there than the
+bound reads. A cell that may go on each reading alone may go on both,
+since a cell that stays only adds delay to its paths. The scan outputs' hold is timed only in
 shift mode, so cells ahead of an output port stay. For each other cell the
 delay from its input to its output and the worst hold slack of the paths
 through it are read. The cells are taken in order of that slack, and a
@@ -962,19 +970,17 @@ exceeded it by at most 3.3 ps (run R29).
 
 In the top the take-back comes after the ECO stage's bound repair, since
 ahead of it the setup repair sped up the paths that had lost their cells
-and the hold repair put 968 back (run R29). On release 1.4's build with
-the SRAM tap fixed it left 716 of 1,832 cells before the stage's loop
-(run R31e). That loop, which mends the limits and both bounds on the
-routed wires, swings on 1.4's layout, with or without the take-back: nets
-of the strip and bus taps in the gap that a limits pass mends come back
-from the router far over their limit. A build without the top's spares
-settled at the seventh pass with 594 hold cells (run R31f), and the
-release build ran out of its ten passes with no pin over a limit but the
-setup bound at -78.7 ps, since its first clean pass was its last and its
-setup repair never ran (run R31g). Merging pairs of cells in series
-into one larger delay cell was tried and taken out, since the merged cells
-missed their slew limits (run R31b). Until a release build ends, the
-top's hold cells stay in ``signoff/pending``.
+and the hold repair put 968 back (run R29). The stage's loop then judges
+the limits, both bounds and sign-off's hold on the routed wires in each
+pass, and mends in one round all that it finds: the setup bound by
+sizing, the hold bound and sign-off's hold by the hold repair, and the
+limits last, so that a cell that the sizing made larger leaves no net over
+a limit. A loop that mended the bounds only in a pass with no limit miss
+did not settle on release 1.4's layout (run R31). In release 1.4 the
+take-back left 730 of 1,827 cells, and the loop settled at its second pass
+(run R33). Merging pairs of cells in series into one larger delay cell
+was tried and taken out, since the merged cells missed their slew limits
+(run R31b).
 
 The tile's route stage applies the rule to the tile's own hold cells, with
 a margin of 10 ps at FF with no coupling: the hold bound's 5 ps and about
@@ -1004,13 +1010,15 @@ within reach that is not later than the aim, and puts delay buffers in
 front of the SRAM gate until the SRAM pins lie within the tree's 10 ps
 tolerance of the top's mean arrival. Where no node within reach is early
 enough, it looks twice as far, and takes the earliest late node within
-reach only if there is none. On release 1.4's first build no node within
-reach was early enough, the gate stayed where the tree builder had put
-it, and the SRAM pins trailed the top's registers by 145 ps, which cost
-their write inputs hundreds of hold cells (run R31). Nodes behind another clock gate are
-never taken, since the ring writes the SRAMs while the root gate is
-closed. The skew check counts the SRAM clock pins, because their views
-model them as registers.
+reach only if there is none; a gate left where the tree builder had put
+it trailed the top's registers by 145 ps in one build, which cost the
+SRAMs' write inputs hundreds of hold cells (run R31). Nodes behind another
+clock gate are never taken, since the ring writes the SRAMs while the root
+gate is closed. The skew check counts the SRAM clock pins, because their
+views model them as registers. In release 1.4 the gate took a node 9.1 ps
+from its aim, the SRAM pins lie 1.6 ps after the top's registers at the
+tree, and the step-domain skew reads 45.9 ps at SS and 26.5 ps at FF
+(run R33).
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
