@@ -23,12 +23,14 @@ endef
 # on the hooks that its scripts source.
 CLOCK_TREE_HOOK := tools/hooks/clock_tree_bounds.tcl
 REPAIR_HOOK := tools/hooks/repair_noise.tcl
+WIRING_HOOK := tools/hooks/wiring_faults.tcl
 epc_tile_HOOKS := $(CLOCK_TREE_HOOK)
 epc_cluster_HOOKS := $(CLOCK_TREE_HOOK) $(REPAIR_HOOK)
 
 define layout_command
 @mkdir -p $(BUILD)/$(1)/$(2)
 DESIGN=$(or $($(1)_TOP),$(1)) DESIGN_SDC=$($(1)_SDC) STAGE_IN=$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK) \
+  WIRING_HOOK=$(WIRING_HOOK) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
   /usr/bin/time -f %e -o $(BUILD)/$(1)/$(2)/runtime.txt \
   laypnr -no_init -no_splash -threads $(THREADS) -exit flow/$($(1)_FLOW)/$(2).tcl \
