@@ -555,7 +555,7 @@ $(METAL_ECO_DESIGN)_MACRO_LEFS := $(epc_cluster_MACRO_LEFS)
 # The route of the change is the only stage of its own. The stages after it
 # are the cluster's.
 $(METAL_ECO_BUILD)/metal/inputs.sha: $(METAL_ECO_START) $(METAL_ECO_CHANGE) $(epc_cluster_SDC) $(FLOW_COMMON) \
-		flow/cluster/settings.tcl flow/eco/metal.tcl flow/eco/edit.tcl scripts/eco_wiring.py FORCE
+		flow/cluster/settings.tcl flow/eco/metal.tcl flow/eco/edit.tcl scripts/eco_wiring.py $(WIRING_HOOK) FORCE
 	@$(STAMP)
 
 $(METAL_ECO_BUILD)/metal/epc_cluster.odb: $(METAL_ECO_BUILD)/metal/inputs.sha

@@ -14,7 +14,16 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]
 
 # START LAYOUT
+# The base's wiring faults are counted first: the layout tool's own check
+# (by its hook) lists faults that sign-off's routing check accepts, such as
+# a loop on a spare tie net of release 1.4 (run R33), and the route of the
+# change must add none.
 write_def $out/start.def
+if {![info exists ::env(WIRING_HOOK)]} {
+  error "no wiring check: WIRING_HOOK is not set"
+}
+source $::env(WIRING_HOOK)
+set base_wiring_faults [wiring_faults]
 
 # CHANGE FILE
 # A line "net NAME" adds a net, and "pin INSTANCE/PIN NET" takes the pin off
@@ -168,9 +177,10 @@ foreach entry $held {
 set channel [open $out/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
-set wiring_faults [check_wiring]
-if {$violations > 0 || $wiring_faults > 0} {
-  error "the route left $violations violations and $wiring_faults wiring faults"
+set wiring_faults [wiring_faults]
+puts "metal eco: $violations violations, $wiring_faults wiring faults ($base_wiring_faults in the base)"
+if {$violations > 0 || $wiring_faults > $base_wiring_faults} {
+  error "the route left $violations violations and $wiring_faults wiring faults ($base_wiring_faults in the base)"
 }
 
 # BASE LAYERS
