@@ -555,7 +555,7 @@ Findings
        registers. The SRAM gate now taps the free-running tree no later
        than its aim, and delay buffers bring the SRAM pins to the top's
        mean arrival (run R30).
-     - Run R30; the routed skew waits for release 1.4 (run R31)
+     - Runs R30 and R33 (45.9 ps at SS, 26.5 ps at FF)
    * - R-18
      - The hand-off's checksum file of 1.3 reads ``012bc02-dirty``, and
        ``runs/signoff.csv`` carried rows of a configuration no longer in
@@ -563,14 +563,14 @@ Findings
      - minor
      - The record keeps rows of configurations in the tree only, and the
        views of 1.4 are to be built in a clean tree of the release commit.
-     - ``runs/signoff.csv``; the views wait for release 1.4
+     - ``runs/signoff.csv``; views of a clean tree, run R33
    * - R-19
      - No spare cells, so any fix after tape-out needs new base layers.
      - moderate
      - Spare islands at both levels, with a check and a list in the
        hand-off (specification, section Spare cells), and a metal-only
        ECO stage tried on them.
-     - Open: release 1.4 is not made (run R31)
+     - Release 1.4, run R33
    * - DR-43
      - The spares are held from any change at placement, and the clock
        tree builder must move the spare flops' clock pins.
@@ -622,7 +622,8 @@ Findings
      - Cells ahead of an output port are kept. Sign-off times hold in both
        modes, and the crosstalk hold bound is measured in both, once a
        routed 1.4 exists.
-     - Open: no ECO stage of 1.4 ended (run R31)
+     - Sign-off hold in both modes and the crosstalk hold bound in both
+       modes, run R33
    * - DR-49
      - The section described a farthest-point cover at 80% of the reach,
        while the code covers bins at 70% and 75%.
@@ -641,8 +642,7 @@ Findings
      - moderate
      - ``scripts/spare_cells.py`` checks both levels in ``make signoff``
        and writes the hand-off's lists.
-     - Spare check of the tile, run R31; the cluster's waits for a routed
-       1.4
+     - Spare checks of both levels, run R33
    * - DR-52
      - The SRAM delay buffers make the SRAM clock later, which takes setup
        from the SRAM read path and hold from the SRAM inputs, and run R30
@@ -650,7 +650,8 @@ Findings
      - moderate
      - Measured on the routed release: flat timing, both crosstalk bounds
        and the skew split by group.
-     - Open: no ECO stage of 1.4 ended (run R31)
+     - Flat timing, both crosstalk bounds and the skew split by group,
+       run R33
    * - DR-53
      - The taken-back delay cells save little leakage, while the spares,
        the LVT XORs and the spare flops on the free-running tree add some,
@@ -658,7 +659,7 @@ Findings
      - minor
      - Power is measured with the spares counted in, as the targets ask,
        and the cell figures count them apart.
-     - Open: no power baseline of 1.4 (run R31)
+     - Power baseline of 1.4, run R33
 
 Each finding closes with the case or run below, and its entry in the table
 then names it.
@@ -725,7 +726,7 @@ R-11    Hold buffers of runs R24 to R28
 R-12    Scan links and scan shift check, run R28
 R-13    ECO stage of runs R24b to R28
 R-14    Power split of run R23
-R-15    The metal-only ECO's test, run R32 (on 1.4's detailed route)
+R-15    The metal-only ECO's test, runs R32 and R33
 R-16    Sign-off clock slew and the flat timing check, run R28
 DR-34   Power split and hold buffers, run R28
 DR-35   ``make check-crosstalk``, runs R26 and R28
@@ -736,18 +737,18 @@ DR-39   Runs R25 to R28, scan shift check
 DR-40   A reading of the specification
 DR-41   Recovery reports of run R28
 DR-42   Sign-off hold, run R28
-R-17    Run R30; the routed skew waits for release 1.4
-R-18    ``runs/signoff.csv``; the views wait for release 1.4
-R-19    Open: release 1.4 is not made (run R31)
+R-17    Runs R30 and R33
+R-18    ``runs/signoff.csv``; views of a clean tree, run R33
+R-19    Release 1.4, run R33
 DR-43   Clock tree stages of runs R29 and R31
 DR-44   Runs R29 and R31, CI
 DR-45   A reading of the specification
 DR-46   Spare check of the tile, run R31
 DR-47   Tile route stages of runs R29 and R31
-DR-48   Open: no ECO stage of 1.4 ended (run R31)
+DR-48   Sign-off hold and the crosstalk hold bound in both modes, run R33
 DR-49   Spare check of the tile, run R31
 DR-50   A reading of the specification
-DR-51   Spare check of the tile, run R31
-DR-52   Open: no ECO stage of 1.4 ended (run R31)
-DR-53   Open: no power baseline of 1.4 (run R31)
+DR-51   Spare checks of both levels, run R33
+DR-52   Flat timing, both bounds and the skew, run R33
+DR-53   Power baseline of 1.4, run R33
 ======= ===================================================================

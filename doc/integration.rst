@@ -11,16 +11,17 @@ the south edge. Ports and registers are specified in "Camrose-EPC
 interface", the outline in "Camrose-EPC floorplan" and the constraints in
 "Camrose-EPC timing constraints".
 
-Figures come from the release 1.3 layout and its whole sign-off, run R28,
-where that run is named, and otherwise from release 1.2's (run R21) or our
-reading of their views and netlists. Other runs are named.
+Figures come from the release 1.4 layout and its whole sign-off, run R33,
+where that run is named, and otherwise from earlier releases' runs (1.3 in
+run R28, 1.2 in run R21) or our reading of their views and netlists. Other
+runs are named.
 
 Metal-only fixes
 ----------------
 
-From release 1.4 on, which carries spare cells at both levels and is not
-yet released, a logic fix in the cluster's top can be made in metal and
-via masks alone, on the base layers that the chip already has. We
+From release 1.4 on, which carries spare cells at both levels, a logic fix
+in the cluster's top can be made in metal and via masks alone, on the base
+layers that the chip already has. We
 write the fix as a change file (``eco/NAME/change.txt``) that frees spare
 cells of an island near the logic and joins their pins to the design's
 nets, and add a sign-off configuration ``signoff/epc_cluster_NAME.toml``
@@ -40,6 +41,43 @@ build of that release:
 
 A fix inside the tile uses the tile's own spares and changes all sixteen
 instances at once; its flow is not yet written.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a full rebuild of both levels that adds spare cells, takes
+back the top's hold cells that the routed wires do not need, and changes
+one thing in the RTL. It drops into the chip in place of 1.3. For the chip:
+
+- The ring node: a ring access that is in progress when a step reset
+  arrives is answered with error 5, or with its own answer when the ring
+  side had that answer before the step reset reached it. Release 1.3 could
+  answer such an access as done with data 0, or a refused write as done,
+  in a window of about 17 ns after the step side's answer ("Camrose-EPC
+  interface", Resets). Nothing else visible at the pins changed.
+- The abstract ``epc_cluster.lef`` is byte for byte release 1.3's (1.3's
+  rebuilt from its commit to compare, run R33): ports, pins, pin order,
+  outline, obstructions and the supply wiring on M8 and M9 are unchanged.
+  The tile's outline and pins are unchanged as well.
+- Spare cells: 33 islands of 14 cells in the top and 9 islands of 13 in
+  each tile, listed with their kind, island, place and tie net in the
+  hand-off's ``epc_cluster_spares.txt`` and ``epc_tile_spares.txt`` (see
+  Metal-only fixes). They are in no scan chain and draw leakage only, but
+  for the spare flops' clock pins.
+- Hold cells: the top holds 730 (1,496 in 1.3). The worst hold slack at FF
+  is +5.8 ps (+10.8 ps in 1.3) and the worst setup slack at SS +115.1 ps
+  (+115.6 ps), and the step-domain skew fell from 65.1 to 45.9 ps at SS,
+  since the SRAM clock pins now join the tree at the top's mean arrival.
+- The timing models, netlists, SPEF and GDS are new; re-read them. The
+  port budgets of "Camrose-EPC timing constraints" are unchanged and met
+  (run R33).
+- Power at SS on the workload: 4.090 mW stalled and 57.65 mW running (3.919
+  and 57.69 mW in 1.3), of which 2.081 mW is leakage while stalled (1.932
+  mW). The rise is leakage: 1,503 SLVT cells in the top where 1.3 had 326,
+  and the tile's own repairs; the spares draw 4.6 uW.
+- Scan: the chains follow placement again, so each visits its flops in a
+  new order; their lengths are unchanged. Pattern sets must be
+  regenerated.
 
 Changes in release 1.3
 ----------------------
@@ -512,24 +550,32 @@ Known weaknesses and unchecked items
 - This repository has no chip top, and only our own router has tried the
   cluster's abstract. Sign-off does not judge a timing model against its
   layout, and we compared only the worst port of each group.
-- The recovery spends setup slack by design. In release 1.3 (run R28) the
-  cluster's worst setup slack at SS is +115.6 ps (+145.7 ps in 1.2), flat
-  setup +35.3 ps (+68.8 ps) and the crosstalk setup bound +13.5 ps (+18.8
-  ps). The step-domain skew rose from 43.1 to 65.1 ps at SS against a
-  limit of 100 ps. The SRAM clock pins set it, 41 ps before the top's
-  registers; without them it is 34.4 ps (run R30), and the main branch's
-  clock tree moves them to the top's mean arrival.
-- The top holds 1,496 hold cells, above the 900 that the power recovery
-  aimed for (6,024 in 1.2); the row stands in ``signoff/pending``. With the
-  leakage gone, the top's clock tree is 16% of the stalled power at SS
-  (0.613 of 3.919 mW, run R28), against 9% in 1.2.
-- The cluster's ECO stage converges only because the repair at global
-  route keeps 10% of each slew and load limit in hand; without it the
-  passes on a few bus trees did not converge (run R27).
+- The recovery spends setup slack by design. In release 1.4 (run R33) the
+  cluster's worst setup slack at SS is +115.1 ps (+145.7 ps in 1.2), flat
+  setup +64.4 ps (+35.3 ps in 1.3) and the crosstalk setup bound +29.0 ps
+  (+13.5 ps). The step-domain skew is 45.9 ps at SS (65.1 ps in 1.3), since
+  the SRAM clock pins now join the tree at the top's mean arrival.
+- The top holds 730 hold cells (1,496 in 1.3, 6,024 in 1.2), and its worst
+  hold slack at FF is +5.8 ps, on a FIFO entry's scan path, and +5.2 ps
+  with no coupling; the take-back spends the hold margin down to the
+  bound's 5 ps by design. The top's clock tree is 16% of the stalled power
+  at SS (0.647 of 4.090 mW, run R33), as in 1.3.
+- The top holds 1,503 SLVT cells (326 in 1.3), 7.2% of its cells: the
+  repairs at global route and in the ECO stage chose them, and the
+  recovery did not give them back. With the tile's leakage, 4.8% above
+  1.3's from its own repairs, they raise the stalled power at SS by 4.4%
+  (4.090 against 3.919 mW); the spares draw 4.6 uW of it (run R33).
+- The cluster's ECO stage converges because the repair at global route
+  keeps 10% of each slew and load limit in hand and each pass mends all
+  that it finds; on release 1.4's first layouts a loop that mended the
+  bounds only in passes with no limit miss ran out of passes (runs R27
+  and R31).
+- One wiring fault of the layout tool's own check stands in the routed
+  cluster: a loop on M1 of the spare tie net ``spare_i06_low``, which
+  sign-off's routing and LVS checks accept (run R33).
 - Chain 8 inverts from release 1.2 on (see Scan).
-- The worst hold with no coupling at FF is +8.3 ps in ``func`` and +9.4
-  ps in ``shift`` (run R28). In release 1.2 it was +3.6 ps, on a scan path
-  inside every tile that the tile's own hold margin sets.
+- The worst hold with no coupling at FF is +5.2 ps in ``func`` and +5.7
+  ps in ``shift`` (run R33; +8.3 and +9.4 ps in 1.3).
 - The crosstalk bounds count every coupling capacitor alike, with no timing
   windows and one factor for launch and capture clocks. A chip analysis
   that scales the capturing clock apart would read somewhat less setup.
@@ -537,13 +583,15 @@ Known weaknesses and unchecked items
   the 10% under which no rule would have been needed (run R19). Four times
   the spacing gave 14% but crowded the channels (runs R17 and R18).
 - Chain 8 takes the nearest flop in turn from ``scan_in[8]``, which cut its
-  links from 25.6 mm in release 1.2 to 17.3 mm (run R28); the longest link
-  is 311 um. Shift runs at 100 MHz, so only wire is lost.
+  links from 25.6 mm in release 1.2 to 17.3 mm in 1.3 and 15.4 mm in 1.4
+  (run R33); the longest link is 318 um. Shift runs at 100 MHz, so only
+  wire is lost.
 - The stalled-power check leaves out the top's wires driven by tile
   outputs (544 nets, about 0.33 mW at SS while running), which fall between
   the tile and top sessions. Since they switch only while running, the
-  ratio comes out higher, not lower. 17.7% of the simulated signals stay
-  unknown throughout, which moves only the leakage (runs R13, R15 and R19).
+  ratio comes out higher, not lower. 17.2% of the simulated signals stay
+  unknown throughout, which moves only the leakage (runs R13, R15, R19 and
+  R33).
 - DRC ran on 203 of the die's 1,015 windows with no judged marker, since
   sign-off checks a sample, and the 18 rules that the kit's stock blocks
   also break were not judged.

@@ -123,3 +123,7 @@ Records
 - ``r32_metal_eco.rst``: R32a and R32b, the metal-only ECO stage, how the
   router was kept from other nets, and its test change on 1.3 with stand-in
   spares and on 1.4's detailed route
+- ``r33_release_1_4.rst``: R33, the ring node's held response kept through
+  a step reset, the ECO loop that mends all it finds, and release 1.4
+  signed off with the release bars, the hand-off and the metal-only ECO
+  test
