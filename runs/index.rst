@@ -127,3 +127,5 @@ Records
   a step reset, the ECO loop that mends all it finds, and release 1.4
   signed off with the release bars, the hand-off and the metal-only ECO
   test
+- ``r34_release_1_4_repeat.rst``: R34, release 1.4 rebuilt and signed off
+  on a new machine, with the same figures as R33
