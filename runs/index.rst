@@ -63,6 +63,8 @@ R31      tile      views         +0.008    0.000     +0.009      n/a        n/a 
 R31a-d   cluster   ECO, stopped  n/a       n/a       n/a         n/a        n/a   loop did not settle
 R32a     ECO       sign-off part +0.117    0.000     +0.011      n/a        0     stand-in spares on 1.3
 R32b     ECO       sign-off part +0.131    0.000     +0.007      n/a        0     1.4 route, 69 slew
+R33      both      sign-off      +0.115    0.000     +0.006      n/a        0     release 1.4
+R34      both      sign-off      +0.115    0.000     +0.006      n/a        0     1.4 on a new machine
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
