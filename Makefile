@@ -287,11 +287,41 @@ cts-cluster: $(BUILD)/epc_cluster/cts/epc_cluster.odb
 final-cluster: $(BUILD)/epc_cluster/final/final.gds $(BUILD)/epc_cluster/final/final.v \
 	$(BUILD)/epc_cluster/spef/epc_cluster.spef
 
+# PORT BENCH
+# A second bench of the cluster for the rules that the main bench's runs do
+# not reach: the SRAM row buffer through other ring accesses and resets, and
+# schedules of one to three steps. Sign-off plants the faults in
+# tests/faults and expects this target to fail on each.
+PORTS_BUILD := $(BUILD)/bench/ports
+PORTS_FILES := $(shell sed -e '/^[[:space:]]*$$/d' tests/ports/ports.f)
+PORTS_RUNS := test=row_buffer test=short_schedule
+
+$(PORTS_BUILD)/epc_ports_tb: tests/ports/ports.f $(PORTS_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module epc_ports_tb \
+	  -Mdir $(@D) -o epc_ports_tb -f tests/ports/ports.f > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }
+
+.PHONY: bench-ports
+bench-ports: $(PORTS_BUILD)/epc_ports_tb
+	@failed=0; \
+	for run in $(PORTS_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(PORTS_BUILD)/$$(echo $$run | tr '=,' '_-').log; \
+	  start=$$(date +%s.%N); \
+	  $< $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf '%-24s %s %6.2f s  %s\n' "$$run" $$result $$seconds $$log; \
+	  [ $$result = PASS ] || grep -m 3 'BENCH FAIL' $$log; \
+	done; \
+	exit $$failed
+
 # SIGN-OFF IN CI
-# The function checks of the cluster bench, the proofs, the flow of both
-# levels through placement with the tile's equivalence check and the
-# floorplan checks, and the early sign-off of both levels on their placed
-# designs. Each sign-off run has a folder of its own.
+# The function checks of the cluster's two benches with the planted faults,
+# the proofs, the flow of both levels through placement with the tile's
+# equivalence check and the floorplan checks, and the early sign-off of both
+# levels on their placed designs. Each sign-off run has a folder of its own.
 SIGNOFF_CI := $(BUILD)/signoff-ci
 
 .PHONY: ci ci-function ci-early
@@ -299,7 +329,8 @@ ci-function:
 	python3 model/test_model.py
 	python3 model/test_system.py
 	$(MAKE) --no-print-directory bench-pair
-	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/cluster-function
+	$(MAKE) --no-print-directory bench-ports
+	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_CI)/cluster-function
 	signoff run signoff/epc_tile.toml --only lock,design --out $(SIGNOFF_CI)/tile-design
 
 ci-early: ci-tile check-cluster $(BUILD)/epc_tile/views_typical/epc_tile_tt.lib $(BUILD)/epc_tile/views_fast/epc_tile_ff.lib

@@ -33,6 +33,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the top's flops for scan flops and stitches chains 8 and 9"
 
+# BENCHES AND FAULTS
+# The port bench's runs join the main bench's for the mutants and coverage.
+# Each fault is one that the main bench's runs let through.
+[[extra_bench]]
+top = "epc_ports_tb"
+files = ["tests/ports/epc_ports_tb.sv"]
+plusargs = ["+test=row_buffer", "+test=short_schedule"]
+
+[[fault]]
+patch = "tests/faults/buffer_write_inverted.patch"
+command = "make bench-ports"
+says = "BENCH FAIL row_buffer"
+
+[[fault]]
+patch = "tests/faults/cycle_count_step1.patch"
+command = "make bench-ports"
+says = "BENCH FAIL short_schedule"
+
 # CROSSINGS
 # The ring clock and the step clock are asynchronous. Each ring access
 # crosses as held data with a toggle request and a toggle acknowledge.
