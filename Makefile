@@ -290,28 +290,25 @@ final-cluster: $(BUILD)/epc_cluster/final/final.gds $(BUILD)/epc_cluster/final/f
 # PORT BENCH
 # A second bench of the cluster for the rules that the main bench's runs do
 # not reach: the SRAM row buffer through other ring accesses and resets, and
-# schedules of one to three steps. Sign-off plants the faults in
-# tests/faults and expects this target to fail on each.
+# schedules of one to three steps. It runs in the team's simulator here, and
+# sign-off runs it as an extra bench beside the main one. Sign-off's faults
+# check plants each patch of tests/faults and expects this target to fail.
 PORTS_BUILD := $(BUILD)/bench/ports
 PORTS_FILES := $(shell sed -e '/^[[:space:]]*$$/d' tests/ports/ports.f)
 PORTS_RUNS := test=row_buffer test=short_schedule
 
-$(PORTS_BUILD)/epc_ports_tb: tests/ports/ports.f $(PORTS_FILES)
-	@mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module epc_ports_tb \
-	  -Mdir $(@D) -o epc_ports_tb -f tests/ports/ports.f > $(@D)/build.log 2>&1 \
-	  || { tail -40 $(@D)/build.log; exit 1; }
-
 .PHONY: bench-ports
-bench-ports: $(PORTS_BUILD)/epc_ports_tb
+bench-ports: tests/ports/ports.f $(PORTS_FILES)
+	@mkdir -p $(PORTS_BUILD)
 	@failed=0; \
 	for run in $(PORTS_RUNS); do \
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  log=$(PORTS_BUILD)/$$(echo $$run | tr '=,' '_-').log; \
 	  start=$$(date +%s.%N); \
-	  $< $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(call ownchecks_sim,-f tests/ports/ports.f,epc_ports_tb,$$args +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
 	  printf '%-24s %s %6.2f s  %s\n' "$$run" $$result $$seconds $$log; \
 	  [ $$result = PASS ] || grep -m 3 'BENCH FAIL' $$log; \
 	done; \
