@@ -65,6 +65,7 @@ R32a     ECO       sign-off part +0.117    0.000     +0.011      n/a        0   
 R32b     ECO       sign-off part +0.131    0.000     +0.007      n/a        0     1.4 route, 69 slew
 R33      both      sign-off      +0.115    0.000     +0.006      n/a        0     release 1.4
 R34      both      sign-off      +0.115    0.000     +0.006      n/a        0     1.4 on a new machine
+R35      cluster   function      n/a       n/a       n/a         n/a        n/a   port bench, two faults
 ======== ========= ============= ========= ========= =========== ========== ===== ====================
 
 Records
@@ -131,3 +132,5 @@ Records
   test
 - ``r34_release_1_4_repeat.rst``: R34, release 1.4 rebuilt and signed off
   on a new machine, with the same figures as R33
+- ``r35_port_bench.rst``: R35, the port bench for the row buffer and short
+  schedules, and the two faults that sign-off plants
