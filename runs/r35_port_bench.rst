@@ -75,6 +75,11 @@ on commit ``7ebcadb``, and the "before" coverage from the after run's
 figures for the main bench alone. Under Verilator the two runs took
 2.0 s and 0.9 s after a build of about five minutes.
 
+``.ci/run`` passed on commit ``dd00bc2`` in a clean clone with an empty
+HOME, in 12.5 min, with the faults check in it (3 s) and the mutant check
+at 30 of 30 and 20 of 20. Its bench check noted that the main bench's
+twelve runs took 47 s in all, above the 40 s that sign-off advises.
+
 Not covered: the wrap of the cycle count at 2^16 (about 65,536 cycles) and
 whether a ring reset alone clears the row buffer, which the interface note
 does not state. No layout was run, since no RTL changed.
